@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by reviewers who had no part in it, who worked concrete cases through
+it. Each finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of
+the plan added DR11 and DR12. R and C are the spare rows and spare columns, four each in the examples. The test column
+names the bench run (``+test=NAME``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR1
+     - f1 (5,5) and f2 (9,9) are deferred, f3 (5,9) promotes both, and f4 (20,30) arrives while they are inserted. f5
+       (20,31) misses f4, which is not yet in the buffer, and is deferred in the same row. Five more lone faults then make
+       a region that four rows and four columns repair look unrepairable.
+     - serious
+     - Every lookup is compared with the faults in the decide and commit stages and in the insertion queue, and a match
+       stops either fault from being deferred. A promoted entry stays in the buffer, pending, until its own commit.
+     - ``dr1``
+   * - DR2
+     - Row 100 fails at all 1,024 columns, then (7,7) and (7,8) arrive. Indices 1,024 and 1,025 would wrap onto 0 and 1,
+       and the walk of row 100 would mark the row-7 faults covered.
+     - serious
+     - A fault on a line already past its limit is dropped and not counted on its other line, so a repairable region
+       stores at most 72 faults. An insertion that finds all 1,024 indices used aborts the region (cause 3).
+     - ``dr2``
+   * - DR3
+     - Five words fail on all 32 I/O bits at (10,10) to (50,50). Counted by bit, five rows pass the limit and the region is
+       reported unrepairable, although four rows and one column repair it.
+     - serious
+     - Cells are counted, not bits. The intake merges a beat with the row and column of the previous beat, a repeat that
+       hits one deferred entry on both fields is dropped, and a later repeat of a stored cell is counted again.
+     - ``dr3``
+   * - DR4
+     - 64 diagonal faults, then 32 arrivals that each promote two. A short queue would drop the intake rate to one fault
+       every three cycles.
+     - moderate
+     - More than R + C lonely faults abort the region. Before that at most four arrivals promote two faults, and an
+       eight-place queue with ``flt_ready`` falling above four keeps the rate.
+     - ``dr4``, and the workload's ``fault_interval_cycles``
+   * - DR5
+     - Spare counts written twice leave a toggle request at its idle level, and a reset of the core alone is never
+       followed by a new edge, so later regions run on the reset values.
+     - serious
+     - A four-phase request and acknowledge that returns to idle after a reset of either side, and a full resend after an
+       APB reset and when the core leaves reset.
+     - ``dr5``, ``reset_core``, ``reset_apb``
+   * - DR6
+     - With the crossings behind a unit clock gate that is off between regions, a configuration written while idle waits
+       at an unclocked synchronizer, and a status read stalls.
+     - moderate
+     - Synchronizers and handshake flops on ungated clocks. The APB register bank is gated by ``apb_psel``.
+     - ``dr6``
+   * - DR7
+     - The banks finish their sweep in 512 cycles. Raising ``flt_ready`` then breaks the cycle match with the model after
+       every core reset and epoch wrap.
+     - moderate
+     - ``flt_ready`` stays low for exactly 1,024 cycles.
+     - ``dr7``, ``epoch_wrap``
+   * - DR8
+     - With 20 um channels round each macro, a 2,200 by 1,470 um core leaves 0.593 mm2 for 0.40 mm2 of cells (67%), and
+       the mid channel shrinks to 64 um.
+     - serious
+     - The halos count as blocked. The outline grows to about 2,300 by 1,530 um, with a 120 um mid channel.
+     - Floorplan check on the placed database (starting utilization)
+   * - DR9
+     - Read data reaches the pin about 6.83 ns into the cycle. Buffer, bank select, bypass, epoch check, lonely AND,
+       fan-out to 64 deferral entries and a D mux need 6.29 ns, 1.42 ns more than is left.
+     - serious
+     - The lonely decision is registered as one flag beside both entries built as if inserted. The deferral write moves
+       to cycle 3, and the lookup compares with the fault held there.
+     - Placed timing at ss on the read paths, in the run record
+   * - DR10
+     - Turned 90 degrees, the SRAM's met4 supply bars run parallel to met5, so no strap of a regular grid crosses them and
+       all 16 supply pins stay open.
+     - moderate
+     - A macro grid lays a met5 strap on each bar, across each macro row.
+     - Grid and IR checks of the sign-off run, and the supply pin count per macro in the floorplan log
+   * - DR11
+     - With the SRAM clocks 1 ns ahead of the table registers, the register samples read data just as the macro's model
+       stops holding it (1 ns after its next rising edge). Timing analysis sees only the falling-edge arc and reports a
+       safe margin.
+     - serious
+     - No clock lead. The SRAM clock pins are balanced with the registers that capture their read data, and the read
+       budget is computed without a lead.
+     - Clock skew between the SRAM clock pins and the capturing registers after the clock tree
+   * - DR12
+     - Turned as first planned, the entry and link stores face their read ports onto a 40 um channel of halos or the 20
+       um strip at the core edge. Neither has a cell site, so most of their 128 read pins are beyond reach of a buffer.
+     - serious
+     - The channels between outer and inner macro columns are 60 um, with a 20 um strip of powered rows between the
+       halos, and the outer read ports face them. The width comes from the spine.
+     - Floorplan check (read pin sides) and the capacitance check of the sign-off run

@@ -1,0 +1,234 @@
+Inlet-RA specification
+======================
+
+Inlet-RA is the redundancy analyzer of one device-under-test site in the memory-tester failure-capture ASIC. The compare
+logic streams failing cells to it, region by region. For each region of 1,024 rows by 1,024 columns it chooses up to four
+spare rows and four spare columns that cover every failing cell, or reports that none can. The block runs at 80 MHz on
+sky130 (sky130_fd_sc_hd) and keeps its row table, column table, entry store and link store in eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, two for each 1,024-word array. The ports, registers and their timing are given
+in the interface description. This page gives the function unit by unit, the pipeline, the floorplan and the clocking.
+
+Region flow
+-----------
+
+A region is analysed in three phases.
+
+#. Intake. Each new cell is looked up in the row and column tables and in the deferral buffer. A cell that is alone in its
+   row and in its column (lonely) is held in the deferral buffer. Any other cell is inserted: it is counted on its row and
+   its column and linked at the head of both lists. A lonely cell that later gets a neighbour is promoted from the buffer
+   and inserted too. A row with more cells than spare columns, or a column with more cells than spare rows, is flagged
+   must-repair, and later cells on it are dropped because its spare covers them.
+#. Analysis. The must-repair lines are walked and their cells marked covered. The cells left are loaded into a square
+   incidence matrix, and a depth-first search finds a set of spare lines that covers them and leaves one spare for every
+   cell still in the deferral buffer. Those sparse cells then take the spares left.
+#. Report. Four beats carry the result, and the tables are invalidated by advancing the region epoch.
+
+Units
+-----
+
+===================== ===================================================================================================
+Module                Function
+===================== ===================================================================================================
+``ra_intake``         Port register, field decode, merge of beats of one cell, region start and last beat, rate of one
+                      beat every two cycles
+``ra_defer_buffer``   64 entries in flops, searched by row and by column on every lookup, promotion and pending marks
+``ra_table_update``   Row and column tables: read, bank select, bypass, epoch check, count, must-repair flags, write
+``ra_list_manager``   Entry and link stores: entry allocation, head insertion, walks of must-repair lines, matrix load
+``ra_region_control`` Phases, sweep, end-of-region sequence, handoff, status counters
+``ra_search_engine``  ``MATRIX_SIZE`` square incidence matrix with per-line counts, depth-8 search at one node a cycle
+``ra_repair_output``  Four beats per region on the repair output
+``ra_apb_regs``       APB registers in the ``clk_apb`` domain and both crossings
+``ra_memory_pair``    One 1,024-word array as two ``ra_sram_bank`` instances, bank select on address bit 9
+``ra_sram_bank``      Wrapper of the SRAM macro
+``ra_clock_gate``     Wrapper of ``sky130_fd_sc_hd__sdlclkp_4``
+``ra_sync``           Two-flop synchronizer
+``ra_reset_sync``     Reset synchronizer with the test-mode bypass
+===================== ===================================================================================================
+
+Memories
+--------
+
+Each array is a pair of macros. Port 0 (read-write) does every write and port 1 (read-only) every read, so a table can be
+read for one fault while it is written for the one ahead of it.
+
+============= ============================================== ===============================================
+Array         Word                                           Address
+============= ============================================== ===============================================
+Row table     ``[9:0]`` head, ``[19:10]`` tail,              Row
+              ``[23:20]`` count, ``[31:24]`` epoch
+Column table  Same as the row table                          Column
+Entry store   ``[9:0]`` row, ``[19:10]`` column,             Fault index in the region
+              ``[24:20]`` I/O, ``[25]`` covered
+Link store    ``[9:0]`` next in the row list,                Fault index in the region
+              ``[25:16]`` next in the column list
+============= ============================================== ===============================================
+
+A table word is valid only when its epoch equals the current region's epoch, which runs from 1 to 255. The SRAMs power up
+with random contents, so both tables are written with zero words (epoch 0) after every core reset and after the region with
+epoch 255. This sweep holds ``flt_ready`` low for exactly 1,024 cycles, the time that the original single-port arrays of
+1,024 words needed, because the reference model keeps the original timing. The banks write their 512 words each in the
+first 512 cycles in parallel and wait for the rest. The entry and link stores need no sweep, because they are read only
+through valid table words and entry indices of the current region.
+
+Insertion pipeline
+------------------
+
+Cycle 0 is the cycle in which a beat is accepted. A beat that is not merged, and not in an aborted region, is in the intake
+register in cycle 1.
+
+===== ===============================================================================================================
+Cycle Work
+===== ===============================================================================================================
+1     Lookup. The intake register (or, when it is empty, the head of the insertion queue) drives the deferral search,
+      the comparison with every fault in flight, and the read addresses of both tables on port 1
+2     Decide. Read data arrives after the falling edge. Bank select, bypass and epoch check give the row and column
+      counts. The action (insert, defer or drop) is registered as a flag, beside both table words built as if inserted
+3     Commit. The flag selects either the deferral buffer write or the table, entry and link writes on port 0
+4     The SRAM writes complete
+===== ===============================================================================================================
+
+A fault is therefore in the tables four cycles after it is accepted, within the five that the reference model allows.
+
+Lookup
+    Every valid buffer entry, pending or not, is compared with the fault by row and by column. A hit on both fields marks
+    the fault as a repeat. A hit on either is a deferral hit, and the non-pending entries that hit are the promotion
+    candidates. At most two exist, one by row and one by column, because deferred faults share no line. The fault is also
+    compared with the faults in the decide and commit stages and with every queue entry. A match there makes the fault not
+    lonely, and it also stops the matched fault from being deferred: in the decide stage its flag cannot become lonely,
+    and in the commit stage its write turns into an insertion in that same cycle.
+
+Decide
+    A read that meets a table write to the same line, still in the commit stage or in the SRAM's write cycle, takes the
+    newer value, because the macro's read data is undefined when its two ports meet on one address. A line whose count
+    already exceeds its limit (row count above C, column count above R) has its spare, so the fault is dropped and is not
+    counted on its other line. A repeat is dropped. An arrival with both counts at zero, no deferral hit and no match in
+    flight is lonely. Every other fault is inserted. A promoted fault is either inserted or dropped.
+
+Commit
+    An insertion takes the next entry index. It writes both table words (count plus one, the new index as head, and as tail
+    when the list is new), the entry word and one link word, holding the old heads of both lists. When a row count
+    reaches C + 1 the row is appended to the must-repair row list, and a column at R + 1 likewise. The promotion
+    candidates that are still neither pending nor freed are marked pending and pushed into the insertion queue, the row hit
+    first. A promoted fault frees its buffer entry at its own commit, so that it counts for the lonely test until its table
+    write is under way and is never promoted twice. A lonely fault takes the lowest free buffer entry.
+
+Insertion queue
+    Eight places, first in first out, served whenever the intake register is empty. Lonely faults share no line, so a
+    region with more than R + C of them cannot be repaired and is aborted. Before that point at most four arrivals can
+    promote two faults each. With arrivals at most every other cycle, the queue stays short, and ``flt_ready`` falls only
+    when it holds more than four. It cannot overflow, because at most two arrivals are in flight when ``flt_ready`` falls.
+
+Aborts
+    The region is aborted when a must-repair list would exceed its spares, when lonely faults exceed R + C, or when an
+    insertion finds all 1,024 entry indices used. A repairable region stores at most R(C + 1) + C(R + 1) + 2RC faults (72
+    for four spares of each kind), so the last case proves the region unrepairable. From the cycle after an abort the
+    pipeline and queue are empty and nothing more is written for the region.
+
+Analysis sequence
+-----------------
+
+The analysis starts in the cycle after the last beat is accepted and takes an exact number of cycles, so that the result
+appears in the same cycle as in the reference model.
+
+============= ======================================================================================================
+Step          Length and work
+============= ======================================================================================================
+Drain         Until the intake register, the decide and commit stages and the queue are empty
+Check         1 cycle. An aborted region goes straight to the result
+Walk          2 + 3n cycles for each must-repair row, then each must-repair column, with n the faults in its list. The
+              walk reads the line's table word, then each fault's entry and link words. A fault not yet covered gets
+              its covered flag through the write mask, and the count of its other line is decremented
+Load          N + 2 cycles for N stored faults. Entries are read in index order, and each one not covered sets its cell
+              in the matrix. Rows and columns take matrix slots in order of first appearance. A line beyond
+              ``MATRIX_SIZE`` slots makes the region unrepairable after the load
+Search        One cycle a node (below)
+Sparse        64 cycles. The buffer is scanned in entry order, and each remaining deferred fault takes a spare row while
+              rows are left, otherwise a spare column
+Result        Waits until the repair output is free, then hands over the four beats, clears the region state and
+              advances the epoch
+============= ======================================================================================================
+
+A repairable region has at most R + CR distinct rows and C + RC distinct columns after must-repair, 20 of each for four
+spares. A matrix of 24 or more therefore never refuses a repairable region.
+
+Search
+------
+
+The search takes the loaded matrix, the spares left after must-repair (R' and C') and the number S of sparse faults. It
+accepts a cover of at most R' rows and C' columns that leaves at least S spares. It keeps a stack of at most eight levels,
+each holding the branching cell and whether its row or its column was taken. A cell is live when neither its row nor its
+column is taken. The branching cell is the first live cell, in the lowest row slot and then the lowest column slot.
+
+Each cycle evaluates one node:
+
+* Going forward with no live cell left, the cover is found. With live cells left, the branch is pruned when the live cells
+  exceed what the free spares can cover, since a spare row covers at most C live cells and a spare column at most R.
+  Otherwise the row of the branching cell is taken if a row is free and the budget allows, else its column, else the
+  search goes back.
+* Going back, a level that took a row gives the row back and takes the column of the same cell instead, if a column is
+  free, and the search goes forward again. Otherwise the level is removed. An empty stack means that no cover exists.
+
+The live-cell total is kept by per-line counts in the matrix, updated as lines are taken and given back, so the prune test
+needs no full count. The nodes evaluated are reported in the result.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (12.5 ns) and ``clk_apb`` (25 ns) are asynchronous. Each reset is asserted asynchronously and released
+through a two-flop synchronizer in its own domain. ``test_mode`` bypasses both synchronizers. The configuration and the
+status snapshot cross by four-phase handshakes whose synchronizers and hold registers sit on ungated clocks. Every
+crossing is bounded in the constraints by a maximum delay of one core period.
+
+A core reset alone loses the region in progress and any result not yet sent. The APB side sees the core leave reset and
+sends the configuration again, which lands during the sweep. An APB reset alone leaves the core running. CONFIG returns to
+its reset value and is sent to the core, which applies it from its next region.
+
+Test and clock gating
+---------------------
+
+Full scan has eight chains, seven on ``clk_core`` and one on ``clk_apb``, stitched in placement order. No chain ends on the
+first stage of a synchronizer. In the shift mode ``scan_en`` and ``test_mode`` are both 1, and both clocks run at 25 MHz.
+
+Every unit except the intake and region control sits behind its own clock gate, placed next to the clock root, because the
+ungated clock network above the gates counts against the idle power limit. Registers with enables get fine gates in
+synthesis, in the intake and region control too. The APB register bank is gated by ``apb_psel``. The SRAMs are deselected on
+both ports when idle. Every clock gate takes ``scan_en`` as its test enable.
+
+The SRAM clock pins are balanced with the registers that capture their read data. The macro's model keeps its read data for
+only 1 ns after the next rising edge, so a clock lead on the SRAMs would let the capturing register sample as the data
+ends. The read path budget below is computed without a lead.
+
+Timing budget
+-------------
+
+The slow corner is ss, 1.60 V, 100 C, with 5% derating on cells and nets and 10% on the SRAMs, which have only a typical
+view. The uncertainty is 0.35 ns for setup and 50 ps for hold. SRAM read data comes 0.38 to 0.53 ns after the falling
+edge, about 7.0 ns into the cycle after derating. That leaves about 5 ns for the read data buffer, bank select, bypass,
+epoch check and the new table words, which is why the lonely decision is registered as one flag and applied in the next
+cycle. Every read data pin has a buffer next to it, because its 27.6 fF limit is less than 200 um of wire. The SRAM address
+and mask pins carry a 0.04 ns slew limit that no cell meets, and they are listed as macro-pin exceptions.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. Its starting utilization is the standard-cell area of the netlist entering placement over
+the core area left after the SRAM footprints and their 20 um halos, and it is set to 46%. The outline is computed from the
+measured cell area by the floorplan script.
+
+The macros are turned 90 degrees (683.1 um tall, 416.54 um wide) and stand in four columns of two. From west to east they
+are the entry store, the row and column tables' bank 0 (row table north, column table south), the logic spine, the tables'
+bank 1 and the link store. The table banks turn their read ports toward the spine, so the bank select of the one-cycle loop
+spans only the spine. The entry and link stores turn their read ports toward the channel beside the tables. That channel
+is 60 um wide: two 20 um halos with a powered 20 um strip of cell rows between them, which holds the read data buffers of
+the outer macros. Every macro keeps 20 um to the core edge, since every macro edge carries pins. A horizontal channel of
+about 120 um at mid-height carries the intake bus from the west edge, the repair bus to the east edge and the outer
+columns' nets. APB enters the spine from the north, and clocks, resets and scan ports from the south.
+
+Power grid
+----------
+
+Signals use met1 to met4. The standard-cell grid has met1 rails, met4 straps and met5 straps. Turned 90 degrees, each
+SRAM's met4 supply bars run horizontally along its short edges, parallel to met5, so a regular met5 grid would never
+cross them. A macro grid therefore lays a met5 strap on each bar, across the full width of each macro row. The chip feeds
+the block at both ends of every met5 strap, and the static IR analysis uses those points as its sources, with each SRAM
+taken as 6 mW. The limit is 3% of the supply on each rail.

@@ -1,0 +1,95 @@
+# Inlet-RA synthesis
+
+package require json
+source flow/macros.tcl
+
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set channel [open $design_file]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+set out_dir build/flow
+file mkdir $out_dir
+
+# Setup timing binds at the slow corner, so cells are mapped with its delays.
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set dont_use {*probe_p_8 *lpflow_* *edfxtp_* *edfxbp_* *dfbb?_* *sdf* *sedf*}
+
+# Read cells and SRAM as black boxes
+yosys read_liberty -lib -ignore_miss_dir -setattr blackbox $cell_lib
+yosys read_liberty -lib -ignore_miss_dir -setattr blackbox $sram_lib
+
+# Read RTL
+set parameters {}
+if {[info exists ::env(MATRIX_SIZE)]} {
+    lappend parameters -G MATRIX_SIZE=$::env(MATRIX_SIZE)
+}
+yosys read_slang --keep-hierarchy --top $top {*}$parameters {*}[dict get $design files]
+yosys hierarchy -check -top $top
+
+# Coarse synthesis, hierarchy kept
+yosys synth -top $top -noabc -run :fine
+yosys opt -full
+yosys memory_map
+yosys opt -full
+yosys techmap
+yosys opt -fast
+
+# Gate clocks of registers with a shared enable
+# Groups below four registers keep a mux, since a gate costs about two flops.
+yosys clockgate -pos sky130_fd_sc_hd__sdlclkp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+
+# Keep register names for equivalence
+yosys splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# Map registers and logic
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+yosys dfflibmap -liberty $cell_lib {*}$dont_use_args
+yosys opt -fast
+
+set abc_constr $out_dir/abc.constr
+set channel [open $abc_constr w]
+puts $channel "set_driving_cell sky130_fd_sc_hd__buf_1"
+puts $channel "set_load 0.005"
+close $channel
+set period_ps 12500
+yosys abc -D $period_ps -liberty $cell_lib -constr $abc_constr {*}$dont_use_args
+yosys opt_clean
+
+# Tie constants and report per unit
+yosys hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+yosys setundef -zero
+yosys tee -q -o $out_dir/synth_stat.txt stat -liberty $cell_lib -top $top -hierarchy
+
+# Flatten without merging equal registers of different units
+yosys flatten
+yosys opt_clean -purge
+
+# Drive the test enable of every synthesized clock gate from scan_en
+# A gate with SCE tied low would stop the scan clock in shift mode.
+yosys tee -q -o $out_dir/clock_gates.txt select -list t:sky130_fd_sc_hd__sdlclkp_*
+set channel [open $out_dir/clock_gates.txt]
+set gates [split [string trim [read $channel]] "\n"]
+close $channel
+set fine_gates 0
+yosys cd $top
+foreach gate $gates {
+    set name [lindex [split $gate /] end]
+    if {[string match {*$auto$clockgate*} $name]} {
+        yosys connect -nomap -port $name SCE scan_en
+        incr fine_gates
+    }
+}
+yosys cd ..
+puts "synth: $fine_gates synthesized clock gates, SCE on scan_en"
+
+# Write the netlist
+yosys opt_clean -purge
+yosys check
+yosys tee -q -o $out_dir/synth_flat_stat.txt stat -liberty $cell_lib
+yosys write_verilog -noexpr -noattr -nohex -nodec $out_dir/1_synth.v
+puts "synth: wrote $out_dir/1_synth.v"

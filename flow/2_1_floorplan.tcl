@@ -1,0 +1,242 @@
+# Inlet-RA floorplan
+
+source flow/setup.tcl
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_lef
+read_verilog $flow_dir/1_synth.v
+link_design inlet_ra
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Replace every register by its scan flop
+# The scan replacement picks flops with a spare Q_N output. Registers are
+# moved to the smaller flop of the same function.
+scan_replace
+set scan_en [$block findNet scan_en]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__sdf(r|s)bp_(\d)$} $master -> kind drive]
+        || [[$inst findITerm Q_N] getNet] ne "NULL"} {
+        continue
+    }
+    set name [$inst getName]
+    set smaller [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdf${kind}tp_$drive] ${name}_scan]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            [$smaller findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    $smaller rename $name
+}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCE] connect $scan_en
+        incr scan_flops
+    }
+}
+puts "floorplan: $scan_flops scan flops, SCE on scan_en"
+
+# Give every constant load its own tie cell
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# Measure the cells entering placement
+set cell_area 0.0
+set cell_count 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram_name} {
+        lappend macros $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cell_count
+}
+
+# Derive the outline
+# Starting utilization counts each macro with its halo as blocked. The macros
+# stand turned, so the LEF height becomes the width.
+set utilization 0.46
+set halo 20.0
+set sram_master [[ord::get_db] findMaster $sram_name]
+set macro_width [expr {double([$sram_master getHeight]) / $dbu}]
+set macro_height [expr {double([$sram_master getWidth]) / $dbu}]
+set blocked [expr {8 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
+set core_needed [expr {$cell_area / $utilization + $blocked}]
+
+# Size a 3:2 die
+# The core ends one halo beyond each macro row, rounded out to whole rows,
+# so that no sliver of rows is left between a macro and the core edge. A
+# macro top edge 0.8 um above a multiple of 6.9 um gives the router clean
+# access to the pins. The die grows from an estimate until starting
+# utilization is at its target.
+set site_width 0.46
+set row_height 2.72
+set pitch 6.9
+set margin_x [expr {11 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_height [expr {sqrt($core_needed / 1.5) - 20.0}]
+while 1 {
+    set die_height [expr {$die_height + 0.02}]
+    set die_width [expr {1.5 * $die_height}]
+    set core_x0 $margin_x
+    set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+    set south_top [expr {$pitch * ceil(($margin_y + $halo + $macro_height - 0.8) / $pitch) + 0.8}]
+    set north_top [expr {$pitch * floor(($die_height - $margin_y - $halo - 0.8) / $pitch) + 0.8}]
+    set core_y0 [expr {$row_height * floor(($south_top - $macro_height - $halo) / $row_height)}]
+    set core_y1 [expr {$core_y0 + $row_height * ceil(($north_top + $halo - $core_y0) / $row_height)}]
+    set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+    if {$cell_area / ($core_area - $blocked) <= $utilization} {
+        break
+    }
+}
+set die_height [format %.2f $die_height]
+set die_width [format %.2f $die_width]
+set row_y(south) [expr {$south_top - $macro_height}]
+set row_y(north) [expr {$north_top - $macro_height}]
+set mid_channel [expr {$row_y(north) - $south_top}]
+if {$mid_channel < 2 * $halo + $row_height} {
+    error "mid channel of $mid_channel um leaves no rows between the halos"
+}
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/make_tracks.tcl
+
+# Macro columns, west to east
+# The table banks face their read ports toward the spine. The outer stores
+# face theirs toward the powered strip between them and the inner column.
+set strip 20.0
+set outer_channel [expr {2 * $halo + $strip}]
+proc on_site {value direction} {
+    set sites [expr {$value / $::site_width}]
+    set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+    return [expr {$sites * $::site_width}]
+}
+set column_x(0) [on_site [expr {$core_x0 + $halo}] up]
+set column_x(1) [on_site [expr {$column_x(0) + $macro_width + $outer_channel}] up]
+set column_x(3) [on_site [expr {$core_x1 - $halo - $macro_width}] down]
+set column_x(2) [on_site [expr {$column_x(3) - $outer_channel - $macro_width}] down]
+set spine [expr {$column_x(2) - $column_x(1) - $macro_width}]
+
+# Report the derivation
+set derivation [open $report_dir/floorplan.txt w]
+foreach output [list stdout $derivation] {
+    puts $output [format "floorplan: %d cells entering placement, %.0f um2" $cell_count $cell_area]
+    puts $output [format "floorplan: 8 macros with %.0f um halos block 8 x %.2f x %.2f = %.0f um2" \
+        $halo [expr {$macro_width + 2 * $halo}] [expr {$macro_height + 2 * $halo}] $blocked]
+    puts $output [format "floorplan: core needed %.0f / %.2f + %.0f = %.0f um2" \
+        $cell_area $utilization $blocked $core_needed]
+    puts $output [format "floorplan: die %.2f x %.2f um (3:2), core %.2f x %.2f um, %.0f um2" \
+        $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area]
+    puts $output [format "floorplan: starting utilization %.1f%%" \
+        [expr {100.0 * $cell_area / ($core_area - $blocked)}]]
+    puts $output [format "floorplan: spine %.2f um between macros, %.2f um between halos" \
+        $spine [expr {$spine - 2 * $halo}]]
+    puts $output [format "floorplan: mid channel %.2f um" $mid_channel]
+}
+close $derivation
+
+# Macro places by array and bank
+set macro_plan {
+    u_entry_store.u_bank0 {0 north east}
+    u_entry_store.u_bank1 {0 south east}
+    u_row_table.u_bank0   {1 north east}
+    u_col_table.u_bank0   {1 south east}
+    u_row_table.u_bank1   {2 north west}
+    u_col_table.u_bank1   {2 south west}
+    u_link_store.u_bank0  {3 north west}
+    u_link_store.u_bank1  {3 south west}
+}
+
+# Side of the macro that a group of its pins faces
+proc pin_side {inst pattern} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        incr count
+    }
+    set dx [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($dx) * [$box getDY] > abs($dy) * [$box getDX]} {
+        return [expr {$dx > 0 ? "east" : "west"}]
+    }
+    return [expr {$dy > 0 ? "north" : "south"}]
+}
+
+# Place the macros
+# Each macro turns its read data toward the side in the plan, and its read
+# address and clock toward the mid channel, where the read address arrives.
+if {[llength $macros] != 8} {
+    error "expected 8 macros of $sram_name, found [llength $macros]"
+}
+foreach inst $macros {
+    set bank [regsub {\.u_macro$} [$inst getName] ""]
+    if {![dict exists $macro_plan $bank]} {
+        error "macro [$inst getName] is not in the plan"
+    }
+    lassign [dict get $macro_plan $bank] column row read_side
+    set address_side [expr {$row eq "north" ? "south" : "north"}]
+    set chosen ""
+    foreach orientation {R90 R270 MXR90 MYR90} {
+        $inst setOrient $orientation
+        $inst setLocation 0 0
+        if {[pin_side $inst dout1*] eq $read_side && [pin_side $inst addr1*] eq $address_side} {
+            set chosen $orientation
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "no orientation of [$inst getName] faces $read_side with its read port"
+    }
+    place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] \
+        -orientation $chosen -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-32s %s at %.2f %.2f, read data %s" \
+        [$inst getName] $chosen $column_x($column) $row_y($row) [pin_side $inst dout1*]]
+}
+
+# Cut rows under macros and halos, then add taps
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Pin regions
+# Intake and repair enter the mid channel from the west and east. APB enters
+# the spine from the north. Clocks and resets come up the centre of the
+# spine from the south, with the test ports beside them.
+set spine_x0 [expr {$column_x(1) + $macro_width + $halo}]
+set spine_x1 [expr {$column_x(2) - $halo}]
+set spine_centre [expr {($spine_x0 + $spine_x1) / 2.0}]
+set mid_y0 $south_top
+set mid_y1 $row_y(north)
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $mid_y0 $mid_y1] \
+    -pin_names [get_ports {flt_*}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $mid_y0 $mid_y1] \
+    -pin_names [get_ports {rep_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $spine_x0 $spine_x1] \
+    -pin_names [get_ports {apb_* clk_apb rst_apb_n}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_centre - 10}] [expr {$spine_centre + 10}]] \
+    -pin_names [get_ports {clk_core rst_core_n}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $spine_x0 $spine_x1] \
+    -pin_names [get_ports {scan_* test_mode}]
+place_pins -hor_layers met3 -ver_layers met2
+
+# Write the floorplan
+write_db $flow_dir/2_1_floorplan.odb
+puts "floorplan: wrote $flow_dir/2_1_floorplan.odb"

@@ -1,0 +1,137 @@
+# Inlet-RA global placement and scan stitching
+
+source flow/setup.tcl
+read_stage 2_2_pdn
+set block [ord::get_db_block]
+
+# Global placement
+# A tie cell beside some cells breaks a poly rule, so it keeps a site clear
+# on both sides.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -density 0.55
+
+# Clock port that drives a register, through gates and buffers
+proc clock_root {net} {
+    global clock_roots
+    if {[info exists clock_roots($net)]} {
+        return $clock_roots($net)
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {$root ne "" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set input [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set input_net [[$driver findITerm $input] getNet]
+        if {$input_net ne "NULL"} {
+            set root [clock_root $input_net]
+        }
+    }
+    set clock_roots($net) $root
+    return $root
+}
+
+# Collect scan flops by clock
+set flops(clk_core) {}
+set flops(clk_apb) {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![info exists flops($root)]} {
+        error "scan flop [$inst getName] is clocked from '$root'"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops($root) [list $inst $x $y]
+    set domain($inst) $root
+}
+
+# First stage of a synchronizer, whose data comes from the other clock
+proc samples_other_clock {inst} {
+    set net [[$inst findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [info exists ::domain($driver)]
+            && $::domain($driver) ne $::domain($inst)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Order flops in a snake of 60 um columns, west to east
+proc snake {items} {
+    set keyed {}
+    foreach item $items {
+        lassign $item inst x y
+        set column [expr {$x / 60000}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Net of a port, made if missing
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Stitch one chain from scan_in to scan_out
+# A chain never ends on a synchronizer's first stage, because its capture
+# of the other clock would reach scan_out untimed.
+proc stitch {index chain} {
+    if {[samples_other_clock [lindex $chain end]]} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    set previous [port_net scan_in\[$index\]]
+    foreach inst $chain {
+        [$inst findITerm SCD] connect $previous
+        set q [$inst findITerm Q]
+        set previous [$q getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $::block [$inst getName]_scan]
+            $q connect $previous
+        }
+    }
+    set out_port [$::block findBTerm scan_out\[$index\]]
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+        foreach iterm [$tie_net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+    }
+    $out_port connect $previous
+    puts [format "place: chain %d, %d flops, %s to %s" $index [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+
+# Seven chains on the core clock, the eighth on the APB clock
+set core_order [snake $flops(clk_core)]
+set core_chains 7
+set length [expr {int(ceil(double([llength $core_order]) / $core_chains))}]
+for {set index 0} {$index < $core_chains} {incr index} {
+    stitch $index [lrange $core_order [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+}
+stitch 7 [snake $flops(clk_apb)]
+
+write_db $flow_dir/3_1_global_place.odb
+puts "place: wrote $flow_dir/3_1_global_place.odb"

@@ -1,0 +1,54 @@
+# Inlet-RA repair and detailed placement
+
+source flow/setup.tcl
+read_stage 3_1_global_place
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Report timing at the slow corner in functional mode
+proc report_place_timing {tag} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set wns [sta::worst_slack -max -corner slow]
+    set tns [sta::total_negative_slack -max -corner slow]
+    puts [format "place: %s, func at ss_100C_1v60, WNS %.3f ns, TNS %.3f ns" $tag $wns $tns]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    return [list $wns $tns]
+}
+set global_timing [report_place_timing "after global placement"]
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# Legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+set detail_timing [report_place_timing "after detailed placement"]
+
+# Reports
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set report [open $report_dir/3_place_timing.txt w]
+puts $report "Functional mode at ss_100C_1v60 (slow corner), ideal clocks, placement parasitics"
+puts $report [format "After global placement:   WNS %.3f ns, TNS %.3f ns" {*}$global_timing]
+puts $report [format "After detailed placement: WNS %.3f ns, TNS %.3f ns" {*}$detail_timing]
+close $report
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 >> $report_dir/3_place_timing.txt
+report_check_types -corner slow -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/3_place_electrical.txt
+report_design_area > $report_dir/3_place_area.txt
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+write_db $flow_dir/3_place.odb
+write_verilog $flow_dir/3_place.v
+write_def $flow_dir/3_place.def
+puts "place: wrote $flow_dir/3_place.odb"

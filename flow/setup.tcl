@@ -1,0 +1,80 @@
+# Inlet-RA session setup
+
+source flow/macros.tcl
+
+set flow_dir build/flow
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set_thread_count 8
+
+# Slow corner for setup, fast corner for hold
+# The SRAM has only a typical view, which stands in at both corners.
+define_corners slow fast
+read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $sram_lib
+
+# Delay cells are kept out of repeater chains.
+set dont_use_cells {
+    *probe_p_8 *probec_p_8 *lpflow_*
+    *edfxtp_* *edfxbp_* *dfbb?_* *sdf?bp_* *sdfbb?_* *sedf*
+    *clkdlybuf4s* *dlygate* *dlymetal*
+}
+
+# Layer parasitics and routing layers
+# Signals stay on met1 to met4, because met5 carries only the grid.
+proc set_layers {} {
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+# Read the functional constraints
+# The flow leaves the test controls free, so that repair also sees the
+# shift paths. Sign-off holds them in each mode by case analysis.
+proc read_constraints {} {
+    read_sdc constraints/inlet_ra.func.sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+
+# Load the previous stage
+proc read_stage {name} {
+    read_db $::flow_dir/$name.odb
+    read_constraints
+    set_layers
+    set_dont_use $::dont_use_cells
+}
+
+# Bars of each macro supply pin that carry a via to the grid
+proc macro_supply_bars {inst} {
+    set block [$inst getBlock]
+    set result {}
+    foreach {pin net} {vccd1 VDD vssd1 VSS} {
+        set connected 0
+        set total 0
+        foreach shape [[$inst findITerm $pin] getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getName] ne "met4" || [$rect dx] < [$rect dy]} {
+                continue
+            }
+            incr total
+            set cuts 0
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] && [$box xMin] >= [$rect xMin] && [$box xMax] <= [$rect xMax]
+                        && [$box yMin] >= [$rect yMin] && [$box yMax] <= [$rect yMax]} {
+                        incr cuts
+                    }
+                }
+            }
+            if {$cuts > 0} {
+                incr connected
+            }
+        }
+        lappend result $pin $connected $total
+    }
+    return $result
+}

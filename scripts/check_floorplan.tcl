@@ -1,0 +1,367 @@
+# Inlet-RA floorplan and scan check
+
+set placed_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/flow/3_place.odb"}]
+set floorplan_odb build/flow/2_1_floorplan.odb
+set sram_pattern sky130_sram_*_32x512_*
+set failures 0
+
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "check_floorplan: ok   $message"
+    } else {
+        puts "check_floorplan: FAIL $message"
+        incr ::failures
+    }
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc microns {box} {
+    set dbu $::dbu
+    return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+proc grown {box margin} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+puts "check_floorplan: reading $placed_odb"
+read_db $placed_odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [microns [$block getCoreArea]]
+set die [microns [$block getDieArea]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set macros {}
+foreach inst [$block getInsts] {
+    if {[string match $sram_pattern [[$inst getMaster] getName]]} {
+        lappend macros $inst
+        set macro_box([$inst getName]) [microns [$inst getBBox]]
+    }
+}
+check {[llength $macros] == 8} "[llength $macros] macros of 32x512 words"
+
+# Outline 3:2
+lassign $die die_x0 die_y0 die_x1 die_y1
+set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+check {abs($ratio - 1.5) < 0.002} [format "die %.2f x %.2f um, ratio %.3f" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio]
+
+# Starting utilization from the netlist entering placement
+# Each macro counts with its 20 um halo as blocked.
+set halo 20.0
+set starting [odb::dbDatabase_create]
+odb::read_db $starting $floorplan_odb
+set cell_area 0.0
+foreach inst [[[$starting getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set blocked 0.0
+foreach inst $macros {
+    lassign [grown $macro_box([$inst getName]) $halo] x0 y0 x1 y1
+    set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
+check {$utilization >= 45.0 && $utilization <= 46.5} [format "starting utilization %.1f%% (%.0f um2 of cells)" $utilization $cell_area]
+
+# Halos and keep-outs
+set rows_in_halo 0
+set cells_in_halo 0
+set edge_gap 1e9
+foreach inst $macros {
+    set keep_out [grown $macro_box([$inst getName]) [expr {$halo - 0.01}]]
+    foreach row [$block getRows] {
+        if {[overlaps $keep_out [microns [$row getBBox]]]} {
+            incr rows_in_halo
+        }
+    }
+    lassign $macro_box([$inst getName]) x0 y0 x1 y1
+    set edge_gap [expr {min($edge_gap, $x0 - $core_x0, $y0 - $core_y0, $core_x1 - $x1, $core_y1 - $y1)}]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [microns [$inst getBBox]]
+    foreach macro $macros {
+        if {[overlaps [grown $macro_box([$macro getName]) [expr {$halo - 0.01}]] $box]} {
+            incr cells_in_halo
+            break
+        }
+    }
+}
+check {$rows_in_halo == 0} "$rows_in_halo rows inside a 20 um macro halo"
+check {$cells_in_halo == 0} "$cells_in_halo cells inside a 20 um macro halo"
+check {$edge_gap >= $halo} [format "macros at least %.2f um from the core edge" $edge_gap]
+
+# Columns and channels
+set column_x {}
+set row_y {}
+foreach inst $macros {
+    lappend column_x [lindex $macro_box([$inst getName]) 0]
+    lappend row_y [lindex $macro_box([$inst getName]) 1]
+}
+set column_x [lsort -real -unique $column_x]
+set row_y [lsort -real -unique $row_y]
+check {[llength $column_x] == 4 && [llength $row_y] == 2} "macros in 4 columns and 2 rows"
+lassign $macro_box([[lindex $macros 0] getName]) x0 y0 x1 y1
+set width [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
+check {$height > $width} [format "macros turned, %.2f um tall and %.2f um wide" $height $width]
+set west_channel [expr {[lindex $column_x 1] - [lindex $column_x 0] - $width}]
+set east_channel [expr {[lindex $column_x 3] - [lindex $column_x 2] - $width}]
+set spine [expr {[lindex $column_x 2] - [lindex $column_x 1] - $width}]
+set mid_channel [expr {[lindex $row_y 1] - [lindex $row_y 0] - $height}]
+check {abs($west_channel - 60.0) < 1.0 && abs($east_channel - 60.0) < 1.0} \
+    [format "outer channels %.2f and %.2f um" $west_channel $east_channel]
+check {$mid_channel >= 100.0} [format "mid channel %.2f um" $mid_channel]
+check {$spine >= 400.0} [format "spine %.2f um" $spine]
+foreach {name x0} [list west [lindex $column_x 0] east [lindex $column_x 2]] {
+    set strip [list [expr {$x0 + $width + $halo}] [lindex $row_y 0] \
+        [expr {$x0 + $width + $halo + 20.0}] [expr {[lindex $row_y 1] + $height}]]
+    set strip_rows 0
+    foreach row [$block getRows] {
+        if {[overlaps $strip [microns [$row getBBox]]]} {
+            incr strip_rows
+        }
+    }
+    check {$strip_rows > 400} "$strip_rows rows in the $name strip between outer and inner column"
+}
+
+# Macro orientation by pin positions
+proc pin_side {inst pattern} {
+    set box [microns [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+            lassign [microns [$iterm getBBox]] px0 py0 px1 py1
+            set sum_x [expr {$sum_x + ($px0 + $px1) / 2.0}]
+            set sum_y [expr {$sum_y + ($py0 + $py1) / 2.0}]
+            incr count
+        }
+    }
+    set dx [expr {$sum_x / $count - ($x0 + $x1) / 2.0}]
+    set dy [expr {$sum_y / $count - ($y0 + $y1) / 2.0}]
+    if {abs($dx) * ($y1 - $y0) > abs($dy) * ($x1 - $x0)} {
+        return [expr {$dx > 0 ? "east" : "west"}]
+    }
+    return [expr {$dy > 0 ? "north" : "south"}]
+}
+set plan {
+    u_entry_store.u_bank0 {0 north east}
+    u_entry_store.u_bank1 {0 south east}
+    u_row_table.u_bank0   {1 north east}
+    u_col_table.u_bank0   {1 south east}
+    u_row_table.u_bank1   {2 north west}
+    u_col_table.u_bank1   {2 south west}
+    u_link_store.u_bank0  {3 north west}
+    u_link_store.u_bank1  {3 south west}
+}
+dict for {bank place} $plan {
+    lassign $place column row read_side
+    set inst [$block findInst $bank.u_macro]
+    if {$inst eq "NULL"} {
+        check 0 "macro $bank.u_macro present"
+        continue
+    }
+    lassign $macro_box($bank.u_macro) x0 y0
+    set at_column [lsearch -real $column_x $x0]
+    set at_row [expr {$y0 == [lindex $row_y 1] ? "north" : "south"}]
+    set address_side [expr {$row eq "north" ? "south" : "north"}]
+    set data_side [pin_side $inst dout1*]
+    set address [pin_side $inst addr1*]
+    check {$at_column == $column && $at_row eq $row && $data_side eq $read_side && $address eq $address_side} \
+        "$bank.u_macro column $at_column $at_row, [$inst getOrient], read data $data_side, read address $address"
+}
+
+# Pin sides
+set mid_y0 [expr {[lindex $row_y 0] + $height}]
+set mid_y1 [lindex $row_y 1]
+set spine_x0 [expr {[lindex $column_x 1] + $width}]
+set spine_x1 [lindex $column_x 2]
+set pin_rules {
+    flt_*     west  mid
+    rep_*     east  mid
+    apb_*     north spine
+    clk_apb   north spine
+    rst_apb_n north spine
+    clk_core  south spine
+    rst_core_n south spine
+    scan_*    south spine
+    test_mode south spine
+}
+foreach {pattern side span} $pin_rules {
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        incr count
+        lassign [microns [$bterm getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set on_side [expr {
+            $side eq "west" ? $x0 <= $die_x0 + 0.01 :
+            $side eq "east" ? $x1 >= $die_x1 - 0.01 :
+            $side eq "north" ? $y1 >= $die_y1 - 0.01 : $y0 <= $die_y0 + 0.01}]
+        set in_span [expr {$span eq "mid" ? ($y > $mid_y0 && $y < $mid_y1) : ($x > $spine_x0 && $x < $spine_x1)}]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        if {!$on_side || !$in_span || $layer ni {met2 met3}} {
+            lappend wrong [$bterm getName]
+        }
+    }
+    check {$count > 0 && [llength $wrong] == 0} \
+        "$count pins $pattern on the $side edge by the [expr {$span eq "mid" ? "mid channel" : "spine"}] [lrange $wrong 0 3]"
+}
+set clock_port [$block findBTerm clk_core]
+lassign [microns [$clock_port getBBox]] x0 y0 x1 y1
+set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
+check {abs(($x0 + $x1) / 2 - $spine_centre) < 25.0} [format "clk_core %.1f um from the spine centre" \
+    [expr {abs(($x0 + $x1) / 2 - $spine_centre)}]]
+
+# Scan chains once stitched
+proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set input [expr {[string match *clkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            set input_iterm [$driver findITerm $input]
+            if {$input_iterm ne "NULL" && [$input_iterm getNet] ne "NULL"} {
+                return [clock_root [$input_iterm getNet]]
+            }
+        }
+    }
+    return ""
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+# Scan input reached from a net, through buffers
+proc next_scan_input {net visited} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $visited [$iterm getInst]]} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            set found [next_scan_input [[$inst findITerm X] getNet] $visited]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# Output port reached from a net, through buffers
+proc reaches_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]
+            && [reaches_port [[$inst findITerm X] getNet] $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# First stage of a synchronizer, whose data comes from the other clock
+proc samples_other_clock {inst} {
+    set own [clock_root [[$inst findITerm CLK] getNet]]
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] isSequential]
+            && [clock_root [[$driver findITerm CLK] getNet]] ne $own} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set chained 0
+set chain_clocks {}
+for {set index 0} {$index < 8} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set visited {}
+    set clocks {}
+    set last ""
+    while {[set scan_input [next_scan_input $net $visited]] ne ""} {
+        set last [$scan_input getInst]
+        dict set visited $last 1
+        dict set clocks [clock_root [[$last findITerm CLK] getNet]] 1
+        set net [[$last findITerm Q] getNet]
+    }
+    set length [dict size $visited]
+    incr chained $length
+    lappend chain_clocks [join [dict keys $clocks]]
+    set to_port [expr {$last ne "" && [reaches_port $net "scan_out\[$index\]"]}]
+    set safe_end [expr {$last ne "" && ![samples_other_clock $last]}]
+    check {$length > 0 && [dict size $clocks] == 1 && $to_port && $safe_end} \
+        "chain $index: $length flops on [join [dict keys $clocks] {, }], ends at scan_out\[$index\] $to_port, not on a synchronizer $safe_end"
+}
+check {[lrange $chain_clocks 0 6] eq [lrepeat 7 clk_core] && [lindex $chain_clocks 7] eq "clk_apb"} \
+    "seven chains on clk_core and the last on clk_apb"
+check {$chained == $scan_flops} "$chained of $scan_flops scan flops on a chain"
+
+# Routing layers
+set signal_layers {met1 met2 met3 met4}
+set wrong_layers {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"
+                    && [[$box getTechLayer] getName] ni {met1 met4 met5}} {
+                    dict set wrong_layers "[$net getName] [[$box getTechLayer] getName]" 1
+                }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach {layer} [lsort -unique [lmap shape [$wire getShapes] {
+            expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}}]] {
+            if {$layer ne "via" && $layer ni $signal_layers} {
+                dict set wrong_layers "[$net getName] $layer" 1
+            }
+        }
+    }
+}
+check {[dict size $wrong_layers] == 0} "signals on met1 to met4, grid on met4 and met5 [lrange [dict keys $wrong_layers] 0 3]"
+
+if {$failures} {
+    puts "check_floorplan: FAIL, $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: PASS"

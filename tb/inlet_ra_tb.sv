@@ -1,0 +1,1397 @@
+// Inlet-RA testbench
+
+`timescale 1ns / 1ps
+
+module inlet_ra_tb;
+
+  localparam real APB_PERIOD_NS = 25.0;
+  localparam real APB_OFFSET_NS = 0.4;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_REGIONS = 12'h00c;
+  localparam logic [11:0] ADDRESS_BEATS = 12'h010;
+  localparam logic [11:0] ADDRESS_LAST = 12'h014;
+
+  localparam int UNREPAIRABLE = -2;
+
+  // One region of faults and what it should give
+
+  class Region;
+    string       name;
+    int          tag;
+    int          spare_rows;
+    int          spare_cols;
+    int          expect_cause;
+    int          expect_rows_used;
+    int          expect_cols_used;
+    int          expect_entries;
+    int          expect_latency;
+    logic [31:0] beats [$];
+    int          gaps [$];
+    logic [19:0] cells [$];
+    bit          seen [logic [19:0]];
+    bit          repeats;
+
+    function new(string region_name, int rows, int cols);
+      name = region_name;
+      tag = 0;
+      spare_rows = rows;
+      spare_cols = cols;
+      expect_cause = -1;
+      expect_rows_used = -1;
+      expect_cols_used = -1;
+      expect_entries = -1;
+      expect_latency = -1;
+      repeats = 1'b0;
+    endfunction
+
+    function void add(int row, int col, int io = 0, int gap = 0);
+      logic [19:0] key;
+      key = {10'(col), 10'(row)};
+      if (seen.exists(key) && beats[$][19:0] != key)
+        repeats = 1'b1;
+      beats.push_back({6'd0, 1'b0, 5'(io), 10'(col), 10'(row)});
+      gaps.push_back(gap);
+      if (!seen.exists(key)) begin
+        seen[key] = 1'b1;
+        cells.push_back(key);
+      end
+    endfunction
+
+    function void add_word(int row, int col, int bits, int gap = 0);
+      for (int io = 0; io < bits; io++)
+        add(row, col, io, io == 0 ? gap : 0);
+    endfunction
+
+    function bit has(int row, int col);
+      return seen.exists({10'(col), 10'(row)});
+    endfunction
+  endclass
+
+  // Clocks, resets and ports
+
+  real         core_period_ns;
+  logic        clk_core;
+  logic        clk_apb;
+  logic        rst_core_n;
+  logic        rst_apb_n;
+  logic        flt_valid;
+  logic [31:0] flt_data;
+  logic        rep_ready;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+
+  wire         dut_flt_ready;
+  wire         dut_rep_valid;
+  wire  [31:0] dut_rep_data;
+  wire  [31:0] dut_apb_prdata;
+  wire         dut_apb_pready;
+  wire         dut_apb_pslverr;
+  wire  [7:0]  dut_scan_out;
+  wire         model_flt_ready;
+  wire         model_rep_valid;
+  wire  [31:0] model_rep_data;
+  wire  [31:0] model_apb_prdata;
+  wire         model_apb_pready;
+  wire         model_apb_pslverr;
+  wire  [7:0]  model_scan_out;
+
+  inlet_ra dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_apb     (clk_apb),
+    .rst_apb_n   (rst_apb_n),
+    .flt_valid   (flt_valid),
+    .flt_ready   (dut_flt_ready),
+    .flt_data    (flt_data),
+    .rep_valid   (dut_rep_valid),
+    .rep_ready   (rep_ready),
+    .rep_data    (dut_rep_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (dut_apb_prdata),
+    .apb_pready  (dut_apb_pready),
+    .apb_pslverr (dut_apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (dut_scan_out)
+  );
+
+  inlet_ra_model reference (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_apb     (clk_apb),
+    .rst_apb_n   (rst_apb_n),
+    .flt_valid   (flt_valid),
+    .flt_ready   (model_flt_ready),
+    .flt_data    (flt_data),
+    .rep_valid   (model_rep_valid),
+    .rep_ready   (rep_ready),
+    .rep_data    (model_rep_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (model_apb_prdata),
+    .apb_pready  (model_apb_pready),
+    .apb_pslverr (model_apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (model_scan_out)
+  );
+
+  // Bench state
+
+  string       test_name;
+  int          seed;
+  bit          checking;
+  bit          failing;
+  int          mismatches;
+  longint      first_mismatch_cycle;
+  longint      core_cycle;
+  longint      apb_cycle;
+
+  logic [31:0] source_beats [$];
+  int          source_gaps [$];
+  int          source_idle_percent;
+  bit          source_accepted;
+  longint      last_accepts [$];
+  bit          source_in_region;
+  longint      last_accept_cycle;
+  longint      interval_sum;
+  longint      interval_count;
+  int          beats_accepted;
+
+  int          sink_ready_percent;
+  bit          sink_hold_low;
+  logic [31:0] result_beats [0:3];
+  int          result_count;
+  Region       expected [$];
+  int          regions_done;
+  int          regions_unrepairable;
+  logic [31:0] last_header;
+  int          next_tag;
+
+  int          config_rows;
+  int          config_cols;
+
+  bit          ready_watch;
+  longint      first_ready_cycle;
+  bit          wrap_watch;
+  longint      wrap_ready_cycle;
+  int          handoffs;
+  bit          rep_valid_seen;
+  int          wraps_seen;
+
+  // Initialize every variable the checks rely on
+  initial begin
+    core_period_ns = 12.5;
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      $display("bench: clk_core period %0.2f ns", core_period_ns);
+    clk_core = 1'b0;
+    clk_apb = 1'b0;
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
+    flt_valid = 1'b0;
+    flt_data = 32'd0;
+    rep_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+
+    checking = 1'b0;
+    failing = 1'b0;
+    mismatches = 0;
+    first_mismatch_cycle = 0;
+    core_cycle = 0;
+    apb_cycle = 0;
+    source_idle_percent = 0;
+    source_accepted = 1'b0;
+    source_in_region = 1'b0;
+    last_accept_cycle = 0;
+    interval_sum = 0;
+    interval_count = 0;
+    beats_accepted = 0;
+    sink_ready_percent = 100;
+    sink_hold_low = 1'b0;
+    result_count = 0;
+    regions_done = 0;
+    regions_unrepairable = 0;
+    last_header = 32'd0;
+    next_tag = 1;
+    config_rows = 4;
+    config_cols = 4;
+    ready_watch = 1'b0;
+    first_ready_cycle = 0;
+    wrap_watch = 1'b0;
+    wrap_ready_cycle = 0;
+    handoffs = 0;
+    rep_valid_seen = 1'b0;
+    wraps_seen = 0;
+  end
+
+  // Generate the clocks once the period is known
+  initial begin
+    #(0.5);
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(APB_OFFSET_NS);
+        forever #(APB_PERIOD_NS / 2.0) clk_apb = ~clk_apb;
+      end
+    join
+  end
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge clk_apb)
+    apb_cycle <= apb_cycle + 1;
+
+  // Fail and pass
+
+  // Let mismatches of the same instant print before the verdict
+  task automatic fail(string reason);
+    if (failing)
+      return;
+    failing = 1'b1;
+    #0.2;
+    $display("[%t] BENCH FAIL: %s", $realtime, reason);
+    $finish;
+    #1;
+  endtask
+
+  task automatic pass();
+    if (mismatches > 0)
+      fail($sformatf("%0d mismatches between dut and model, first in core cycle %0d", mismatches,
+                     first_mismatch_cycle));
+    $display("[%t] bench: %0d regions checked, %0d beats accepted", $realtime, regions_done, beats_accepted);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Compare the design with the model in mid-cycle
+
+  function automatic void compare(string port, logic [31:0] dut_value, logic [31:0] model_value);
+    if (dut_value !== model_value) begin
+      if (mismatches == 0)
+        first_mismatch_cycle = core_cycle;
+      mismatches++;
+      if (mismatches <= 12)
+        $display("[%t] MISMATCH %s: dut %08h model %08h (core cycle %0d, apb cycle %0d)",
+                 $realtime, port, dut_value, model_value, core_cycle, apb_cycle);
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (checking) begin
+      compare("flt_ready", 32'(dut_flt_ready), 32'(model_flt_ready));
+      compare("rep_valid", 32'(dut_rep_valid), 32'(model_rep_valid));
+      compare("rep_data", dut_rep_data, model_rep_data);
+      compare("scan_out", 32'(dut_scan_out), 32'(model_scan_out));
+      if (mismatches > 0 && (mismatches >= 12 || core_cycle - first_mismatch_cycle >= 16))
+        fail($sformatf("%0d mismatches between dut and model, first in core cycle %0d", mismatches,
+                       first_mismatch_cycle));
+    end
+  end
+
+  always @(negedge clk_apb) begin
+    if (checking) begin
+      compare("apb_prdata", dut_apb_prdata, model_apb_prdata);
+      compare("apb_pready", 32'(dut_apb_pready), 32'(model_apb_pready));
+      compare("apb_pslverr", 32'(dut_apb_pslverr), 32'(model_apb_pslverr));
+    end
+  end
+
+  // Drive the fault source
+
+  always @(negedge clk_core) begin
+    if (source_accepted) begin
+      flt_valid = 1'b0;
+      source_accepted = 1'b0;
+    end
+    if (!flt_valid && source_beats.size() > 0) begin
+      if (source_gaps[0] > 0)
+        source_gaps[0]--;
+      else if (source_idle_percent == 0 || $urandom_range(99) >= source_idle_percent) begin
+        flt_data = source_beats.pop_front();
+        void'(source_gaps.pop_front());
+        flt_valid = 1'b1;
+      end
+    end
+
+    // Record an accept in this cycle
+    if (flt_valid && dut_flt_ready && rst_core_n) begin
+      source_accepted = 1'b1;
+      beats_accepted++;
+      if (source_in_region) begin
+        interval_sum += core_cycle - last_accept_cycle;
+        interval_count++;
+      end
+      last_accept_cycle = core_cycle;
+      source_in_region = !flt_data[25];
+      if (flt_data[25])
+        last_accepts.push_back(core_cycle);
+    end
+  end
+
+  // Drive the repair sink and collect results
+
+  always @(negedge clk_core) begin
+    rep_ready = !sink_hold_low && (sink_ready_percent >= 100 || $urandom_range(99) < sink_ready_percent);
+    if (checking && dut_rep_valid && rep_ready) begin
+      result_beats[result_count] = dut_rep_data;
+      result_count++;
+      if (result_count == 4) begin
+        result_count = 0;
+        check_result();
+      end
+    end
+  end
+
+  // Check reset and epoch-wrap timing of flt_ready
+
+  always @(negedge clk_core) begin
+    if (checking && ready_watch) begin
+      if (core_cycle < first_ready_cycle && dut_flt_ready)
+        fail($sformatf("flt_ready high in cycle %0d, before cycle %0d after reset", core_cycle, first_ready_cycle));
+      if (core_cycle == first_ready_cycle) begin
+        if (!dut_flt_ready)
+          fail($sformatf("flt_ready low in cycle %0d, 1024 cycles into intake after reset", core_cycle));
+        ready_watch = 1'b0;
+      end
+    end
+
+    if (checking && dut_rep_valid && !rep_valid_seen) begin
+      check_latency();
+      handoffs++;
+      if ((handoffs - 1) % 255 == 254) begin
+        if (dut_flt_ready)
+          fail("flt_ready high right after the handoff of epoch 255");
+        wrap_watch = 1'b1;
+        wrap_ready_cycle = core_cycle + 1024;
+        wraps_seen++;
+        $display("[%t] bench: epoch wrap after region %0d, sweep until core cycle %0d", $realtime, handoffs,
+                 wrap_ready_cycle);
+      end else if (!dut_flt_ready) begin
+        fail($sformatf("flt_ready low in the first cycle after handoff %0d", handoffs));
+      end
+    end else if (checking && wrap_watch) begin
+      if (core_cycle < wrap_ready_cycle && dut_flt_ready)
+        fail($sformatf("flt_ready high in cycle %0d during the epoch sweep", core_cycle));
+      if (core_cycle == wrap_ready_cycle) begin
+        if (!dut_flt_ready)
+          fail($sformatf("flt_ready low in cycle %0d, 1024 cycles after the epoch wrap", core_cycle));
+        wrap_watch = 1'b0;
+      end
+    end
+    rep_valid_seen = dut_rep_valid;
+  end
+
+  // Check the cycles from a region's last beat to its first result beat
+  task automatic check_latency();
+    longint latency;
+    if (last_accepts.size() == 0 || expected.size() == 0)
+      fail("result started with no region outstanding");
+    latency = core_cycle - last_accepts.pop_front();
+    if (expected[0].expect_latency >= 0 && latency != expected[0].expect_latency)
+      fail($sformatf("region %s: result %0d cycles after its last beat, expected %0d", expected[0].name, latency,
+                     expected[0].expect_latency));
+  endtask
+
+  // Search for any cover of the cells by the spares, apart from the design's own search
+  function automatic bit coverable(Region region, int rows_left, int cols_left, int rows [$], int cols [$]);
+    foreach (region.cells[index]) begin
+      int row = int'(region.cells[index][9:0]);
+      int col = int'(region.cells[index][19:10]);
+      int rows_next [$];
+      int cols_next [$];
+      if (row inside {rows} || col inside {cols})
+        continue;
+      rows_next = rows;
+      cols_next = cols;
+      rows_next.push_back(row);
+      cols_next.push_back(col);
+      return (rows_left > 0 && coverable(region, rows_left - 1, cols_left, rows_next, cols))
+          || (cols_left > 0 && coverable(region, rows_left, cols_left - 1, rows, cols_next));
+    end
+    return 1'b1;
+  endfunction
+
+  // Check one region's four beats against the intent
+
+  task automatic check_result();
+    Region       region;
+    int          tag;
+    bit          repairable;
+    int          cause;
+    int          rows_used;
+    int          cols_used;
+    int          entries;
+    int          nodes;
+    logic [9:0]  rows [0:3];
+    logic [9:0]  cols [0:3];
+
+    if (expected.size() == 0)
+      fail($sformatf("result %08h with no region outstanding", result_beats[0]));
+    region = expected.pop_front();
+    tag = int'(result_beats[0][5:0]);
+    repairable = result_beats[0][6];
+    cause = int'(result_beats[0][9:7]);
+    rows_used = int'(result_beats[0][12:10]);
+    cols_used = int'(result_beats[0][15:13]);
+    nodes = int'(result_beats[0][31:16]);
+    rows[0] = result_beats[1][9:0];
+    rows[1] = result_beats[1][19:10];
+    rows[2] = result_beats[1][29:20];
+    rows[3] = result_beats[2][9:0];
+    cols[0] = result_beats[2][19:10];
+    cols[1] = result_beats[2][29:20];
+    cols[2] = result_beats[3][9:0];
+    cols[3] = result_beats[3][19:10];
+    entries = int'(result_beats[3][30:20]);
+
+    if ($test$plusargs("verbose"))
+      $display("[%t] bench: region %s tag %0d cause %0d rows %0d cols %0d nodes %0d entries %0d beats %08h %08h %08h",
+               $realtime, region.name, tag, cause, rows_used, cols_used, nodes, entries, result_beats[1],
+               result_beats[2], result_beats[3]);
+    regions_done++;
+    if (cause != 0)
+      regions_unrepairable++;
+    last_header = result_beats[0];
+
+    if (tag != region.tag)
+      fail($sformatf("region %s: tag %0d, expected %0d", region.name, tag, region.tag));
+    if (repairable != (cause == 0) || cause > 5)
+      fail($sformatf("region %s: header %08h has repairable %0d with cause %0d", region.name, result_beats[0],
+                     repairable, cause));
+    if (region.expect_cause >= 0 && cause != region.expect_cause)
+      fail($sformatf("region %s: cause %0d, expected %0d", region.name, cause, region.expect_cause));
+    if (region.expect_cause == UNREPAIRABLE && cause == 0)
+      fail($sformatf("region %s: repaired with no spares", region.name));
+    if (region.expect_entries >= 0 && entries != region.expect_entries)
+      fail($sformatf("region %s: %0d entries stored, expected %0d", region.name, entries, region.expect_entries));
+    if (result_beats[1][31:30] != 2'd0 || result_beats[2][31:30] != 2'd0 || result_beats[3][31] != 1'b0)
+      fail($sformatf("region %s: unused result bits set", region.name));
+
+    // A region without repeats is repaired exactly when some cover exists
+    if (!region.repeats) begin
+      int no_lines [$];
+      bit exists = coverable(region, region.spare_rows, region.spare_cols, no_lines, no_lines);
+      if (exists != (cause == 0))
+        fail($sformatf("region %s: cause %0d, while a cover by %0d rows and %0d columns %s", region.name, cause,
+                       region.spare_rows, region.spare_cols, exists ? "exists" : "does not exist"));
+    end
+
+    if (cause != 0) begin
+      if (rows_used != 0 || cols_used != 0 || result_beats[1] != 32'd0 || result_beats[2] != 32'd0
+          || result_beats[3][19:0] != 20'd0)
+        fail($sformatf("region %s: unrepairable but lists lines", region.name));
+      if (cause != 5 && nodes != 0)
+        fail($sformatf("region %s: cause %0d with %0d search nodes", region.name, cause, nodes));
+    end else begin
+      if (rows_used > region.spare_rows || cols_used > region.spare_cols)
+        fail($sformatf("region %s: %0d rows and %0d columns used with %0d and %0d spares", region.name,
+                       rows_used, cols_used, region.spare_rows, region.spare_cols));
+      if (region.expect_rows_used >= 0 && rows_used != region.expect_rows_used)
+        fail($sformatf("region %s: %0d spare rows used, expected %0d", region.name, rows_used,
+                       region.expect_rows_used));
+      if (region.expect_cols_used >= 0 && cols_used != region.expect_cols_used)
+        fail($sformatf("region %s: %0d spare columns used, expected %0d", region.name, cols_used,
+                       region.expect_cols_used));
+      if (nodes == 0)
+        fail($sformatf("region %s: repaired without a search node", region.name));
+      for (int line = rows_used; line < 4; line++)
+        if (rows[line] != 10'd0)
+          fail($sformatf("region %s: unused row field %0d is %0d", region.name, line, rows[line]));
+      for (int line = cols_used; line < 4; line++)
+        if (cols[line] != 10'd0)
+          fail($sformatf("region %s: unused column field %0d is %0d", region.name, line, cols[line]));
+
+      // Cover every distinct failing cell with a listed line
+      foreach (region.cells[index]) begin
+        bit covered = 1'b0;
+        for (int line = 0; line < rows_used; line++)
+          if (rows[line] == region.cells[index][9:0])
+            covered = 1'b1;
+        for (int line = 0; line < cols_used; line++)
+          if (cols[line] == region.cells[index][19:10])
+            covered = 1'b1;
+        if (!covered)
+          fail($sformatf("region %s: repaired, but cell (%0d,%0d) is on no spare line", region.name,
+                         region.cells[index][9:0], region.cells[index][19:10]));
+      end
+    end
+  endtask
+
+  // Sequence helpers
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic send_region(Region region);
+    region.tag = next_tag;
+    next_tag = (next_tag + 1) % 64;
+    foreach (region.beats[index]) begin
+      logic [31:0] beat;
+      beat = region.beats[index];
+      beat[31:26] = 6'(region.tag);
+      beat[25] = index == region.beats.size() - 1;
+      source_beats.push_back(beat);
+      source_gaps.push_back(region.gaps[index]);
+    end
+    expected.push_back(region);
+  endtask
+
+  task automatic wait_sent(int limit_cycles = 200000);
+    int waited = 0;
+    while (source_beats.size() > 0 || flt_valid) begin
+      @(negedge clk_core);
+      if (++waited > limit_cycles)
+        fail($sformatf("%0d beats still unsent after %0d cycles", source_beats.size(), limit_cycles));
+    end
+  endtask
+
+  task automatic wait_results(int limit_cycles = 200000);
+    int waited = 0;
+    wait_sent(limit_cycles);
+    while (expected.size() > 0 || dut_rep_valid) begin
+      @(negedge clk_core);
+      if (++waited > limit_cycles)
+        fail($sformatf("%0d regions still without a result after %0d cycles", expected.size(), limit_cycles));
+    end
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic error);
+    int waited = 0;
+    @(negedge clk_apb);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge clk_apb);
+    apb_penable = 1'b1;
+    while (!dut_apb_pready) begin
+      @(negedge clk_apb);
+      if (++waited > 100)
+        fail($sformatf("apb_pready low for 100 cycles at address %03h", address));
+    end
+    read_data = dut_apb_prdata;
+    error = dut_apb_pslverr;
+    @(posedge clk_apb);
+    #(APB_PERIOD_NS / 4.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    logic error;
+    apb_access(1'b0, address, 32'd0, data, error);
+    if (error != expect_error)
+      fail($sformatf("read of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] read_data;
+    logic error;
+    apb_access(1'b1, address, data, read_data, error);
+    if (error != expect_error)
+      fail($sformatf("write of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+    if (read_data != 32'd0)
+      fail($sformatf("write of %03h returned read data %08h", address, read_data));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != value)
+      fail($sformatf("%s reads %08h, expected %08h", what, data, value));
+  endtask
+
+  // Write CONFIG and let it cross to the core before the next region
+  task automatic set_config(int rows, int cols);
+    wait_sent();
+    apb_write(ADDRESS_CONFIG, 32'((cols << 4) | rows));
+    config_rows = rows > 4 ? 4 : rows;
+    config_cols = cols > 4 ? 4 : cols;
+    core_cycles(48);
+  endtask
+
+  // Check the snapshot registers against what the bench has counted
+  task automatic check_counters();
+    logic [31:0] data;
+    core_cycles(80);
+    expect_register(ADDRESS_REGIONS, {16'(regions_unrepairable), 16'(regions_done)}, "REGIONS");
+    expect_register(ADDRESS_BEATS, 32'(beats_accepted), "BEATS");
+    expect_register(ADDRESS_LAST, last_header, "LAST");
+    apb_read(ADDRESS_STATUS, data);
+    if (data[1:0] != 2'd1 || data[2] != 1'b0)
+      fail($sformatf("STATUS %08h while idle, expected INTAKE with no region open", data));
+    if (int'(data[15:8]) != (regions_done % 255) + 1)
+      fail($sformatf("STATUS epoch %0d after %0d regions", data[15:8], regions_done));
+    $display("[%t] bench: counters match (%0d regions, %0d unrepairable, %0d beats)", $realtime, regions_done,
+             regions_unrepairable, beats_accepted);
+  endtask
+
+  // Forget what a core reset discards
+  task automatic drop_core_state();
+    source_beats.delete();
+    source_gaps.delete();
+    flt_valid = 1'b0;
+    source_accepted = 1'b0;
+    source_in_region = 1'b0;
+    expected.delete();
+    result_count = 0;
+    beats_accepted = 0;
+    regions_done = 0;
+    regions_unrepairable = 0;
+    last_header = 32'd0;
+    last_accepts.delete();
+    handoffs = 0;
+    wrap_watch = 1'b0;
+    rep_valid_seen = 1'b0;
+  endtask
+
+  // Pulse the core reset, releasing it in mid-cycle
+  task automatic core_reset(int hold_cycles);
+    @(negedge clk_core);
+    #1;
+    rst_core_n = 1'b0;
+    drop_core_state();
+    core_cycles(hold_cycles);
+    #1;
+    rst_core_n = 1'b1;
+    first_ready_cycle = core_cycle + 1026;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic apb_reset(int hold_cycles);
+    @(negedge clk_apb);
+    #1;
+    rst_apb_n = 1'b0;
+    repeat (hold_cycles) @(negedge clk_apb);
+    #1;
+    rst_apb_n = 1'b1;
+    config_rows = 4;
+    config_cols = 4;
+  endtask
+
+  task automatic wait_intake();
+    int waited = 0;
+    while (!(dut_flt_ready || flt_valid)) begin
+      @(negedge clk_core);
+      if (++waited > 5000)
+        fail("flt_ready never rose");
+    end
+  endtask
+
+  // Read regions from a case file, ending each at its last flag
+  Region       case_regions [$];
+  logic [39:0] case_words [0:1023];
+
+  task automatic load_cases(string file);
+    Region region;
+    int count = 0;
+    for (int index = 0; index < 1024; index++)
+      case_words[index] = '1;
+    $readmemh(file, case_words);
+    case_regions.delete();
+    region = new(file, config_rows, config_cols);
+    for (int index = 0; index < 1024 && case_words[index] != '1; index++) begin
+      region.add(int'(case_words[index][9:0]), int'(case_words[index][19:10]), int'(case_words[index][24:20]),
+                 int'(case_words[index][39:32]));
+      if (case_words[index][25]) begin
+        case_regions.push_back(region);
+        region = new(file, config_rows, config_cols);
+      end
+      count++;
+    end
+    if (case_regions.size() == 0)
+      fail({"no regions read from ", file});
+    $display("[%t] bench: %0d beats in %0d regions read from %s", $realtime, count, case_regions.size(), file);
+  endtask
+
+  // Region patterns
+
+  // Lone faults on distinct rows and columns
+  function automatic Region make_diagonal(int count, int row_base, int col_base, int step = 1);
+    Region region = new($sformatf("diagonal%0d", count), config_rows, config_cols);
+    for (int index = 0; index < count; index++)
+      region.add((row_base + index * step) % 1024, (col_base + index * step) % 1024);
+    if (count <= config_rows + config_cols) begin
+      region.expect_cause = 0;
+      region.expect_rows_used = count < config_rows ? count : config_rows;
+      region.expect_cols_used = count - region.expect_rows_used;
+    end else begin
+      region.expect_cause = 2;
+    end
+    region.expect_entries = 0;
+
+    // Drain, check, load, one search node and the sparse scan, or the abort path
+    if (source_idle_percent == 0 && sink_ready_percent >= 100 && !sink_hold_low) begin
+      if (count <= config_rows + config_cols)
+        region.expect_latency = 74;
+      else if (count == config_rows + config_cols + 1)
+        region.expect_latency = 7;
+      else if (count == config_rows + config_cols + 2)
+        region.expect_latency = 5;
+      else
+        region.expect_latency = 4;
+    end
+    return region;
+  endfunction
+
+  // Faults only on a few rows and columns that the spares can take
+  function automatic Region make_repairable(int max_faults, int window);
+    Region region = new("repairable", config_rows, config_cols);
+    int row_lines [$];
+    int col_lines [$];
+    int row_base = $urandom_range(1023);
+    int col_base = $urandom_range(1023);
+    int faults = $urandom_range(max_faults, 1);
+    int attempts = 0;
+
+    int row_count = $urandom_range(config_rows);
+    int col_count = $urandom_range(config_cols);
+
+    for (int line = 0; line < row_count; line++)
+      row_lines.push_back((row_base + $urandom_range(window - 1)) % 1024);
+    for (int line = 0; line < col_count; line++)
+      col_lines.push_back((col_base + $urandom_range(window - 1)) % 1024);
+    if (row_lines.size() == 0 && col_lines.size() == 0) begin
+      if (config_rows > 0)
+        row_lines.push_back(row_base);
+      else
+        col_lines.push_back(col_base);
+    end
+
+    while (region.cells.size() < faults && attempts < 4 * faults) begin
+      int row;
+      int col;
+      attempts++;
+      if (col_lines.size() == 0 || (row_lines.size() > 0 && $urandom_range(1) == 1)) begin
+        row = row_lines[$urandom_range(row_lines.size() - 1)];
+        col = (col_base + $urandom_range(window - 1)) % 1024;
+      end else begin
+        col = col_lines[$urandom_range(col_lines.size() - 1)];
+        row = (row_base + $urandom_range(window - 1)) % 1024;
+      end
+      if (!region.has(row, col))
+        region.add_word(row, col, $urandom_range(3) == 0 ? $urandom_range(4, 2) : 1);
+    end
+    region.expect_cause = (config_rows + config_cols > 0) ? 0 : UNREPAIRABLE;
+    return region;
+  endfunction
+
+  // Random cells in a small square, repeats allowed
+  function automatic Region make_scatter(int count, int window, bit repeats);
+    Region region = new("scatter", config_rows, config_cols);
+    int row_base = $urandom_range(1023);
+    int col_base = $urandom_range(1023);
+    for (int index = 0; index < count; index++) begin
+      int row = (row_base + $urandom_range(window - 1)) % 1024;
+      int col = (col_base + $urandom_range(window - 1)) % 1024;
+      if (!repeats && region.has(row, col))
+        continue;
+      region.add_word(row, col, $urandom_range(5) == 0 ? 2 : 1);
+    end
+    return region;
+  endfunction
+
+  // Allow a region in flight across a reset the full spares
+  function automatic Region make_loose(Region region);
+    region.spare_rows = 4;
+    region.spare_cols = 4;
+    return region;
+  endfunction
+
+  // Chain of cells sharing a row, then a column, then a row
+  function automatic Region make_staircase(int cells, int row_base, int col_base);
+    Region region = new($sformatf("staircase%0d", cells), config_rows, config_cols);
+    for (int index = 0; index < cells; index++)
+      region.add((row_base + index / 2) % 1024, (col_base + (index + 1) / 2) % 1024);
+    return region;
+  endfunction
+
+  // Test phases
+
+  task automatic start_up();
+    $display("[%t] phase: reset of both domains", $realtime);
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    repeat (4) @(negedge clk_apb);
+    checking = 1'b1;
+    @(negedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    first_ready_cycle = core_cycle + 1026;
+    ready_watch = 1'b1;
+    @(negedge clk_apb);
+    #1;
+    rst_apb_n = 1'b1;
+    $display("[%t] phase: table sweep", $realtime);
+    core_cycles(1030);
+  endtask
+
+  task automatic run_mix(int regions, bit random_config);
+    for (int index = 0; index < regions; index++) begin
+      Region region;
+      int choice = $urandom_range(99);
+      if (random_config && index % 8 == 0) begin
+        wait_sent();
+        set_config($urandom_range(4), $urandom_range(4));
+      end
+      if (choice < 40)
+        region = make_repairable(24, 12);
+      else if (choice < 55)
+        region = make_diagonal($urandom_range(config_rows + config_cols + 1, 1), $urandom_range(1023),
+                               $urandom_range(1023), 3);
+      else if (choice < 85)
+        region = make_scatter($urandom_range(30, 2), $urandom_range(16, 4), $urandom_range(3) == 0);
+      else if (choice < 95)
+        region = make_repairable(60, 32);
+      else
+        region = make_staircase($urandom_range(80, 6), $urandom_range(1023), $urandom_range(1023));
+      send_region(region);
+    end
+  endtask
+
+  task automatic test_workload();
+    real interval;
+    $display("[%t] phase: sustained workload", $realtime);
+    $display("FIGURE busy_start_ns %0d", $rtoi($realtime));
+    interval_sum = 0;
+    interval_count = 0;
+    run_mix(160, 1'b0);
+    wait_results();
+    $display("FIGURE busy_end_ns %0d", $rtoi($realtime));
+    interval = real'(interval_sum) / real'(interval_count);
+    $display("FIGURE fault_interval_cycles %0.3f", interval);
+    if (interval > 2.0)
+      fail($sformatf("mean fault interval %0.3f cycles exceeds 2", interval));
+    check_counters();
+
+    $display("[%t] phase: idle stretch", $realtime);
+    core_cycles(8);
+    $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+    core_cycles(400);
+    $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
+  endtask
+
+  task automatic test_random();
+    Region region;
+    $display("[%t] phase: causes 1, 4 and 5, and crossing must-repair lines", $realtime);
+    set_config(1, 4);
+    region = new("two must-repair rows", 1, 4);
+    for (int col = 0; col < 5; col++) begin
+      region.add(10, 100 + col);
+      region.add(20, 200 + col);
+    end
+    region.expect_cause = 1;
+    send_region(region);
+    wait_sent();
+    set_config(4, 4);
+    region = make_staircase(70, 300, 300);
+    region.expect_cause = 4;
+    region.expect_entries = 70;
+    send_region(region);
+    wait_sent();
+    set_config(2, 2);
+    region = make_staircase(9, 500, 600);
+    region.expect_cause = 5;
+    send_region(region);
+    region = make_staircase(7, 500, 600);
+    region.expect_cause = 0;
+    send_region(region);
+
+    // Share one fault between a must-repair row and a must-repair column
+    region = new("crossing must-repair lines", 2, 2);
+    region.add(10, 20);
+    region.add(10, 21);
+    region.add(10, 22);
+    region.add(11, 20);
+    region.add(12, 20);
+    region.add(40, 50);
+    region.expect_cause = 0;
+    region.expect_rows_used = 2;
+    region.expect_cols_used = 1;
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: random regions, configurations, gaps and backpressure", $realtime);
+    source_idle_percent = 20;
+    sink_ready_percent = 60;
+    run_mix(140, 1'b1);
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    $display("[%t] phase: random rep_ready", $realtime);
+    sink_ready_percent = 30;
+    for (int index = 0; index < 30; index++)
+      send_region(make_repairable(12, 10));
+    wait_results();
+
+    $display("[%t] phase: rep_ready held low while regions wait", $realtime);
+    sink_hold_low = 1'b1;
+    sink_ready_percent = 100;
+    for (int index = 0; index < 6; index++)
+      send_region(make_diagonal(3, 40 * index, 40 * index + 7));
+    core_cycles(600);
+    if (!dut_rep_valid || dut_flt_ready)
+      fail("output not stalled with rep_ready held low");
+    sink_hold_low = 1'b0;
+    wait_results();
+
+    $display("[%t] phase: ready toggling with stalls", $realtime);
+    sink_ready_percent = 50;
+    source_idle_percent = 30;
+    for (int index = 0; index < 20; index++) begin
+      send_region(make_scatter(12, 8, 1'b0));
+      if (index % 5 == 4) begin
+        sink_hold_low = 1'b1;
+        core_cycles(150);
+        sink_hold_low = 1'b0;
+      end
+    end
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_epoch_wrap();
+    Region region;
+    $display("[%t] phase: 300 short regions across the epoch wrap", $realtime);
+    for (int index = 0; index < 300; index++) begin
+      if (index % 50 == 0)
+        $display("[%t] bench: region %0d", $realtime, index);
+      if (index == 0 || index == 255) begin
+        region = new("stale lines", config_rows, config_cols);
+        region.add(77, 88);
+        region.add(77, 89);
+        region.add(78, 88);
+        region.expect_cause = 0;
+      end else if (index % 3 == 0) begin
+        region = make_diagonal(1, 77, 88);
+      end else begin
+        region = make_diagonal(2, index % 1024, (index * 7) % 1024);
+      end
+      send_region(region);
+      if (index % 20 == 19)
+        wait_sent();
+    end
+    wait_results();
+    if (wraps_seen != 1)
+      fail($sformatf("%0d epoch wraps seen, expected 1", wraps_seen));
+    check_counters();
+  endtask
+
+  task automatic test_dr1();
+    Region region;
+    $display("[%t] phase: DR1 f1 to f5 and five lone faults", $realtime);
+    for (int gap = 0; gap < 4; gap++) begin
+      load_cases("tests/cases/dr1_inflight.hex");
+      region = case_regions[0];
+      region.name = $sformatf("DR1 with f5 %0d cycles late", gap);
+      region.gaps[4] = gap;
+      region.expect_cause = 0;
+      send_region(region);
+    end
+
+    $display("[%t] phase: DR1 arrivals on a promoted line", $realtime);
+    for (int gap = 0; gap < 3; gap++) begin
+      region = new($sformatf("promoted line gap %0d", gap), config_rows, config_cols);
+      region.add(40, 40);
+      region.add(50, 50);
+      region.add(40, 50, 0, 4);
+      region.add(40, 60, 0, gap);
+      region.add(70, 40, 0, gap);
+      region.add(50, 70);
+      region.expect_cause = 0;
+      send_region(region);
+    end
+    wait_results();
+
+    $display("[%t] phase: DR1 lonely kill in each stage", $realtime);
+    for (int gap = 0; gap < 5; gap++) begin
+      region = new($sformatf("kill gap %0d", gap), config_rows, config_cols);
+      for (int index = 0; index < 4; index++) begin
+        region.add(200 + 20 * index, 300 + 20 * index, 0, 5);
+        region.add(200 + 20 * index, 301 + 20 * index, 0, gap);
+      end
+      region.add(900, 900);
+      region.expect_cause = 0;
+      send_region(region);
+    end
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_dr2();
+    Region region;
+    $display("[%t] phase: DR2 full wordline, full bitline, then two cells", $realtime);
+    region = new("wordline and bitline", config_rows, config_cols);
+    for (int col = 0; col < 1024; col++)
+      region.add(100, col);
+    for (int row = 0; row < 1024; row++)
+      if (row != 100)
+        region.add(row, 200);
+    region.add(7, 7);
+    region.add(7, 8);
+    region.expect_cause = 0;
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: DR2 region of more than 1,024 stored faults", $realtime);
+    region = new("entry store full", config_rows, config_cols);
+    for (int row = 0; row < 260; row++)
+      for (int offset = 0; offset < 4; offset++)
+        region.add(row, (row + offset) % 1024);
+    region.expect_cause = 3;
+    region.expect_entries = 1024;
+    send_region(region);
+    region = make_diagonal(4, 600, 610);
+    send_region(region);
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_dr3();
+    Region region;
+    $display("[%t] phase: DR3 five words failing on all 32 bits", $realtime);
+    region = new("multi-bit words", config_rows, config_cols);
+    for (int index = 1; index <= 5; index++)
+      region.add_word(10 * index, 10 * index, 32);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 1;
+    region.expect_entries = 0;
+    send_region(region);
+
+    $display("[%t] phase: DR3 repeat of a deferred cell", $realtime);
+    load_cases("tests/cases/dr3_repeats.hex");
+    region = case_regions[0];
+    region.name = "deferred repeat";
+    region.expect_cause = 0;
+    region.expect_rows_used = 3;
+    region.expect_entries = 0;
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: DR3 later repeat of a stored cell", $realtime);
+    set_config(2, 2);
+    load_cases("tests/cases/dr3_repeats.hex");
+    region = case_regions[1];
+    region.name = "stored repeat";
+    region.expect_cause = 0;
+    region.expect_rows_used = 2;
+    region.expect_cols_used = 2;
+    region.expect_entries = 3;
+    send_region(region);
+    region = case_regions[2];
+    region.name = "repeat costs a spare";
+    region.expect_cause = 0;
+    region.expect_rows_used = 1;
+    region.expect_cols_used = 1;
+    send_region(region);
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_dr4();
+    Region region;
+    real interval;
+    $display("[%t] phase: DR4 64-fault diagonal, then promotions", $realtime);
+    interval_sum = 0;
+    interval_count = 0;
+    region = new("diagonal 64 and 32 promoting arrivals", config_rows, config_cols);
+    for (int index = 0; index < 64; index++)
+      region.add(index, index);
+    for (int index = 0; index < 32; index++)
+      region.add(2 * index, 2 * index + 1);
+    region.expect_cause = 2;
+    region.expect_entries = 0;
+    send_region(region);
+    wait_results();
+    interval = real'(interval_sum) / real'(interval_count);
+    $display("[%t] bench: DR4 abort region fault interval %0.3f cycles", $realtime, interval);
+    if (interval > 2.0)
+      fail($sformatf("DR4 fault interval %0.3f cycles", interval));
+
+    $display("[%t] phase: DR4 eight deferred faults, each pair promoted", $realtime);
+    interval_sum = 0;
+    interval_count = 0;
+    region = new("diagonal 8 and 4 promoting arrivals", config_rows, config_cols);
+    for (int index = 0; index < 8; index++)
+      region.add(index, index);
+    for (int index = 0; index < 4; index++)
+      region.add(2 * index, 2 * index + 1);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 4;
+    region.expect_entries = 12;
+    send_region(region);
+    wait_results();
+    interval = real'(interval_sum) / real'(interval_count);
+    $display("[%t] bench: DR4 promotion region fault interval %0.3f cycles", $realtime, interval);
+    if (interval > 2.0)
+      fail($sformatf("DR4 fault interval %0.3f cycles", interval));
+    check_counters();
+  endtask
+
+  // Send a region whose result shows the spare counts in use
+  task automatic check_config_region(string why);
+    Region region;
+    if (config_rows + config_cols > 0) begin
+      region = make_diagonal(config_rows + config_cols, 400, 700, 5);
+      region.name = why;
+      send_region(region);
+    end
+    region = make_diagonal(config_rows + config_cols + 1, 401, 701, 5);
+    region.name = {why, ", one fault too many"};
+    send_region(region);
+    wait_results();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    Region region;
+    $display("[%t] phase: traffic, then CONFIG written twice", $realtime);
+    for (int index = 0; index < 10; index++)
+      send_region(make_repairable(16, 10));
+    wait_results();
+    apb_write(ADDRESS_CONFIG, 32'h0000_0011);
+    set_config(3, 2);
+
+    $display("[%t] phase: core reset in mid-intake after an even number of writes", $realtime);
+    for (int index = 0; index < 4; index++)
+      send_region(make_repairable(40, 16));
+    core_cycles(70);
+    core_reset(3);
+    flt_valid = 1'b1;
+    flt_data = {6'd9, 1'b1, 5'd0, 10'd5, 10'd5};
+    region = new("first beat after core reset", config_rows, config_cols);
+    region.tag = 9;
+    region.add(5, 5);
+    region.expect_cause = 0;
+    expected.push_back(region);
+    apb_read(ADDRESS_STATUS, data);
+    wait_results();
+    check_config_region("rows 3 columns 2 after core reset");
+    check_counters();
+
+    $display("[%t] phase: core reset during output after an odd number of writes", $realtime);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0034);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0013);
+    set_config(1, 2);
+    sink_hold_low = 1'b1;
+    for (int index = 0; index < 3; index++)
+      send_region(make_diagonal(2, 10 * index, 10 * index + 3));
+    core_cycles(300);
+    #1;
+    sink_hold_low = 1'b0;
+    core_cycles(2);
+    core_reset(5);
+    apb_read(ADDRESS_LAST, data);
+    wait_intake();
+    check_config_region("rows 1 columns 2 after core reset");
+    check_counters();
+
+    $display("[%t] phase: core reset in the sweep, then traffic", $realtime);
+    core_cycles(20);
+    core_reset(2);
+    core_cycles(500);
+    core_reset(1);
+    for (int index = 0; index < 8; index++)
+      send_region(make_repairable(20, 12));
+    wait_results();
+    check_config_region("rows 1 columns 2 after two resets");
+    check_counters();
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic error;
+    $display("[%t] phase: traffic, then CONFIG written twice", $realtime);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0021);
+    set_config(2, 3);
+    check_config_region("rows 2 columns 3");
+
+    $display("[%t] phase: APB reset in mid-traffic after an even number of writes", $realtime);
+    for (int index = 0; index < 6; index++)
+      send_region(make_loose(make_repairable(30, 12)));
+    core_cycles(40);
+    apb_reset(3);
+    apb_access(1'b0, ADDRESS_ID, 32'd0, data, error);
+    $display("[%t] bench: first access after APB reset read %08h", $realtime, data);
+    apb_read(ADDRESS_ID, data);
+    if (data != 32'h5241_0001)
+      fail($sformatf("ID reads %08h after APB reset", data));
+    expect_register(ADDRESS_CONFIG, 32'h0000_0044, "CONFIG after APB reset");
+    wait_results();
+    check_config_region("rows 4 columns 4 after APB reset");
+    check_counters();
+
+    $display("[%t] phase: APB reset during a region after an odd number of writes", $realtime);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0012);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0030);
+    set_config(1, 1);
+    check_config_region("rows 1 columns 1");
+    for (int index = 0; index < 6; index++)
+      send_region(make_loose(make_repairable(30, 12)));
+    core_cycles(25);
+    fork
+      apb_read(ADDRESS_BEATS, data);
+      begin
+        @(negedge clk_apb);
+        apb_reset(1);
+      end
+    join
+    apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error);
+    wait_results();
+    apb_write(ADDRESS_CONFIG, 32'h0000_0023);
+    config_rows = 3;
+    config_cols = 2;
+    core_cycles(10);
+    check_config_region("rows 3 columns 2 after APB reset");
+    check_counters();
+  endtask
+
+  task automatic test_dr6();
+    logic [31:0] data;
+    Region region;
+    $display("[%t] phase: DR6 register map", $realtime);
+    expect_register(ADDRESS_ID, 32'h5241_0001, "ID");
+    expect_register(ADDRESS_CONFIG, 32'h0000_0044, "CONFIG at reset");
+    expect_register(ADDRESS_STATUS, 32'h0000_0101, "STATUS while idle");
+    expect_register(12'h007, 32'h0000_0044, "CONFIG by an unaligned address");
+    apb_write(ADDRESS_ID, 32'hffff_ffff, 1'b1);
+    apb_write(ADDRESS_STATUS, 32'h0, 1'b1);
+    apb_write(ADDRESS_REGIONS, 32'h0, 1'b1);
+    apb_write(ADDRESS_BEATS, 32'h0, 1'b1);
+    apb_write(ADDRESS_LAST, 32'h0, 1'b1);
+    apb_write(12'h018, 32'h0, 1'b1);
+    apb_read(12'h018, data, 1'b1);
+    apb_read(12'hffc, data, 1'b1);
+    if (data != 32'd0)
+      fail("unmapped read returned data");
+    apb_write(ADDRESS_CONFIG, 32'hffff_ffff);
+    expect_register(ADDRESS_CONFIG, 32'h0000_0044, "CONFIG after writing all ones");
+    apb_write(ADDRESS_CONFIG, 32'h0000_0023);
+    expect_register(ADDRESS_CONFIG, 32'h0000_0023, "CONFIG");
+    apb_write(ADDRESS_CONFIG, 32'h0000_0000);
+    expect_register(ADDRESS_CONFIG, 32'h0000_0000, "CONFIG");
+    apb_write(ADDRESS_CONFIG, 32'h0000_0055);
+    expect_register(ADDRESS_CONFIG, 32'h0000_0044, "CONFIG after writing 0x55");
+    apb_write(ADDRESS_CONFIG, 32'h0000_0031);
+    expect_register(ADDRESS_CONFIG, 32'h0000_0031, "CONFIG");
+
+    $display("[%t] phase: DR6 configuration written while idle, then a region at once", $realtime);
+    core_cycles(300);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0003);
+    config_rows = 3;
+    config_cols = 0;
+    core_cycles(8);
+    check_config_region("rows 3 columns 0 written while idle");
+    core_cycles(300);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0040);
+    config_rows = 0;
+    config_cols = 4;
+    core_cycles(8);
+    check_config_region("rows 0 columns 4 written while idle");
+
+    $display("[%t] phase: DR6 configuration written and a region offered in the same cycle", $realtime);
+    core_cycles(300);
+    region = make_diagonal(4, 100, 200);
+    region.expect_cause = -1;
+    region.expect_rows_used = -1;
+    region.expect_cols_used = -1;
+    region.expect_latency = -1;
+    fork
+      apb_write(ADDRESS_CONFIG, 32'h0000_0022);
+      send_region(region);
+    join
+    config_rows = 2;
+    config_cols = 2;
+    wait_results();
+    check_config_region("rows 2 columns 2");
+
+    $display("[%t] phase: DR6 status read while idle", $realtime);
+    core_cycles(500);
+    check_counters();
+    apb_write(ADDRESS_CONFIG, 32'h0000_0000);
+    config_rows = 0;
+    config_cols = 0;
+    core_cycles(10);
+    region = make_diagonal(1, 5, 5);
+    send_region(region);
+    region = new("no spares", 0, 0);
+    region.add(7, 7);
+    region.add(7, 8);
+    region.expect_cause = UNREPAIRABLE;
+    send_region(region);
+    wait_results();
+    check_counters();
+  endtask
+
+  // Run the selected test
+
+  initial begin
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    #1;
+    $timeformat(-9, 1, " ns", 12);
+    $display("[%t] bench: test %s, seed %0d", $realtime, test_name, seed);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "epoch_wrap": test_epoch_wrap();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "dr1": test_dr1();
+      "dr2": test_dr2();
+      "dr3": test_dr3();
+      "dr4": test_dr4();
+      "dr6": test_dr6();
+      default: fail({"unknown test ", test_name});
+    endcase
+    core_cycles(20);
+    #2;
+    pass();
+  end
+
+  // Stop a hung run
+  initial begin
+    #5ms;
+    fail("watchdog: run did not finish in 5 ms of simulated time");
+  end
+
+endmodule
