@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements alone by reviewers who had no part in it, who worked concrete cases through
 it. Each finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of
 the plan added DR11 and DR12. R and C are the spare rows and spare columns, four each in the examples. The test column
-names the bench run (``+test=NAME``) or the flow run that covers the finding.
+names the bench run (``+test=NAME``) or the flow check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ names the bench run (``+test=NAME``) or the flow run that covers the finding.
      - serious
      - A four-phase request and acknowledge that returns to idle after a reset of either side, and a full resend after an
        APB reset and when the core leaves reset.
-     - ``dr5``, ``reset_core``, ``reset_apb``
+     - ``core_reset`` and ``apb_reset``, each after an even and an odd number of CONFIG writes
    * - DR6
      - With the crossings behind a unit clock gate that is off between regions, a configuration written while idle waits
        at an unclocked synchronizer, and a status read stalls.
@@ -62,7 +62,7 @@ names the bench run (``+test=NAME``) or the flow run that covers the finding.
        every core reset and epoch wrap.
      - moderate
      - ``flt_ready`` stays low for exactly 1,024 cycles.
-     - ``dr7``, ``epoch_wrap``
+     - ``epoch_wrap`` (300 regions, one wrap) and ``core_reset`` (a reset during the sweep), with the ``flt_ready`` timing checked in every run
    * - DR8
      - With 20 um channels round each macro, a 2,200 by 1,470 um core leaves 0.593 mm2 for 0.40 mm2 of cells (67%), and
        the mid channel shrinks to 64 um.

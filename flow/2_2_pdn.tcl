@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 # each 20 um strip of rows between an outer and an inner macro column.
 set strap_width 1.6
 set strap_spacing 1.8
-set strip_centres {}
+set macro_edges {}
 foreach inst $macros {
     set box [$inst getBBox]
     lappend macro_edges [list [$box xMin] [$box xMax]]

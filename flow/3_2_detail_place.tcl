@@ -19,13 +19,20 @@ proc report_place_timing {tag} {
 set global_timing [report_place_timing "after global placement"]
 
 # Buffer the ports and repair slew, capacitance and fanout
+# Gain buffering builds the reset and scan enable nets into trees. Without it
+# they became chains of 20 buffers that missed the reset recovery check.
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -buffer_gain 4.0
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Repair setup with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 10
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -428,7 +428,9 @@ module inlet_ra_model #(
     lines_col_count++;
   endfunction
 
-  // Work out the whole end sequence of a region that was not aborted
+  // Work out the whole end sequence of a region that was not aborted. The walk, load and search run at
+  // once when CHECK is reached and the end phase then only counts their cycles, because nothing at the
+  // ports can see them in between.
   task automatic finish_region(output int walk_cycles, output int search_nodes, output logic found,
                                output logic overflow, output logic [31:0] beat [0:3]);
     int spare_rows;

@@ -344,6 +344,7 @@ module ra_region_control (
   end
 
   // Collect must-repair lines at commit
+  // Each slot is written under its own compare, because Yosys drops a register write through a variable part-select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       must_repair_row_list <= '0;
@@ -357,11 +358,19 @@ module ra_region_control (
       must_repair_cols <= '0;
     end else if (!abort) begin
       if (must_repair_row_append) begin
-        must_repair_row_list[must_repair_rows[1:0] * 10 +: 10] <= commit_row;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (must_repair_rows[1:0] == 2'(slot)) begin
+            must_repair_row_list[slot * 10 +: 10] <= commit_row;
+          end
+        end
         must_repair_rows <= must_repair_rows + 3'd1;
       end
       if (must_repair_col_append) begin
-        must_repair_col_list[must_repair_cols[1:0] * 10 +: 10] <= commit_col;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (must_repair_cols[1:0] == 2'(slot)) begin
+            must_repair_col_list[slot * 10 +: 10] <= commit_col;
+          end
+        end
         must_repair_cols <= must_repair_cols + 3'd1;
       end
     end
@@ -384,10 +393,18 @@ module ra_region_control (
       sparse_cols <= '0;
     end else if ((end_step == END_SPARSE) && scan_valid) begin
       if (rows_taken < spare_rows) begin
-        sparse_row_list[sparse_rows[1:0] * 10 +: 10] <= scan_row;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (sparse_rows[1:0] == 2'(slot)) begin
+            sparse_row_list[slot * 10 +: 10] <= scan_row;
+          end
+        end
         sparse_rows <= sparse_rows + 3'd1;
       end else if (cols_taken < spare_cols) begin
-        sparse_col_list[sparse_cols[1:0] * 10 +: 10] <= scan_col;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (sparse_cols[1:0] == 2'(slot)) begin
+            sparse_col_list[slot * 10 +: 10] <= scan_col;
+          end
+        end
         sparse_cols <= sparse_cols + 3'd1;
       end
     end

@@ -42,39 +42,49 @@ module ra_search_engine #(
   endfunction
 
   // Matrix and line state
-  logic [M-1:0]       matrix [M];
-  logic [M-1:0]       row_covered;
-  logic [M-1:0]       col_covered;
-  logic [COUNT_W-1:0] row_live [M];
-  logic [COUNT_W-1:0] col_live [M];
+  logic [M-1:0]              matrix [M];
+  logic [M-1:0]              row_covered;
+  logic [M-1:0]              col_covered;
+  logic [COUNT_W-1:0]        row_live [M];
+  logic [COUNT_W-1:0]        col_live [M];
   logic signed [TOTAL_W+1:0] excess;
-  logic [9:0]         row_number [M];
-  logic [9:0]         col_number [M];
-  logic [M-1:0]       row_valid;
-  logic [M-1:0]       col_valid;
-  logic               overflow_flag;
+  logic [9:0]                row_number [M];
+  logic [9:0]                col_number [M];
+  logic [M-1:0]              row_valid;
+  logic [M-1:0]              col_valid;
+  logic                      overflow_flag;
+
+  // Load held for its cell check
+  logic                      staged_write;
+  logic                      staged_known;
+  logic [M-1:0]              staged_row_select;
+  logic [M-1:0]              staged_col_select;
 
   // Lines changed by the previous node
-  logic [COUNT_W-1:0] pending_row_amount;
-  logic [M-1:0]       pending_col_select;
-  logic               pending_row_add;
-  logic               pending_row_sub;
-  logic               pending_col_add;
-  logic               pending_col_sub;
-  logic               pending_col_line;
+  logic [COUNT_W-1:0]        pending_row_amount;
+  logic [M-1:0]              pending_col_select;
+  logic                      pending_row_add;
+  logic                      pending_row_sub;
+  logic                      pending_col_add;
+  logic                      pending_col_sub;
 
   // Search state
-  logic               busy;
-  logic               backtrack;
-  logic [3:0]         depth;
-  logic [DEPTH-1:0]   level_is_col;
-  logic [SLOT_W-1:0]  level_row [DEPTH];
-  logic [SLOT_W-1:0]  level_col [DEPTH];
-  logic [15:0]        node_count;
-  logic               first_node;
-  logic               found_flag;
+  logic                      busy;
+  logic                      backtrack;
+  logic                      first_node;
+  logic [3:0]                depth;
+  logic [DEPTH-1:0]          level_is_col;
+  logic [SLOT_W-1:0]         level_row [DEPTH];
+  logic [SLOT_W-1:0]         level_col [DEPTH];
+  logic [15:0]               node_count;
+  logic                      found_flag;
+  logic [2:0]                held_spare_rows;
+  logic [2:0]                held_spare_cols;
+  logic [2:0]                held_limit_rows;
+  logic [2:0]                held_limit_cols;
+  logic [6:0]                held_sparse_count;
 
-  // Load: match the cell against allocated lines
+  // Load: match the cell against the allocated lines
   logic [M-1:0] row_hit;
   logic [M-1:0] col_hit;
   logic [M-1:0] row_free;
@@ -83,7 +93,6 @@ module ra_search_engine #(
   logic         col_known;
   logic         load_overflow;
   logic         load_write;
-  logic         load_new;
   logic [M-1:0] load_row_select;
   logic [M-1:0] load_col_select;
 
@@ -105,29 +114,23 @@ module ra_search_engine #(
   assign load_row_select = row_known ? row_hit : row_free;
   assign load_col_select = col_known ? col_hit : col_free;
 
-  // Node: live cells of every row, and the first of each
-  logic         forward;
-  logic         backward;
-  logic [M-1:0] row_cells [M];
-  logic [M-1:0] row_first_cell [M];
-  logic [M-1:0] row_open;
-  logic [M-1:0] first_row;
-  logic         any_live;
+  // Node: mode
+  logic forward;
+  logic backward;
 
   assign forward = busy && !backtrack;
   assign backward = busy && backtrack;
+
+  // Node: first live cell of every row
+  logic [M-1:0] row_cells [M];
+  logic [M-1:0] row_first_cell [M];
 
   always_comb begin
     for (int slot = 0; slot < M; slot++) begin
       row_cells[slot] = matrix[slot] & ~col_covered;
       row_first_cell[slot] = lowest_one(row_cells[slot]);
-      row_open[slot] = forward && !row_covered[slot] && (|row_cells[slot]);
     end
   end
-
-  // Node: first live row
-  assign first_row = lowest_one(row_open);
-  assign any_live = |row_open;
 
   // Node: top of the stack, kept in level 0
   logic         stack_empty;
@@ -142,6 +145,47 @@ module ra_search_engine #(
       top_col_select[slot] = backward && !stack_empty && (level_col[0] == SLOT_W'(slot));
     end
   end
+
+  // Read one matrix column, for the staged load or for the previous node's column. Row counts are only read for the live
+  // total, so their step for that column waits a cycle and stays off the node path.
+  logic [M-1:0]       col_read;
+  logic [M-1:0]       col_bits;
+  logic [COUNT_W-1:0] row_live_now [M];
+
+  assign col_read = pending_col_select | staged_col_select;
+
+  always_comb begin
+    for (int slot = 0; slot < M; slot++) begin
+      col_bits[slot] = |(matrix[slot] & col_read);
+      row_live_now[slot] = row_live[slot];
+      if (col_bits[slot] && pending_col_sub) begin
+        row_live_now[slot] = row_live[slot] - 1'b1;
+      end else if (col_bits[slot] && pending_col_add) begin
+        row_live_now[slot] = row_live[slot] + 1'b1;
+      end
+    end
+  end
+
+  // Count a loaded cell unless it is already set
+  logic cell_present;
+  logic load_new;
+
+  assign cell_present = staged_known && |(col_bits & staged_row_select);
+  assign load_new = staged_write && !cell_present;
+
+  // Node: first live row
+  logic [M-1:0] row_open;
+  logic [M-1:0] first_row;
+  logic         any_live;
+
+  always_comb begin
+    for (int slot = 0; slot < M; slot++) begin
+      row_open[slot] = forward && !row_covered[slot] && (|row_cells[slot]);
+    end
+  end
+
+  assign first_row = lowest_one(row_open);
+  assign any_live = |row_open;
 
   // Read one matrix row
   logic [M-1:0] row_select;
@@ -162,10 +206,8 @@ module ra_search_engine #(
   end
 
   // Node: first live column of the first live row
-  logic [M-1:0]      first_col;
-  logic [M-1:0]      first_cell_column [M];
-  logic [SLOT_W-1:0] first_row_slot;
-  logic [SLOT_W-1:0] first_col_slot;
+  logic [M-1:0] first_col;
+  logic [M-1:0] first_cell_column [M];
 
   always_comb begin
     for (int row = 0; row < M; row++) begin
@@ -179,6 +221,9 @@ module ra_search_engine #(
   end
 
   // Encode both one-hot positions
+  logic [SLOT_W-1:0] first_row_slot;
+  logic [SLOT_W-1:0] first_col_slot;
+
   always_comb begin
     for (int bit_index = 0; bit_index < SLOT_W; bit_index++) begin
       logic [M-1:0] slots_with_bit;
@@ -190,34 +235,12 @@ module ra_search_engine #(
     end
   end
 
-  // Node: column select
+  // Node: column to cover or uncover
   logic [M-1:0] col_select;
 
   assign col_select = first_col | top_col_select;
 
-  // Read one matrix column, for the load check or for the previous node's column. Row counts are only read for the live
-  // total, so their step for that column can wait a cycle and stay off the node path.
-  logic [M-1:0]       col_read;
-  logic [M-1:0]       col_bits;
-  logic [COUNT_W-1:0] row_live_now [M];
-
-  assign col_read = pending_col_select | (col_hit & {M{load_valid}});
-
-  always_comb begin
-    for (int slot = 0; slot < M; slot++) begin
-      col_bits[slot] = |(matrix[slot] & col_read);
-      row_live_now[slot] = row_live[slot];
-      if (col_bits[slot] && pending_col_sub) begin
-        row_live_now[slot] = row_live[slot] - 1'b1;
-      end else if (col_bits[slot] && pending_col_add) begin
-        row_live_now[slot] = row_live[slot] + 1'b1;
-      end
-    end
-  end
-
-  assign load_new = load_write && !(row_known && col_known && |(col_bits & row_hit));
-
-  // Look up the live counts of the lines that change
+  // Look up the counts and line numbers of the lines that change
   logic [COUNT_W-1:0] row_amount;
   logic [COUNT_W-1:0] col_amount;
   logic [9:0]         row_line_number;
@@ -256,12 +279,12 @@ module ra_search_engine #(
   logic       can_col;
 
   assign lines_used = rows_used + cols_used;
-  assign lines_spare = spare_rows + spare_cols;
-  assign lines_needed = 8'(lines_used) + 8'(sparse_count);
+  assign lines_spare = held_spare_rows + held_spare_cols;
+  assign lines_needed = 8'(lines_used) + 8'(held_sparse_count);
   assign cover_fits = lines_needed <= 8'(lines_spare);
   assign room = lines_needed < 8'(lines_spare);
-  assign can_row = rows_used < spare_rows;
-  assign can_col = cols_used < spare_cols;
+  assign can_row = rows_used < held_spare_rows;
+  assign can_col = cols_used < held_spare_cols;
 
   // Node: prune test. The excess register holds live cells minus the capacity of the spares left, without the previous
   // node's changes, which are added here to keep the adders off the node path. Covering a row takes its live cells off
@@ -285,22 +308,24 @@ module ra_search_engine #(
     limit_change = '0;
     col_change = '0;
     if (pending_row_sub) begin
-      row_change = (TOTAL_W+2)'(limit_cols) - (TOTAL_W+2)'(pending_row_amount);
+      row_change = (TOTAL_W+2)'(held_limit_cols) - (TOTAL_W+2)'(pending_row_amount);
     end else if (pending_row_add) begin
-      row_change = (TOTAL_W+2)'(pending_row_amount) - (TOTAL_W+2)'(limit_cols);
+      row_change = (TOTAL_W+2)'(pending_row_amount) - (TOTAL_W+2)'(held_limit_cols);
     end
     if (pending_col_sub) begin
-      limit_change = (TOTAL_W+2)'(limit_rows);
+      limit_change = (TOTAL_W+2)'(held_limit_rows);
       col_change = -(TOTAL_W+2)'(col_amount);
     end else if (pending_col_add) begin
-      limit_change = -(TOTAL_W+2)'(limit_rows);
+      limit_change = -(TOTAL_W+2)'(held_limit_rows);
       col_change = (TOTAL_W+2)'(col_amount);
     end
   end
 
+  // Widen before multiplying, so that four by four cannot wrap in a 3-bit product
+  assign capacity_start = (TOTAL_W+2)'(held_spare_rows) * (TOTAL_W+2)'(held_limit_cols)
+                        + (TOTAL_W+2)'(held_spare_cols) * (TOTAL_W+2)'(held_limit_rows);
   assign excess_base = first_node ? excess - capacity_start : excess + row_change + limit_change;
   assign excess_now = excess_base + col_change;
-  assign capacity_start = (TOTAL_W+2)'(spare_rows * limit_cols) + (TOTAL_W+2)'(spare_cols * limit_rows);
 
   // Compare the late column count with the early excess in a narrow compare
   assign excess_small = (excess_base > -(TOTAL_W+2)'(2 ** COUNT_W)) && (excess_base < (TOTAL_W+2)'(2 ** COUNT_W));
@@ -351,7 +376,7 @@ module ra_search_engine #(
   assign row_uncover = back_switch || back_row_pop;
   assign col_cover = push_col || back_switch;
   assign col_uncover = back_col_pop;
-  assign col_step = (load_col_select & {M{load_new}}) | (row_bits & {M{row_cover || row_uncover}});
+  assign col_step = (staged_col_select & {M{load_new}}) | (row_bits & {M{row_cover || row_uncover}});
 
   // Matrix, line tables and line counts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,6 +390,10 @@ module ra_search_engine #(
       end
       row_valid <= '0;
       col_valid <= '0;
+      staged_write <= 1'b0;
+      staged_known <= 1'b0;
+      staged_row_select <= '0;
+      staged_col_select <= '0;
       row_covered <= '0;
       col_covered <= '0;
       excess <= '0;
@@ -379,6 +408,10 @@ module ra_search_engine #(
       end
       row_valid <= '0;
       col_valid <= '0;
+      staged_write <= 1'b0;
+      staged_known <= 1'b0;
+      staged_row_select <= '0;
+      staged_col_select <= '0;
       row_covered <= '0;
       col_covered <= '0;
       excess <= '0;
@@ -388,14 +421,13 @@ module ra_search_engine #(
         overflow_flag <= 1'b1;
       end
 
-      // Allocate slots and set the cell
+      // Allocate slots at once, so that the next load matches them
       if (load_write) begin
         row_valid <= row_valid | load_row_select;
         col_valid <= col_valid | load_col_select;
         for (int slot = 0; slot < M; slot++) begin
           if (load_row_select[slot]) begin
             row_number[slot] <= load_row;
-            matrix[slot] <= matrix[slot] | load_col_select;
           end
           if (load_col_select[slot]) begin
             col_number[slot] <= load_col;
@@ -403,9 +435,20 @@ module ra_search_engine #(
         end
       end
 
-      // Count a new cell, or step the lines that cross a covered or uncovered line
+      // Set the cell a cycle later
+      staged_write <= load_write;
+      staged_known <= row_known && col_known;
+      staged_row_select <= load_write ? load_row_select : '0;
+      staged_col_select <= load_write ? load_col_select : '0;
       for (int slot = 0; slot < M; slot++) begin
-        if (load_new && load_row_select[slot]) begin
+        if (staged_row_select[slot]) begin
+          matrix[slot] <= matrix[slot] | staged_col_select;
+        end
+      end
+
+      // Count a new cell, or step the counts of the lines that cross a covered or uncovered line
+      for (int slot = 0; slot < M; slot++) begin
+        if (load_new && staged_row_select[slot]) begin
           row_live[slot] <= row_live[slot] + 1'b1;
         end else begin
           row_live[slot] <= row_live_now[slot];
@@ -440,6 +483,7 @@ module ra_search_engine #(
     if (!rst_n) begin
       busy <= 1'b0;
       backtrack <= 1'b0;
+      first_node <= 1'b0;
       depth <= '0;
       level_is_col <= '0;
       for (int level = 0; level < DEPTH; level++) begin
@@ -452,17 +496,21 @@ module ra_search_engine #(
       pending_row_sub <= 1'b0;
       pending_col_add <= 1'b0;
       pending_col_sub <= 1'b0;
-      pending_col_line <= 1'b0;
       rows_used <= '0;
       cols_used <= '0;
       row_line <= '0;
       col_line <= '0;
       node_count <= '0;
-      first_node <= 1'b0;
       found_flag <= 1'b0;
+      held_spare_rows <= '0;
+      held_spare_cols <= '0;
+      held_limit_rows <= '0;
+      held_limit_cols <= '0;
+      held_sparse_count <= '0;
     end else if (clear) begin
       busy <= 1'b0;
       backtrack <= 1'b0;
+      first_node <= 1'b0;
       depth <= '0;
       level_is_col <= '0;
       for (int level = 0; level < DEPTH; level++) begin
@@ -475,23 +523,31 @@ module ra_search_engine #(
       pending_row_sub <= 1'b0;
       pending_col_add <= 1'b0;
       pending_col_sub <= 1'b0;
-      pending_col_line <= 1'b0;
       rows_used <= '0;
       cols_used <= '0;
       row_line <= '0;
       col_line <= '0;
       node_count <= '0;
-      first_node <= 1'b0;
       found_flag <= 1'b0;
     end else begin
-      // Start unless the load overflowed
-      if (start && !overflow_flag && !load_overflow) begin
+      // Start unless the load overflowed. The last load must come a cycle before the start, because its cell is set a
+      // cycle later.
+      if (start && !overflow_flag) begin
         busy <= 1'b1;
       end else if (done) begin
         busy <= 1'b0;
       end
 
       first_node <= start;
+
+      // Hold the budget for the whole search
+      if (start) begin
+        held_spare_rows <= spare_rows;
+        held_spare_cols <= spare_cols;
+        held_limit_rows <= limit_rows;
+        held_limit_cols <= limit_cols;
+        held_sparse_count <= sparse_count;
+      end
 
       if (busy && node_count != 16'hffff) begin
         node_count <= node_count + 1'b1;
@@ -515,7 +571,6 @@ module ra_search_engine #(
         pending_row_sub <= row_cover;
         pending_col_add <= col_uncover;
         pending_col_sub <= col_cover;
-        pending_col_line <= col_cover;
       end
 
       // Push the first live cell
@@ -566,7 +621,7 @@ module ra_search_engine #(
       end else if (row_uncover) begin
         row_line[2'(rows_used - 3'd1)] <= '0;
       end
-      if (pending_col_line) begin
+      if (pending_col_sub) begin
         col_line[2'(cols_used - 3'd1)] <= col_line_number;
       end else if (col_uncover) begin
         col_line[2'(cols_used - 3'd1)] <= '0;

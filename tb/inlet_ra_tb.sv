@@ -821,7 +821,7 @@ module inlet_ra_tb;
     return region;
   endfunction
 
-  // Allow a region in flight across a reset the full spares
+  // Judge a region that may start on either configuration by the full spares
   function automatic Region make_loose(Region region);
     region.spare_rows = 4;
     region.spare_cols = 4;
