@@ -3,8 +3,7 @@
 package require json
 source flow/macros.tcl
 
-set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
-set channel [open $design_file]
+set channel [open design.json]
 set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]

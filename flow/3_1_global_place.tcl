@@ -53,17 +53,24 @@ foreach inst [$block getInsts] {
     set domain($inst) $root
 }
 
-# First stage of a synchronizer, whose data comes from the other clock
-proc samples_other_clock {inst} {
-    set net [[$inst findITerm D] getNet]
-    foreach iterm [$net getITerms] {
+# First stage of a synchronizer: its data comes straight from a register of
+# the other clock, and it drives the data input of the next register
+proc synchronizer_first_stage {inst} {
+    set foreign 0
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
         set driver [$iterm getInst]
         if {[$iterm isOutputSignal] && [info exists ::domain($driver)]
             && $::domain($driver) ne $::domain($inst)} {
-            return 1
+            set foreign 1
         }
     }
-    return 0
+    set second_stage 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+            set second_stage 1
+        }
+    }
+    return [expr {$foreign && $second_stage}]
 }
 
 # Order flops in a snake of 60 um columns, west to east
@@ -97,9 +104,12 @@ proc port_net {name} {
 # A chain never ends on a synchronizer's first stage, because its capture
 # of the other clock would reach scan_out untimed.
 proc stitch {index chain} {
-    if {[samples_other_clock [lindex $chain end]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+        if {![synchronizer_first_stage [lindex $chain $last]]} {
+            break
+        }
     }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     set previous [port_net scan_in\[$index\]]
     foreach inst $chain {
         [$inst findITerm SCD] connect $previous

@@ -295,17 +295,25 @@ proc reaches_port {net name} {
     return 0
 }
 
-# First stage of a synchronizer, whose data comes from the other clock
-proc samples_other_clock {inst} {
+# First stage of a synchronizer: its data comes straight from a register of
+# the other clock, and it drives the data input of the next register
+proc synchronizer_first_stage {inst} {
     set own [clock_root [[$inst findITerm CLK] getNet]]
+    set foreign 0
     foreach iterm [[[$inst findITerm D] getNet] getITerms] {
         set driver [$iterm getInst]
         if {[$iterm isOutputSignal] && [[$driver getMaster] isSequential]
             && [clock_root [[$driver findITerm CLK] getNet]] ne $own} {
-            return 1
+            set foreign 1
         }
     }
-    return 0
+    set second_stage 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+            set second_stage 1
+        }
+    }
+    return [expr {$foreign && $second_stage}]
 }
 
 set chained 0
@@ -325,7 +333,7 @@ for {set index 0} {$index < 8} {incr index} {
     incr chained $length
     lappend chain_clocks [join [dict keys $clocks]]
     set to_port [expr {$last ne "" && [reaches_port $net "scan_out\[$index\]"]}]
-    set safe_end [expr {$last ne "" && ![samples_other_clock $last]}]
+    set safe_end [expr {$last ne "" && ![synchronizer_first_stage $last]}]
     check {$length > 0 && [dict size $clocks] == 1 && $to_port && $safe_end} \
         "chain $index: $length flops on [join [dict keys $clocks] {, }], ends at scan_out\[$index\] $to_port, not on a synchronizer $safe_end"
 }

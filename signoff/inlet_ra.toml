@@ -29,3 +29,31 @@ reason = "scan chains are stitched after placement, so the RTL ties scan_out low
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_req", "u_apb_regs.config_ack", "u_region_control.core_alive", "u_apb_regs.status_req", "u_apb_regs.status_ack"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, each into a two-flop ra_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_send", "u_apb_regs.status_snap"]
+reason = "hold registers that stay still while their request is high, and are loaded on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through ra_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers during scan shift, so the resets reach the registers directly"
+
+# SRAM input pins whose Liberty asks for 0.04 ns
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask pins that no standard cell meets; the SDC holds them to the 0.5 ns that the view gives its other inputs"

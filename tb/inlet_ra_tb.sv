@@ -675,12 +675,30 @@ module inlet_ra_tb;
     rep_valid_seen = 1'b0;
   endtask
 
+  // Check that a domain's ports close as soon as its reset is asserted, before any clock edge
+  task automatic check_ports_closed(bit core);
+    #1;
+    if (core && (dut_flt_ready !== 1'b0 || dut_rep_valid !== 1'b0 || dut_rep_data !== 32'd0))
+      fail($sformatf("core ports open 1 ns into core reset: flt_ready %b rep_valid %b rep_data %08h", dut_flt_ready,
+                     dut_rep_valid, dut_rep_data));
+    if (core && (model_flt_ready !== 1'b0 || model_rep_valid !== 1'b0 || model_rep_data !== 32'd0))
+      fail("model core ports open 1 ns into core reset");
+    if (!core && (dut_apb_pready !== 1'b0 || dut_apb_prdata !== 32'd0 || dut_apb_pslverr !== 1'b0))
+      fail($sformatf("APB ports open 1 ns into APB reset: pready %b prdata %08h pslverr %b", dut_apb_pready,
+                     dut_apb_prdata, dut_apb_pslverr));
+    if (!core && (model_apb_pready !== 1'b0 || model_apb_prdata !== 32'd0 || model_apb_pslverr !== 1'b0))
+      fail("model APB ports open 1 ns into APB reset");
+  endtask
+
   // Pulse the core reset, releasing it in mid-cycle
-  task automatic core_reset(int hold_cycles);
+  task automatic core_reset(int hold_cycles, bit when_ready = 1'b0);
     @(negedge clk_core);
+    while (when_ready && !dut_flt_ready)
+      @(negedge clk_core);
     #1;
     rst_core_n = 1'b0;
     drop_core_state();
+    check_ports_closed(1'b1);
     core_cycles(hold_cycles);
     #1;
     rst_core_n = 1'b1;
@@ -692,6 +710,7 @@ module inlet_ra_tb;
     @(negedge clk_apb);
     #1;
     rst_apb_n = 1'b0;
+    check_ports_closed(1'b0);
     repeat (hold_cycles) @(negedge clk_apb);
     #1;
     rst_apb_n = 1'b1;
@@ -836,6 +855,56 @@ module inlet_ra_tb;
     return region;
   endfunction
 
+  // Eight rows of four cells on 32 columns, then four rows that revisit the columns of slots 16 to 31. Every column
+  // number has bit 3 set, so a load that misses a known column overflows the matrix instead of ending in the search.
+  function automatic Region make_wide();
+    Region region = new("32 columns", config_rows, config_cols);
+    for (int row = 0; row < 8; row++)
+      for (int index = 0; index < 4; index++)
+        region.add(100 + 3 * row, 16 * (4 * row + index) + 8, 0, 6);
+    for (int row = 0; row < 4; row++)
+      for (int index = 0; index < 4; index++)
+        region.add(200 + row, 16 * (4 * (row + 4) + index) + 8, 0, 6);
+    region.expect_cause = 5;
+    region.expect_entries = 48;
+    return region;
+  endfunction
+
+  // Eleven rows that three columns clear, so that row 40 in slot 11 is the first live row of a deep node. Covering it
+  // leaves more live cells than the spares hold, so the search must prune there.
+  function automatic Region make_late_row();
+    Region region = new("row slot 11", config_rows, config_cols);
+    for (int index = 0; index < 4; index++)
+      region.add(10 + index, 500, 0, 6);
+    for (int index = 0; index < 4; index++)
+      region.add(20 + index, 501, 0, 6);
+    for (int index = 0; index < 3; index++)
+      region.add(30 + index, 502, 0, 6);
+    region.add(40, 502, 0, 6);
+    region.add(40, 600, 0, 6);
+    for (int index = 0; index < 19; index++)
+      region.add(41 + index / 2, 700 + (index + 1) / 2, 0, 6);
+    region.expect_cause = 5;
+    region.expect_entries = 32;
+    return region;
+  endfunction
+
+  // Four rows of three cells take the spare rows and column slots 0 to 11, so the search covers columns from slot 12
+  function automatic Region make_late_columns();
+    Region region = new("column slots 12 and 13", config_rows, config_cols);
+    for (int row = 0; row < 4; row++)
+      for (int index = 0; index < 3; index++)
+        region.add(60 + row, 800 + 3 * row + index, 0, 6);
+    region.add(70, 850, 0, 6);
+    region.add(70, 851, 0, 6);
+    region.add(71, 851, 0, 6);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 2;
+    region.expect_entries = 15;
+    return region;
+  endfunction
+
   // Test phases
 
   task automatic start_up();
@@ -939,6 +1008,13 @@ module inlet_ra_tb;
     region.expect_rows_used = 2;
     region.expect_cols_used = 1;
     send_region(region);
+    wait_results();
+
+    $display("[%t] phase: searches over 32 columns, a late row slot and late column slots", $realtime);
+    set_config(4, 4);
+    send_region(make_wide());
+    send_region(make_late_row());
+    send_region(make_late_columns());
     wait_results();
 
     $display("[%t] phase: random regions, configurations, gaps and backpressure", $realtime);
@@ -1076,6 +1152,21 @@ module inlet_ra_tb;
     region = make_diagonal(4, 600, 610);
     send_region(region);
     wait_results();
+
+    // The grid stores entries 0 to 127, so every list link of the must-repair lines has bit 7 set
+    $display("[%t] phase: DR2 must-repair row and column walked above entry 127", $realtime);
+    region = new("walk above entry 127", config_rows, config_cols);
+    for (int row = 0; row < 32; row++)
+      for (int offset = 0; offset < 4; offset++)
+        region.add(300 + row, 600 + (row + offset) % 32);
+    for (int col = 0; col < 5; col++)
+      region.add(900, 950 + col, 0, 6);
+    for (int row = 0; row < 5; row++)
+      region.add(910 + row, 960, 0, 6);
+    region.expect_cause = 5;
+    region.expect_entries = 138;
+    send_region(region);
+    wait_results();
     check_counters();
   endtask
 
@@ -1186,11 +1277,11 @@ module inlet_ra_tb;
     apb_write(ADDRESS_CONFIG, 32'h0000_0011);
     set_config(3, 2);
 
-    $display("[%t] phase: core reset in mid-intake after an even number of writes", $realtime);
+    $display("[%t] phase: core reset in mid-intake with flt_ready high, after an even number of writes", $realtime);
     for (int index = 0; index < 4; index++)
       send_region(make_repairable(40, 16));
     core_cycles(70);
-    core_reset(3);
+    core_reset(3, 1'b1);
     flt_valid = 1'b1;
     flt_data = {6'd9, 1'b1, 5'd0, 10'd5, 10'd5};
     region = new("first beat after core reset", config_rows, config_cols);
@@ -1354,6 +1445,22 @@ module inlet_ra_tb;
     region.expect_cause = UNREPAIRABLE;
     send_region(region);
     wait_results();
+
+    // One fault takes a row under the first write and a column under the second, so each result shows which landed
+    $display("[%t] phase: DR6 two configuration writes closer than the handshake", $realtime);
+    for (int delay = 0; delay < 24; delay++) begin
+      apb_write(ADDRESS_CONFIG, 32'h0000_0001);
+      apb_write(ADDRESS_CONFIG, 32'h0000_0010);
+      core_cycles(delay);
+      region = new($sformatf("one fault %0d cycles after two writes", delay), 1, 1);
+      region.add(300 + delay, 400 + delay);
+      region.expect_cause = 0;
+      send_region(region);
+      wait_results();
+    end
+    config_rows = 0;
+    config_cols = 1;
+    check_config_region("rows 0 columns 1 after the close writes");
     check_counters();
   endtask
 
