@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone by reviewers who had no part in it, who worked concrete cases through
-it. Each finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of
-the plan added DR11 and DR12. R and C are the spare rows and spare columns, four each in the examples. The test column
-names the bench run (``+test=NAME``) or the flow check that covers the finding.
+The plan was reviewed against the requirements alone, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each
+finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of the plan
+added DR11 and DR12, and the mutant runs showed DR13. R and C are the spare rows and spare columns, four each in the
+examples. The last column names the bench run (``+test=NAME``) or the flow check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +98,10 @@ names the bench run (``+test=NAME``) or the flow check that covers the finding.
      - The channels between outer and inner macro columns are 60 um, with a 20 um strip of powered rows between the
        halos, and the outer read ports face them. The width comes from the spine.
      - Floorplan check (read pin sides) and the capacitance check of the sign-off run
+   * - DR13
+     - A region aborts as soon as it has more than R + C lonely faults, lowest free entry first, so at most eight of the
+       64 deferral entries are ever written. Entries 8 to 63, with their row and column compares, never hold a fault.
+     - minor
+     - None. The 64 entries are a requirement, and the abort is what keeps the insertion queue short (DR4). The unused
+       entries cost area and leakage but no function, and their mutants survive.
+     - Mutant run, survivors 3, 16 and 18
