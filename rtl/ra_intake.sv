@@ -32,6 +32,7 @@ module ra_intake (
   logic [9:0] previous_row;
   logic [9:0] previous_col;
   logic       merge;
+  logic       ir_capture;
   logic       ir_load;
 
   // Decode beat fields
@@ -66,7 +67,9 @@ module ra_intake (
   end
 
   // Load the intake register
-  assign ir_load = accept && !merge && !aborted && !flush;
+  // Only the valid flag waits for flush, which comes late from the commit stage.
+  assign ir_capture = accept && !merge && !aborted;
+  assign ir_load = ir_capture && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +84,7 @@ module ra_intake (
       ir_row <= '0;
       ir_col <= '0;
       ir_io <= '0;
-    end else if (ir_load) begin
+    end else if (ir_capture) begin
       ir_row <= beat_row;
       ir_col <= beat_col;
       ir_io <= beat_io;

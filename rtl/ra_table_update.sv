@@ -127,6 +127,7 @@ module ra_table_update (
   logic        kill_s2;
   logic        kill_s3;
 
+  logic        bypass_write;
   logic        row_from_s3;
   logic        row_from_s4;
   logic        col_from_s3;
@@ -160,9 +161,11 @@ module ra_table_update (
   logic        store_full;
   logic        insert_write;
   logic        lonely_over;
+  logic        row_limit_reached;
+  logic        col_limit_reached;
   logic        row_list_full;
   logic        col_list_full;
-  logic        must_repair_overflow;
+  logic        insert_abort;
   logic [9:0]  new_index;
   logic [31:0] row_word;
   logic [31:0] col_word;
@@ -215,9 +218,12 @@ module ra_table_update (
   end
 
   // Bypass writes the array has not finished
-  assign row_from_s3 = insert_write && (s3_row == s2_row);
+  // The S3 select leaves out kill_s3. A fault decided LONELY shares no line with the fault behind it, because that
+  // fault's lookup would have killed the decision in S2.
+  assign bypass_write = s3_valid && !s3_lonely && !drop && !store_full;
+  assign row_from_s3 = bypass_write && (s3_row == s2_row);
   assign row_from_s4 = s4_row_write && (s4_row_address == s2_row);
-  assign col_from_s3 = insert_write && (s3_col == s2_col);
+  assign col_from_s3 = bypass_write && (s3_col == s2_col);
   assign col_from_s4 = s4_col_write && (s4_col_address == s2_col);
 
   // Check the epoch and count up beside the bypass mux, so that only the final select follows the read data
@@ -338,32 +344,35 @@ module ra_table_update (
   end
 
   // Choose the action
+  // kill_s3 comes from this cycle's lookup and arrives last. It only selects between the two outcomes of a fault
+  // decided LONELY, which has both counts at 1 and is never dropped.
   assign drop_limit = (s3_row_count > ({1'b0, spare_cols} + 4'd1))
                       || (s3_col_count > ({1'b0, spare_rows} + 4'd1));
   assign drop = (!s3_promoted && s3_repeat) || drop_limit;
+  assign insert_action = s3_valid && (s3_lonely ? kill_s3 : !drop);
   assign lonely_action = s3_valid && s3_lonely && !kill_s3;
-  assign insert_action = s3_valid && !drop && !lonely_action;
 
   // Check the limits of this region
   assign store_full = entry_count[10];
-  assign insert_write = insert_action && !store_full;
-  assign lonely_over = {1'b0, lonely_count} >= ({2'b0, spare_rows} + {2'b0, spare_cols});
-  assign must_repair_row_append = insert_write && (s3_row_count == ({1'b0, spare_cols} + 4'd1));
-  assign must_repair_col_append = insert_write && (s3_col_count == ({1'b0, spare_rows} + 4'd1));
+  assign row_limit_reached = s3_row_count == ({1'b0, spare_cols} + 4'd1);
+  assign col_limit_reached = s3_col_count == ({1'b0, spare_rows} + 4'd1);
   assign row_list_full = must_repair_rows == spare_rows;
   assign col_list_full = must_repair_cols == spare_cols;
-  assign must_repair_overflow = (must_repair_row_append && row_list_full)
-                                || (must_repair_col_append && col_list_full);
+  assign insert_abort = store_full
+                        || (row_limit_reached && row_list_full)
+                        || (col_limit_reached && col_list_full);
+  assign insert_write = insert_action && !store_full;
+  assign lonely_over = {1'b0, lonely_count} >= ({2'b0, spare_rows} + {2'b0, spare_cols});
+  assign must_repair_row_append = insert_write && row_limit_reached;
+  assign must_repair_col_append = insert_write && col_limit_reached;
 
-  assign abort = (insert_action && store_full)
-                 || must_repair_overflow
-                 || (lonely_action && lonely_over);
+  assign abort = (insert_action && insert_abort) || (lonely_action && lonely_over);
 
   always_comb begin
-    if (insert_action && store_full) begin
-      abort_cause = 3'd3;
-    end else if (lonely_action) begin
+    if (lonely_action) begin
       abort_cause = 3'd2;
+    end else if (store_full) begin
+      abort_cause = 3'd3;
     end else begin
       abort_cause = 3'd1;
     end
@@ -382,12 +391,12 @@ module ra_table_update (
   assign commit_io = s3_io;
   assign commit_row_head = s3_row_head;
   assign commit_col_head = s3_col_head;
-  assign commit_promote = insert_write && !abort;
+  assign commit_promote = insert_action && !insert_abort;
   assign commit_row_candidate_valid = s3_row_candidate_valid;
   assign commit_row_candidate_index = s3_row_candidate_index;
   assign commit_col_candidate_valid = s3_col_candidate_valid;
   assign commit_col_candidate_index = s3_col_candidate_index;
-  assign commit_free = s3_valid && s3_promoted && !abort;
+  assign commit_free = s3_valid && s3_promoted && (drop || !insert_abort);
   assign commit_free_index = s3_index;
 
   // Count lonely faults
@@ -418,7 +427,7 @@ module ra_table_update (
       s4_row_word <= '0;
       s4_col_address <= '0;
       s4_col_word <= '0;
-    end else if (insert_write) begin
+    end else if (s3_valid) begin
       s4_row_address <= s3_row;
       s4_row_word <= row_word[23:0];
       s4_col_address <= s3_col;
