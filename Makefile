@@ -6,11 +6,12 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/inlet_ra.toml
 THREADS ?= 8
 
-.PHONY: all test bench signoff signoff-early clean help
+.PHONY: all test bench signoff signoff-early xcheck own-checks clean
 
 all: test
 
 include flow/flow.mk
+-include scripts/scripts.mk
 
 # Run the checks that every landing must pass
 test:
@@ -22,6 +23,8 @@ test:
 	$(MAKE) check-floorplan
 	@echo "== sign-off early checks on the placed database"
 	signoff run $(CONFIG) --early build/flow/3_place.odb
+	@echo "== four-state reset simulation"
+	$(MAKE) xcheck
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
@@ -29,9 +32,20 @@ bench:
 signoff-early:
 	signoff run $(CONFIG) --early build/flow/3_place.odb
 
+# Four-state reset simulation
+xcheck:
+	bash scripts/xcheck.sh
+
+# The project's own checks beside the sign-off command
+own-checks: xcheck check-floorplan scan-shift idle-power clock-report
+
 # Rebuild every stage from a clean checkout and run the full sign-off
+# A failing sign-off still runs the own checks, and the target then fails.
 signoff: finish
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k own-checks CHECK_ODB=build/flow/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

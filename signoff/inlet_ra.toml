@@ -57,3 +57,9 @@ reason = "test_mode bypasses the reset synchronizers during scan shift, so the r
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask pins that no standard cell meets; the SDC holds them to 1.5 ns, the standard cells' own limit, and the view's setup and hold tables do not vary with slew"
+
+# The project's own checks, each seen to fail on a bad input
+[[fault]]
+patch = "tests/faults/xcheck_unreset_valid.patch"
+command = "bash scripts/xcheck.sh"
+says = "XCHECK FAIL"
