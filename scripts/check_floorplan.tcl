@@ -125,7 +125,57 @@ set spine [expr {[lindex $column_x 2] - [lindex $column_x 1] - $width}]
 set mid_channel [expr {[lindex $row_y 1] - [lindex $row_y 0] - $height}]
 check {abs($west_channel - 60.0) < 1.0 && abs($east_channel - 60.0) < 1.0} \
     [format "outer channels %.2f and %.2f um" $west_channel $east_channel]
-check {$mid_channel >= 100.0} [format "mid channel %.2f um" $mid_channel]
+
+# Mid channel floor from the nets that pass an inner column
+# An inner column blocks met1 to met3 over its full height, so a net with
+# pins on both sides of it runs through the mid channel or through the gaps
+# between the column and the die edge. Those runs are horizontal, on met1 and
+# met3 at their track pitches, less the share that global routing reserves
+# on each layer for pin access (45% and 10%).
+set reserve {met1 0.45 met3 0.10}
+set tracks_per_um 0.0
+foreach grid [$block getTrackGrids] {
+    set layer [[$grid getTechLayer] getName]
+    if {[dict exists $reserve $layer]} {
+        set pitch [expr {double([lindex [$grid getGridPatternY 0] 2]) / $dbu}]
+        set tracks_per_um [expr {$tracks_per_um + (1.0 - [dict get $reserve $layer]) / $pitch}]
+    }
+}
+set crossing 0
+foreach inner [lrange $column_x 1 2] {
+    set west_edge $inner
+    set east_edge [expr {$inner + $width}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set west 0
+        set east 0
+        foreach iterm [$net getITerms] {
+            lassign [microns [[$iterm getInst] getBBox]] x0 y0 x1 y1
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lassign [microns [$iterm getBBox]] x0 y0 x1 y1
+            }
+            set x [expr {($x0 + $x1) / 2}]
+            set west [expr {$west || $x < $west_edge}]
+            set east [expr {$east || $x > $east_edge}]
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [microns [$bterm getBBox]] x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set west [expr {$west || $x < $west_edge}]
+            set east [expr {$east || $x > $east_edge}]
+        }
+        incr count [expr {$west && $east}]
+    }
+    set crossing [expr {max($crossing, $count)}]
+}
+set edge_gaps [expr {[lindex $row_y 0] - $die_y0 + $die_y1 - [lindex $row_y 1] - $height}]
+set mid_floor [expr {max($crossing / $tracks_per_um - $edge_gaps, 2 * $halo + 2.72)}]
+puts [format "check_floorplan: %d nets pass the busier inner column, %.2f horizontal tracks per um, %.2f um of edge gaps" \
+    $crossing $tracks_per_um $edge_gaps]
+check {$mid_channel >= $mid_floor} [format "mid channel %.2f um, floor %.2f um" $mid_channel $mid_floor]
 check {$spine >= 400.0} [format "spine %.2f um" $spine]
 foreach {name x0} [list west [lindex $column_x 0] east [lindex $column_x 2]] {
     set strip [list [expr {$x0 + $width + $halo}] [lindex $row_y 0] \

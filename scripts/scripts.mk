@@ -1,0 +1,62 @@
+# Project sign-off scripts
+
+SCRIPTS_BUILD := build/scripts
+FINAL_OR_PLACED = $(if $(wildcard build/flow/6_final.$(1)),build/flow/6_final.$(1),build/flow/3_place.$(1))
+SCAN_NETLIST ?= $(call FINAL_OR_PLACED,v)
+POWER_ODB ?= $(call FINAL_OR_PLACED,odb)
+POWER_SPEF ?=
+POWER_LIMIT ?= 15
+CLOCK_ODB ?= $(if $(wildcard build/flow/6_final.odb),build/flow/6_final.odb,build/flow/4_cts.odb)
+CLOCK_SPEF ?=
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: scan-shift idle-power clock-report scan-shift-cut idle-power-limit idle-power-open-gates
+
+# Shift a pattern through every scan chain of the netlist
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCRIPTS_BUILD)/scan_shift
+
+# Compare idle with busy standard-cell power
+idle-power:
+	scripts/idle_power.sh --odb $(POWER_ODB) --limit $(POWER_LIMIT) \
+		$(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(SCRIPTS_BUILD)/idle_power
+
+# Report clock insertion and skew at the slow and fast corners
+clock-report:
+	mkdir -p $(SCRIPTS_BUILD)/clock_report
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(SCRIPTS_BUILD)/clock_report/$$corner.log; \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+			openroad -no_init -exit -threads 4 -log $$log scripts/clock_report.tcl > /dev/null || status=1; \
+		grep "^clock:\|^CLOCK_REPORT\|^Error" $$log; \
+	done; \
+	exit $$status
+
+# Failing demonstrations
+# Each target passes when its check fails on the damaged input.
+
+# Cut the scan input of the 1000th scan flop of the netlist
+scan-shift-cut:
+	mkdir -p $(SCRIPTS_BUILD)/scan_cut
+	line=$$(grep -n '\.SCD(' $(SCAN_NETLIST) | sed -n '1000s/:.*//p'); \
+	sed "$${line}s/\.SCD([^)]*)/.SCD(1'b0)/" $(SCAN_NETLIST) > $(SCRIPTS_BUILD)/scan_cut/netlist.v
+	! scripts/scan_shift.sh $(SCRIPTS_BUILD)/scan_cut/netlist.v $(SCRIPTS_BUILD)/scan_cut
+
+# Hold the idle share to 1% instead of 15%
+idle-power-limit:
+	! scripts/idle_power.sh --odb $(POWER_ODB) --limit 1 \
+		$(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(SCRIPTS_BUILD)/idle_power_limit
+
+# Tie the unit and APB bank clock gates open in a copy of the netlist
+idle-power-open-gates:
+	mkdir -p $(SCRIPTS_BUILD)/open_gates
+	printf 'read_db %s\nwrite_verilog %s\n' $(POWER_ODB) $(SCRIPTS_BUILD)/open_gates/design.v \
+		> $(SCRIPTS_BUILD)/open_gates/write_netlist.tcl
+	openroad -no_init -exit -threads 1 $(SCRIPTS_BUILD)/open_gates/write_netlist.tcl > /dev/null
+	awk -v tied="1'b1" '/sdlclkp_[0-9]+ .*(u_gate_|u_bank_gate)/ { open = 1 } \
+		open && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(" tied ")"); open = 0; tied_gates++ } { print } \
+		END { print "tied " tied_gates " clock gates open" > "/dev/stderr" }' \
+		$(SCRIPTS_BUILD)/open_gates/design.v > $(SCRIPTS_BUILD)/open_gates/open_gates.v
+	! scripts/idle_power.sh --netlist $(SCRIPTS_BUILD)/open_gates/open_gates.v --odb $(POWER_ODB) \
+		--limit $(POWER_LIMIT) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(SCRIPTS_BUILD)/idle_power_open
