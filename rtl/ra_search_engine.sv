@@ -30,59 +30,127 @@ module ra_search_engine #(
   localparam int COUNT_W = $clog2(M + 1);
   localparam int TOTAL_W = $clog2(M * M + 1);
   localparam int DEPTH = 8;
+  localparam int GROUP = 4;
+  localparam int GROUPS = (M + GROUP - 1) / GROUP;
+  localparam int PADDED = GROUPS * GROUP;
 
-  // Isolate the lowest set bit with a log-depth prefix OR
-  function automatic logic [M-1:0] lowest_one(input logic [M-1:0] bits);
-    logic [M-1:0] below;
-    below = {bits[M-2:0], 1'b0};
-    for (int span = 1; span < M; span = span * 2) begin
-      below = below | (below << span);
+  // Lowest set bit, found in groups of four lines. A flat prefix over all lines was mapped as a ripple that missed
+  // the clock, so every search below picks a group first and then a line within it.
+  function automatic logic [GROUPS-1:0] occupied_groups(input logic [M-1:0] bits);
+    logic [PADDED-1:0] padded;
+    logic [GROUPS-1:0] result;
+    padded = PADDED'(bits);
+    for (int group = 0; group < GROUPS; group++) begin
+      result[group] = |padded[group*GROUP +: GROUP];
     end
-    return bits & ~below;
+    return result;
   endfunction
 
-  // Matrix and line state
-  logic [M-1:0]              matrix [M];
-  logic [M-1:0]              row_covered;
-  logic [M-1:0]              col_covered;
-  logic [COUNT_W-1:0]        row_live [M];
-  logic [COUNT_W-1:0]        col_live [M];
-  logic signed [TOTAL_W+1:0] excess;
-  logic [9:0]                row_number [M];
-  logic [9:0]                col_number [M];
-  logic [M-1:0]              row_valid;
-  logic [M-1:0]              col_valid;
-  logic                      overflow_flag;
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] groups);
+    logic [GROUPS-1:0] result;
+    logic              below;
+    below = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      result[group] = groups[group] && !below;
+      below = below | groups[group];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [M-1:0] lowest_in_group(input logic [M-1:0] bits, input logic [GROUPS-1:0] group_select);
+    logic [PADDED-1:0] padded;
+    logic [PADDED-1:0] result;
+    logic              below;
+    padded = PADDED'(bits);
+    for (int group = 0; group < GROUPS; group++) begin
+      below = 1'b0;
+      for (int index = 0; index < GROUP; index++) begin
+        result[group*GROUP+index] = padded[group*GROUP+index] && !below && group_select[group];
+        below = below | padded[group*GROUP+index];
+      end
+    end
+    return result[M-1:0];
+  endfunction
+
+  function automatic logic [M-1:0] lowest_one(input logic [M-1:0] bits);
+    return lowest_in_group(bits, lowest_group(occupied_groups(bits)));
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] encode(input logic [M-1:0] select);
+    logic [SLOT_W-1:0] slot;
+    slot = '0;
+    for (int index = 0; index < M; index++) begin
+      if (select[index]) begin
+        slot = slot | SLOT_W'(index);
+      end
+    end
+    return slot;
+  endfunction
+
+  function automatic logic [M-1:0] decode(input logic [SLOT_W-1:0] slot);
+    logic [M-1:0] select;
+    for (int index = 0; index < M; index++) begin
+      select[index] = slot == SLOT_W'(index);
+    end
+    return select;
+  endfunction
+
+  // Matrix and line tables
+  logic [M-1:0]       matrix [M];
+  logic [M-1:0]       matrix_column [M];
+  logic [9:0]         row_number [M];
+  logic [9:0]         col_number [M];
+  logic [M-1:0]       row_valid;
+  logic [M-1:0]       col_valid;
+  logic               overflow_flag;
+
+  // Live counts. A row count holds the row's cells in uncovered columns and a column count the column's cells in
+  // uncovered rows, whether or not the line itself is covered.
+  logic [COUNT_W-1:0] row_live [M];
+  logic [COUNT_W-1:0] col_live [M];
+  logic [TOTAL_W-1:0] live_total;
+  logic [6:0]         capacity;
 
   // Load held for its cell check
-  logic                      staged_write;
-  logic                      staged_known;
-  logic [M-1:0]              staged_row_select;
-  logic [M-1:0]              staged_col_select;
+  logic               staged_write;
+  logic [M-1:0]       staged_row_select;
+  logic [M-1:0]       staged_col_select;
+  logic [GROUPS-1:0]  staged_groups;
 
-  // Lines changed by the previous node
-  logic [COUNT_W-1:0]        pending_row_amount;
-  logic [M-1:0]              pending_col_select;
-  logic                      pending_row_add;
-  logic                      pending_row_sub;
-  logic                      pending_col_add;
-  logic                      pending_col_sub;
+  // Covers and the lines of the node in progress. A forward node changes the lines of the first live cell and a
+  // backward node those of the top level, and both are zero between searches.
+  logic [M-1:0]       row_covered;
+  logic [M-1:0]       col_covered;
+  logic [M-1:0]       row_change;
+  logic [M-1:0]       col_change;
+  logic [M-1:0]       scan_row_covered;
+  logic [M-1:0]       row_open;
+  logic               first_valid;
 
-  // Search state
-  logic                      busy;
-  logic                      backtrack;
-  logic                      first_node;
-  logic [3:0]                depth;
-  logic [DEPTH-1:0]          level_is_col;
-  logic [SLOT_W-1:0]         level_row [DEPTH];
-  logic [SLOT_W-1:0]         level_col [DEPTH];
-  logic [15:0]               node_count;
-  logic                      found_flag;
-  logic [2:0]                held_spare_rows;
-  logic [2:0]                held_spare_cols;
-  logic [2:0]                held_limit_rows;
-  logic [2:0]                held_limit_cols;
-  logic [6:0]                held_sparse_count;
+  // Search state. The top level of the stack is held as one-hot slots, the levels below it as slot numbers.
+  logic               busy;
+  logic               backtrack;
+  logic [3:0]         depth;
+  logic [DEPTH-1:0]   level_is_col;
+  logic [M-1:0]       top_row;
+  logic [M-1:0]       top_col;
+  logic [SLOT_W-1:0]  stack_row [DEPTH-1];
+  logic [SLOT_W-1:0]  stack_col [DEPTH-1];
+  logic [15:0]        node_count;
+  logic               found_flag;
+  logic [2:0]         held_spare_rows;
+  logic [2:0]         held_spare_cols;
+  logic [2:0]         held_limit_rows;
+  logic [2:0]         held_limit_cols;
+  logic signed [8:0]  line_budget;
+
+  always_comb begin
+    for (int row = 0; row < M; row++) begin
+      for (int col = 0; col < M; col++) begin
+        matrix_column[col][row] = matrix[row][col];
+      end
+    end
+  end
 
   // Load: match the cell against the allocated lines
   logic [M-1:0] row_hit;
@@ -117,130 +185,122 @@ module ra_search_engine #(
   // Node: mode
   logic forward;
   logic backward;
+  logic stack_empty;
 
   assign forward = busy && !backtrack;
   assign backward = busy && backtrack;
-
-  // Node: first live cell of every row
-  logic [M-1:0] row_cells [M];
-  logic [M-1:0] row_first_cell [M];
-
-  always_comb begin
-    for (int slot = 0; slot < M; slot++) begin
-      row_cells[slot] = matrix[slot] & ~col_covered;
-      row_first_cell[slot] = lowest_one(row_cells[slot]);
-    end
-  end
-
-  // Node: top of the stack, kept in level 0
-  logic         stack_empty;
-  logic [M-1:0] top_row_select;
-  logic [M-1:0] top_col_select;
-
   assign stack_empty = (depth == 4'd0);
 
-  always_comb begin
-    for (int slot = 0; slot < M; slot++) begin
-      top_row_select[slot] = backward && !stack_empty && !level_is_col[0] && (level_row[0] == SLOT_W'(slot));
-      top_col_select[slot] = backward && !stack_empty && (level_col[0] == SLOT_W'(slot));
-    end
-  end
+  // Read the changed lines. The staged load shares the row read, because no load is staged during a search and no
+  // line changes between searches.
+  logic [M-1:0] row_read;
+  logic [M-1:0] row_bits;
+  logic [M-1:0] col_bits;
+  logic         cell_present;
+  logic         load_new;
 
-  // Read one matrix column, for the staged load or for the previous node's column. Row counts are only read for the live
-  // total, so their step for that column waits a cycle and stays off the node path.
-  logic [M-1:0]       col_read;
-  logic [M-1:0]       col_bits;
-  logic [COUNT_W-1:0] row_live_now [M];
-
-  assign col_read = pending_col_select | staged_col_select;
+  assign row_read = row_change | staged_row_select;
 
   always_comb begin
     for (int slot = 0; slot < M; slot++) begin
-      col_bits[slot] = |(matrix[slot] & col_read);
-      row_live_now[slot] = row_live[slot];
-      if (col_bits[slot] && pending_col_sub) begin
-        row_live_now[slot] = row_live[slot] - 1'b1;
-      end else if (col_bits[slot] && pending_col_add) begin
-        row_live_now[slot] = row_live[slot] + 1'b1;
-      end
+      row_bits[slot] = |(matrix_column[slot] & row_read);
+      col_bits[slot] = |(matrix[slot] & col_change);
     end
   end
 
   // Count a loaded cell unless it is already set
-  logic cell_present;
-  logic load_new;
-
-  assign cell_present = staged_known && |(col_bits & staged_row_select);
+  assign cell_present = |(row_bits & staged_col_select);
   assign load_new = staged_write && !cell_present;
 
-  // Node: first live row
-  logic [M-1:0] row_open;
-  logic [M-1:0] first_row;
-  logic         any_live;
+  // Next first live cell after a row push, which is in the next open row because no column changes
+  logic [M-1:0] skip_open;
+  logic [M-1:0] skip_row;
+  logic [M-1:0] skip_bits;
+  logic [M-1:0] skip_col;
+
+  assign skip_open = row_open & ~row_change;
+  assign skip_row = lowest_one(skip_open);
+
+  always_comb begin
+    for (int col = 0; col < M; col++) begin
+      skip_bits[col] = |(matrix_column[col] & skip_row) && !col_covered[col];
+    end
+  end
+
+  assign skip_col = lowest_one(skip_bits);
+
+  // Next first live cell after a column push or a switch, and for the first node. The last load may still be staged
+  // when the search starts, so its cell is added here, where no line is covered yet.
+  logic [M-1:0]      scan_col_covered;
+  logic [PADDED-1:0] live_cells [M];
+  logic [GROUPS-1:0] live_groups [M];
+  logic [GROUPS-1:0] first_live_group [M];
+  logic [M-1:0]      scan_live;
+  logic [M-1:0]      scan_open;
+
+  assign scan_col_covered = col_covered | col_change;
 
   always_comb begin
     for (int slot = 0; slot < M; slot++) begin
-      row_open[slot] = forward && !row_covered[slot] && (|row_cells[slot]);
+      live_cells[slot] = PADDED'(matrix[slot] & ~scan_col_covered);
+      for (int group = 0; group < GROUPS; group++) begin
+        live_groups[slot][group] = |live_cells[slot][group*GROUP +: GROUP] || (staged_row_select[slot] && staged_groups[group]);
+      end
+      first_live_group[slot] = lowest_group(live_groups[slot]);
+      scan_live[slot] = |live_groups[slot];
     end
   end
 
-  assign first_row = lowest_one(row_open);
-  assign any_live = |row_open;
+  assign scan_open = scan_live & ~scan_row_covered;
 
-  // Read one matrix row
-  logic [M-1:0] row_select;
-  logic [M-1:0] row_bits;
-  logic [M-1:0] matrix_column [M];
+  // Read the first open row of every group of rows while the first group is found. Each row's first group of live
+  // columns is read with it, so that only a search within that group follows.
+  logic [M-1:0]      group_first_row;
+  logic [PADDED-1:0] group_first_padded;
+  logic [GROUPS-1:0] first_open_group;
+  logic [PADDED-1:0] column_padded [M];
+  logic [GROUPS-1:0] group_column [M];
+  logic [GROUPS-1:0] group_live_group [GROUPS];
+  logic [M-1:0]      scan_row;
+  logic [GROUPS-1:0] scan_group;
+  logic              scan_staged;
+  logic [M-1:0]      scan_bits;
+  logic [M-1:0]      scan_col;
 
-  assign row_select = first_row | top_row_select;
+  assign group_first_row = lowest_in_group(scan_open, '1);
+  assign group_first_padded = PADDED'(group_first_row);
+  assign first_open_group = lowest_group(occupied_groups(scan_open));
+  assign scan_row = lowest_in_group(scan_open, first_open_group);
 
   always_comb begin
-    for (int row = 0; row < M; row++) begin
-      for (int col = 0; col < M; col++) begin
-        matrix_column[col][row] = matrix[row][col];
+    for (int col = 0; col < M; col++) begin
+      column_padded[col] = PADDED'(matrix_column[col]);
+      for (int group = 0; group < GROUPS; group++) begin
+        group_column[col][group] = |(column_padded[col][group*GROUP +: GROUP] & group_first_padded[group*GROUP +: GROUP]);
       end
     end
-    for (int col = 0; col < M; col++) begin
-      row_bits[col] = |(matrix_column[col] & row_select);
-    end
-  end
-
-  // Node: first live column of the first live row
-  logic [M-1:0] first_col;
-  logic [M-1:0] first_cell_column [M];
-
-  always_comb begin
-    for (int row = 0; row < M; row++) begin
-      for (int col = 0; col < M; col++) begin
-        first_cell_column[col][row] = row_first_cell[row][col];
-      end
-    end
-    for (int col = 0; col < M; col++) begin
-      first_col[col] = |(first_cell_column[col] & first_row);
-    end
-  end
-
-  // Encode both one-hot positions
-  logic [SLOT_W-1:0] first_row_slot;
-  logic [SLOT_W-1:0] first_col_slot;
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < SLOT_W; bit_index++) begin
-      logic [M-1:0] slots_with_bit;
+    for (int col_group = 0; col_group < GROUPS; col_group++) begin
+      group_live_group[col_group] = '0;
       for (int slot = 0; slot < M; slot++) begin
-        slots_with_bit[slot] = ((slot >> bit_index) & 1) == 1;
+        if (group_first_row[slot] && first_live_group[slot][col_group]) begin
+          group_live_group[col_group][slot / GROUP] = 1'b1;
+        end
       end
-      first_row_slot[bit_index] = |(first_row & slots_with_bit);
-      first_col_slot[bit_index] = |(first_col & slots_with_bit);
+      scan_group[col_group] = |(group_live_group[col_group] & first_open_group);
     end
   end
 
-  // Node: column to cover or uncover
-  logic [M-1:0] col_select;
+  assign scan_staged = |(staged_row_select & scan_row);
 
-  assign col_select = first_col | top_col_select;
+  always_comb begin
+    for (int col = 0; col < M; col++) begin
+      scan_bits[col] = (|(group_column[col] & first_open_group) && !scan_col_covered[col]) || (scan_staged && staged_col_select[col]);
+    end
+  end
 
-  // Look up the counts and line numbers of the lines that change
+  assign scan_col = lowest_in_group(scan_bits, scan_group);
+
+  // Look up the counts and line numbers of the changed lines
   logic [COUNT_W-1:0] row_amount;
   logic [COUNT_W-1:0] col_amount;
   logic [9:0]         row_line_number;
@@ -251,11 +311,11 @@ module ra_search_engine #(
       logic [M-1:0] row_slice;
       logic [M-1:0] col_slice;
       for (int slot = 0; slot < M; slot++) begin
-        row_slice[slot] = row_live_now[slot][bit_index];
+        row_slice[slot] = row_live[slot][bit_index];
         col_slice[slot] = col_live[slot][bit_index];
       end
-      row_amount[bit_index] = |(row_slice & row_select);
-      col_amount[bit_index] = |(col_slice & pending_col_select);
+      row_amount[bit_index] = |(row_slice & row_change);
+      col_amount[bit_index] = |(col_slice & col_change);
     end
     for (int bit_index = 0; bit_index < 10; bit_index++) begin
       logic [M-1:0] row_slice;
@@ -264,83 +324,25 @@ module ra_search_engine #(
         row_slice[slot] = row_number[slot][bit_index];
         col_slice[slot] = col_number[slot][bit_index];
       end
-      row_line_number[bit_index] = |(row_slice & first_row);
-      col_line_number[bit_index] = |(col_slice & pending_col_select);
+      row_line_number[bit_index] = |(row_slice & row_change);
+      col_line_number[bit_index] = |(col_slice & col_change);
     end
   end
 
   // Node: budget tests
   logic [3:0] lines_used;
-  logic [3:0] lines_spare;
-  logic [7:0] lines_needed;
   logic       cover_fits;
   logic       room;
   logic       can_row;
   logic       can_col;
+  logic       prune;
 
   assign lines_used = rows_used + cols_used;
-  assign lines_spare = held_spare_rows + held_spare_cols;
-  assign lines_needed = 8'(lines_used) + 8'(held_sparse_count);
-  assign cover_fits = lines_needed <= 8'(lines_spare);
-  assign room = lines_needed < 8'(lines_spare);
+  assign cover_fits = $signed({5'd0, lines_used}) <= line_budget;
+  assign room = $signed({5'd0, lines_used}) < line_budget;
   assign can_row = rows_used < held_spare_rows;
   assign can_col = cols_used < held_spare_cols;
-
-  // Node: prune test. The excess register holds live cells minus the capacity of the spares left, without the previous
-  // node's changes, which are added here to keep the adders off the node path. Covering a row takes its live cells off
-  // and the limit of columns off the capacity. Row counts are taken before that node and the column count after it,
-  // because the column is selected late. A switch from row to column then needs no correction, because the pushed cell
-  // leaves the row total and enters the column count in that node. The register counts loaded cells until the first
-  // node, which takes off the full capacity.
-  logic signed [TOTAL_W+1:0] row_change;
-  logic signed [TOTAL_W+1:0] limit_change;
-  logic signed [TOTAL_W+1:0] col_change;
-  logic signed [TOTAL_W+1:0] excess_base;
-  logic signed [TOTAL_W+1:0] excess_now;
-  logic signed [TOTAL_W+1:0] capacity_start;
-  logic signed [COUNT_W+1:0] excess_low;
-  logic signed [COUNT_W+1:0] col_amount_signed;
-  logic                      excess_small;
-  logic                      prune;
-
-  always_comb begin
-    row_change = '0;
-    limit_change = '0;
-    col_change = '0;
-    if (pending_row_sub) begin
-      row_change = (TOTAL_W+2)'(held_limit_cols) - (TOTAL_W+2)'(pending_row_amount);
-    end else if (pending_row_add) begin
-      row_change = (TOTAL_W+2)'(pending_row_amount) - (TOTAL_W+2)'(held_limit_cols);
-    end
-    if (pending_col_sub) begin
-      limit_change = (TOTAL_W+2)'(held_limit_rows);
-      col_change = -(TOTAL_W+2)'(col_amount);
-    end else if (pending_col_add) begin
-      limit_change = -(TOTAL_W+2)'(held_limit_rows);
-      col_change = (TOTAL_W+2)'(col_amount);
-    end
-  end
-
-  // Widen before multiplying, so that four by four cannot wrap in a 3-bit product
-  assign capacity_start = (TOTAL_W+2)'(held_spare_rows) * (TOTAL_W+2)'(held_limit_cols)
-                        + (TOTAL_W+2)'(held_spare_cols) * (TOTAL_W+2)'(held_limit_rows);
-  assign excess_base = first_node ? excess - capacity_start : excess + row_change + limit_change;
-  assign excess_now = excess_base + col_change;
-
-  // Compare the late column count with the early excess in a narrow compare
-  assign excess_small = (excess_base > -(TOTAL_W+2)'(2 ** COUNT_W)) && (excess_base < (TOTAL_W+2)'(2 ** COUNT_W));
-  assign excess_low = excess_base[COUNT_W+1:0];
-  assign col_amount_signed = {2'b00, col_amount};
-
-  always_comb begin
-    if (pending_col_add && excess_small) begin
-      prune = col_amount_signed > -excess_low;
-    end else if (pending_col_sub && excess_small) begin
-      prune = col_amount_signed < excess_low;
-    end else begin
-      prune = excess_base > 0;
-    end
-  end
+  assign prune = live_total > TOTAL_W'(capacity);
 
   // Node: outcome
   logic forward_found;
@@ -352,9 +354,9 @@ module ra_search_engine #(
   logic back_row_pop;
   logic back_col_pop;
 
-  assign forward_found = forward && !any_live && cover_fits;
-  assign push_row = forward && any_live && !prune && can_row && room;
-  assign push_col = forward && any_live && !prune && !can_row && can_col && room;
+  assign forward_found = forward && !first_valid && cover_fits;
+  assign push_row = forward && first_valid && !prune && can_row && room;
+  assign push_col = forward && first_valid && !prune && !can_row && can_col && room;
   assign forward_back = forward && !forward_found && !push_row && !push_col;
   assign back_empty = backward && stack_empty;
   assign back_switch = backward && !stack_empty && !level_is_col[0] && can_col;
@@ -366,19 +368,102 @@ module ra_search_engine #(
   assign overflow = overflow_flag;
 
   // Node: line cover changes
-  logic         row_cover;
-  logic         row_uncover;
-  logic         col_cover;
-  logic         col_uncover;
-  logic [M-1:0] col_step;
+  logic row_cover;
+  logic row_uncover;
+  logic col_cover;
+  logic col_uncover;
 
   assign row_cover = push_row;
   assign row_uncover = back_switch || back_row_pop;
   assign col_cover = push_col || back_switch;
   assign col_uncover = back_col_pop;
-  assign col_step = (staged_col_select & {M{load_new}}) | (row_bits & {M{row_cover || row_uncover}});
 
-  // Matrix, line tables and line counts
+  // Node: live total of the next state. A switch uncovers the top row before it covers the column, so the column
+  // also loses the pushed cell, which its count left out while the row was covered.
+  logic [TOTAL_W-1:0] row_term;
+  logic [TOTAL_W-1:0] col_term;
+  logic [TOTAL_W-1:0] live_total_next;
+
+  always_comb begin
+    row_term = '0;
+    col_term = '0;
+    if (row_cover) begin
+      row_term = -TOTAL_W'(row_amount);
+    end else if (row_uncover) begin
+      row_term = TOTAL_W'(row_amount);
+    end
+    if (back_switch) begin
+      col_term = ~TOTAL_W'(col_amount);
+    end else if (col_cover) begin
+      col_term = -TOTAL_W'(col_amount);
+    end else if (col_uncover) begin
+      col_term = TOTAL_W'(col_amount);
+    end
+  end
+
+  assign live_total_next = live_total + row_term + col_term;
+
+  // Node: capacity of the spares left in the next state
+  logic [6:0] capacity_next;
+
+  always_comb begin
+    capacity_next = capacity;
+    if (push_row) begin
+      capacity_next = capacity - 7'(held_limit_cols);
+    end else if (push_col) begin
+      capacity_next = capacity - 7'(held_limit_rows);
+    end else if (back_switch) begin
+      capacity_next = capacity + 7'(held_limit_cols) - 7'(held_limit_rows);
+    end else if (back_row_pop) begin
+      capacity_next = capacity + 7'(held_limit_cols);
+    end else if (back_col_pop) begin
+      capacity_next = capacity + 7'(held_limit_rows);
+    end
+  end
+
+  // Node: next covers and top level
+  logic [M-1:0] row_covered_next;
+  logic [M-1:0] col_covered_next;
+  logic [M-1:0] top_row_next;
+  logic [M-1:0] top_col_next;
+
+  always_comb begin
+    row_covered_next = row_covered;
+    col_covered_next = col_covered;
+    if (row_cover) begin
+      row_covered_next = row_covered | row_change;
+    end else if (row_uncover) begin
+      row_covered_next = row_covered & ~row_change;
+    end
+    if (col_cover) begin
+      col_covered_next = col_covered | col_change;
+    end else if (col_uncover) begin
+      col_covered_next = col_covered & ~col_change;
+    end
+  end
+
+  always_comb begin
+    top_row_next = top_row;
+    top_col_next = top_col;
+    if (push_row || push_col) begin
+      top_row_next = row_change;
+      top_col_next = col_change;
+    end else if (back_row_pop || back_col_pop) begin
+      top_row_next = decode(stack_row[0]);
+      top_col_next = decode(stack_col[0]);
+    end
+  end
+
+  // Node: kind of the next node
+  logic next_skip;
+  logic next_scan;
+  logic next_back;
+
+  assign next_skip = push_row;
+  assign next_scan = push_col || back_switch || (start && !busy && !overflow_flag);
+  assign next_back = forward_back || back_row_pop || back_col_pop;
+
+  // Matrix, line tables and live counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < M; slot++) begin
@@ -391,12 +476,10 @@ module ra_search_engine #(
       row_valid <= '0;
       col_valid <= '0;
       staged_write <= 1'b0;
-      staged_known <= 1'b0;
       staged_row_select <= '0;
       staged_col_select <= '0;
-      row_covered <= '0;
-      col_covered <= '0;
-      excess <= '0;
+      staged_groups <= '0;
+      live_total <= '0;
       overflow_flag <= 1'b0;
     end else if (clear) begin
       for (int slot = 0; slot < M; slot++) begin
@@ -409,12 +492,10 @@ module ra_search_engine #(
       row_valid <= '0;
       col_valid <= '0;
       staged_write <= 1'b0;
-      staged_known <= 1'b0;
       staged_row_select <= '0;
       staged_col_select <= '0;
-      row_covered <= '0;
-      col_covered <= '0;
-      excess <= '0;
+      staged_groups <= '0;
+      live_total <= '0;
       overflow_flag <= 1'b0;
     end else begin
       if (load_overflow) begin
@@ -435,45 +516,93 @@ module ra_search_engine #(
         end
       end
 
-      // Set the cell a cycle later
+      // Set and count the cell a cycle later
       staged_write <= load_write;
-      staged_known <= row_known && col_known;
       staged_row_select <= load_write ? load_row_select : '0;
       staged_col_select <= load_write ? load_col_select : '0;
+      staged_groups <= load_write ? occupied_groups(load_col_select) : '0;
       for (int slot = 0; slot < M; slot++) begin
         if (staged_row_select[slot]) begin
           matrix[slot] <= matrix[slot] | staged_col_select;
         end
       end
 
-      // Count a new cell, or step the counts of the lines that cross a covered or uncovered line
+      // Step the counts of the lines that cross a changed line
       for (int slot = 0; slot < M; slot++) begin
         if (load_new && staged_row_select[slot]) begin
           row_live[slot] <= row_live[slot] + 1'b1;
-        end else begin
-          row_live[slot] <= row_live_now[slot];
+        end else if (col_bits[slot] && col_cover) begin
+          row_live[slot] <= row_live[slot] - 1'b1;
+        end else if (col_bits[slot] && col_uncover) begin
+          row_live[slot] <= row_live[slot] + 1'b1;
         end
-        if (col_step[slot]) begin
-          col_live[slot] <= row_cover ? col_live[slot] - 1'b1 : col_live[slot] + 1'b1;
+        if (load_new && staged_col_select[slot]) begin
+          col_live[slot] <= col_live[slot] + 1'b1;
+        end else if (row_bits[slot] && row_cover) begin
+          col_live[slot] <= col_live[slot] - 1'b1;
+        end else if (row_bits[slot] && row_uncover) begin
+          col_live[slot] <= col_live[slot] + 1'b1;
         end
       end
 
       if (load_new) begin
-        excess <= excess + 1'b1;
+        live_total <= live_total + 1'b1;
       end else if (busy) begin
-        excess <= excess_now;
+        live_total <= live_total_next;
+      end
+    end
+  end
+
+  // Covers and changed lines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_covered <= '0;
+      col_covered <= '0;
+      row_change <= '0;
+      col_change <= '0;
+      scan_row_covered <= '0;
+      row_open <= '0;
+      first_valid <= 1'b0;
+    end else if (clear) begin
+      row_covered <= '0;
+      col_covered <= '0;
+      row_change <= '0;
+      col_change <= '0;
+      scan_row_covered <= '0;
+      row_open <= '0;
+      first_valid <= 1'b0;
+    end else begin
+      row_covered <= row_covered_next;
+      col_covered <= col_covered_next;
+
+      if (next_skip) begin
+        row_change <= skip_row;
+        col_change <= skip_col;
+      end else if (next_scan) begin
+        row_change <= scan_row;
+        col_change <= scan_col;
+      end else if (next_back) begin
+        row_change <= top_row_next;
+        col_change <= top_col_next;
+      end else begin
+        row_change <= '0;
+        col_change <= '0;
       end
 
-      // Cover and uncover lines
-      if (row_cover) begin
-        row_covered <= row_covered | first_row;
-      end else if (row_uncover) begin
-        row_covered <= row_covered & ~top_row_select;
+      // Leave the top row open for a switch in the next node
+      if (next_back) begin
+        scan_row_covered <= row_covered_next & ~top_row_next;
+      end else begin
+        scan_row_covered <= row_covered_next;
       end
-      if (col_cover) begin
-        col_covered <= col_covered | col_select;
-      end else if (col_uncover) begin
-        col_covered <= col_covered & ~col_select;
+
+      // Only a forward node reads the open rows
+      if (next_skip) begin
+        row_open <= skip_open;
+        first_valid <= |skip_open;
+      end else begin
+        row_open <= scan_open;
+        first_valid <= |scan_open;
       end
     end
   end
@@ -483,19 +612,15 @@ module ra_search_engine #(
     if (!rst_n) begin
       busy <= 1'b0;
       backtrack <= 1'b0;
-      first_node <= 1'b0;
       depth <= '0;
       level_is_col <= '0;
-      for (int level = 0; level < DEPTH; level++) begin
-        level_row[level] <= '0;
-        level_col[level] <= '0;
+      top_row <= '0;
+      top_col <= '0;
+      for (int level = 0; level < DEPTH - 1; level++) begin
+        stack_row[level] <= '0;
+        stack_col[level] <= '0;
       end
-      pending_row_amount <= '0;
-      pending_col_select <= '0;
-      pending_row_add <= 1'b0;
-      pending_row_sub <= 1'b0;
-      pending_col_add <= 1'b0;
-      pending_col_sub <= 1'b0;
+      capacity <= '0;
       rows_used <= '0;
       cols_used <= '0;
       row_line <= '0;
@@ -506,23 +631,19 @@ module ra_search_engine #(
       held_spare_cols <= '0;
       held_limit_rows <= '0;
       held_limit_cols <= '0;
-      held_sparse_count <= '0;
+      line_budget <= '0;
     end else if (clear) begin
       busy <= 1'b0;
       backtrack <= 1'b0;
-      first_node <= 1'b0;
       depth <= '0;
       level_is_col <= '0;
-      for (int level = 0; level < DEPTH; level++) begin
-        level_row[level] <= '0;
-        level_col[level] <= '0;
+      top_row <= '0;
+      top_col <= '0;
+      for (int level = 0; level < DEPTH - 1; level++) begin
+        stack_row[level] <= '0;
+        stack_col[level] <= '0;
       end
-      pending_row_amount <= '0;
-      pending_col_select <= '0;
-      pending_row_add <= 1'b0;
-      pending_row_sub <= 1'b0;
-      pending_col_add <= 1'b0;
-      pending_col_sub <= 1'b0;
+      capacity <= '0;
       rows_used <= '0;
       cols_used <= '0;
       row_line <= '0;
@@ -530,15 +651,12 @@ module ra_search_engine #(
       node_count <= '0;
       found_flag <= 1'b0;
     end else begin
-      // Start unless the load overflowed. The last load must come a cycle before the start, because its cell is set a
-      // cycle later.
+      // Start unless the load overflowed. The last load must come a cycle before the start.
       if (start && !overflow_flag) begin
         busy <= 1'b1;
       end else if (done) begin
         busy <= 1'b0;
       end
-
-      first_node <= start;
 
       // Hold the budget for the whole search
       if (start) begin
@@ -546,7 +664,10 @@ module ra_search_engine #(
         held_spare_cols <= spare_cols;
         held_limit_rows <= limit_rows;
         held_limit_cols <= limit_cols;
-        held_sparse_count <= sparse_count;
+        line_budget <= 9'(spare_rows) + 9'(spare_cols) - 9'(sparse_count);
+        capacity <= 7'(spare_rows) * 7'(limit_cols) + 7'(spare_cols) * 7'(limit_rows);
+      end else if (busy) begin
+        capacity <= capacity_next;
       end
 
       if (busy && node_count != 16'hffff) begin
@@ -563,24 +684,17 @@ module ra_search_engine #(
         backtrack <= 1'b0;
       end
 
-      // Hold this node's lines for the next node
-      if (busy) begin
-        pending_row_amount <= row_amount;
-        pending_col_select <= col_select;
-        pending_row_add <= row_uncover;
-        pending_row_sub <= row_cover;
-        pending_col_add <= col_uncover;
-        pending_col_sub <= col_cover;
-      end
+      top_row <= top_row_next;
+      top_col <= top_col_next;
 
       // Push the first live cell
       if (push_row || push_col) begin
         level_is_col <= {level_is_col[DEPTH-2:0], push_col};
-        level_row[0] <= first_row_slot;
-        level_col[0] <= first_col_slot;
-        for (int level = 1; level < DEPTH; level++) begin
-          level_row[level] <= level_row[level-1];
-          level_col[level] <= level_col[level-1];
+        stack_row[0] <= encode(top_row);
+        stack_col[0] <= encode(top_col);
+        for (int level = 1; level < DEPTH - 1; level++) begin
+          stack_row[level] <= stack_row[level-1];
+          stack_col[level] <= stack_col[level-1];
         end
         depth <= depth + 4'd1;
       end
@@ -593,12 +707,12 @@ module ra_search_engine #(
       // Pop the top level
       if (back_row_pop || back_col_pop) begin
         level_is_col <= {1'b0, level_is_col[DEPTH-1:1]};
-        for (int level = 0; level < DEPTH - 1; level++) begin
-          level_row[level] <= level_row[level+1];
-          level_col[level] <= level_col[level+1];
+        for (int level = 0; level < DEPTH - 2; level++) begin
+          stack_row[level] <= stack_row[level+1];
+          stack_col[level] <= stack_col[level+1];
         end
-        level_row[DEPTH-1] <= '0;
-        level_col[DEPTH-1] <= '0;
+        stack_row[DEPTH-2] <= '0;
+        stack_col[DEPTH-2] <= '0;
         depth <= depth - 4'd1;
       end
 
@@ -614,15 +728,14 @@ module ra_search_engine #(
         cols_used <= cols_used - 3'd1;
       end
 
-      // Record a cover row at its push, and a cover column in the next cycle. No pop can follow a push or a switch
-      // directly, because both leave the search going forward.
+      // Record each cover line in its node
       if (row_cover) begin
         row_line[rows_used[1:0]] <= row_line_number;
       end else if (row_uncover) begin
         row_line[2'(rows_used - 3'd1)] <= '0;
       end
-      if (pending_col_sub) begin
-        col_line[2'(cols_used - 3'd1)] <= col_line_number;
+      if (col_cover) begin
+        col_line[cols_used[1:0]] <= col_line_number;
       end else if (col_uncover) begin
         col_line[2'(cols_used - 3'd1)] <= '0;
       end
