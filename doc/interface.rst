@@ -120,7 +120,9 @@ Cause Meaning
 5     The search found no cover
 ===== =============================================================
 
-Causes 1 to 3 are found during intake, and the region is aborted at once. Causes 4 and 5 are found after the last beat.
+Causes 1 to 3 are found during intake, and the region is aborted at once. The fault whose insertion flags one
+must-repair line too many is still stored and counted in the faults-stored field, while a fault that would be the
+1,025th, or a sparse fault beyond R + C, is not. Causes 4 and 5 are found after the last beat.
 
 Registers
 ---------
@@ -162,7 +164,9 @@ request when its request and the synchronized acknowledge are both low. The APB 
 registers that software reads and raises its acknowledge when it sees the synchronized request high with its acknowledge low.
 
 A region uses the core's configuration as it stands when its first beat is accepted. A write during a region applies from
-the next region.
+the next region. A single CONFIG write reaches the core about six core cycles after its access ends, and a second write
+close behind the first about 20 cycles after it, so a region that starts sooner uses the previous values. The
+region-open bit of STATUS stays set until the region's result is handed to the repair output.
 
 Where requests meet
 -------------------
@@ -187,5 +191,8 @@ A result is ready while the output still holds beats       The new result waits,
                                                            snapshot arrives
 An access in the first cycle after a reset ends            Core: ``flt_ready`` is low for the whole sweep. APB:
                                                            ``apb_pready`` is low until the internal reset ends two
-                                                           ``clk_apb`` edges after ``rst_apb_n`` rises, then the access completes
+                                                           ``clk_apb`` edges after ``rst_apb_n`` rises. A read whose
+                                                           setup cycle fell inside the reset then completes with
+                                                           ``apb_prdata`` 0 and no error, because the read value is
+                                                           loaded at the end of the setup cycle
 ========================================================== ==================================================================

@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $scan_flops scan flops, SCE on scan_en"
 
+# Remove synthesis buffers
+# Placement repair then buffers the long and high-fanout nets by gain.
+remove_buffers
+
 # Give every constant load its own tie cell
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI

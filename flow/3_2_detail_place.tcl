@@ -29,8 +29,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # Repair setup with ideal clocks
+# Rebuffering is left out of the move sequence. On the deferral lookup it
+# strung 40 buf_1 in series on one local net (8.7 ns of delay). Without it
+# the slowest path is the logic itself.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -max_passes 10
+repair_timing -setup -setup_margin 0.0 -max_passes 10 -sequence "unbuffer,sizeup,swap,clone,split"
 
 # Legalize
 detailed_placement

@@ -1,8 +1,20 @@
 # Inlet-RA global routing
 
+set ::clock_tree_built 1
 source flow/setup.tcl
 read_stage 4_cts
-set_propagated_clock [all_clocks]
+
+# Take the tree's non-default rules off
+# With them, global routing dropped them a few nets at a time between
+# rounds of congestion iterations and did not end.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "groute: non-default rules taken off $ndr_nets clock nets"
 
 # Global routing
 # Reserving more of the lower layers keeps detailed routing short beside
@@ -11,7 +23,23 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allow_congestion -verbose
+
+# Stop on overflow
+# Detailed routing is not started on a congested global route. The report
+# holds one box for each global routing cell that overflows, up to 20,000.
+set overflow 0
+if {[file exists $report_dir/5_1_groute_congestion.rpt]} {
+    set channel [open $report_dir/5_1_groute_congestion.rpt]
+    set overflow [regexp -all -line {bbox} [read $channel]]
+    close $channel
+}
+puts "groute: $overflow overflowed global routing cells"
+if {$overflow > 0} {
+    write_db $flow_dir/5_1_groute_congested.odb
+    error "global routing overflows in $overflow cells, see $report_dir/5_1_groute_congestion.rpt"
+}
 
 # Repair antennas, with margin for the SRAM inputs
 repair_antennas -iterations 5 -ratio_margin 30
@@ -19,12 +47,7 @@ check_placement -verbose
 
 # Report timing on routed parasitics
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-puts [format "groute: func, setup WNS %.3f ns, hold WNS %.3f ns" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+report_stage_timing "groute"
 
 write_db $flow_dir/5_1_groute.odb
 puts "groute: wrote $flow_dir/5_1_groute.odb"

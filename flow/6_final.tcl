@@ -1,5 +1,6 @@
 # Inlet-RA fill and final views
 
+set ::clock_tree_built 1
 source flow/setup.tcl
 read_stage 5_route
 

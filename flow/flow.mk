@@ -5,7 +5,7 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/macros.tcl $(SDC_FILES)
-OPENROAD_RUN = mkdir -p $(FLOW_LOGS) && openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
+OPENROAD_RUN = mkdir -p $(FLOW_LOGS) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
 
 .PHONY: synth floorplan pdn place cts route finish ci-flow check-floorplan
@@ -41,14 +41,18 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb flow/4_1_cts.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb flow/4_2_cts_repair.tcl $(FLOW_COMMON)
 	$(call OPENROAD_RUN,4_2_cts_repair)
 
-$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/5_1_groute.tcl $(FLOW_COMMON)
-	$(call OPENROAD_RUN,5_1_groute)
+# The congestion picture is drawn whether or not global routing overflows.
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/5_1_groute.tcl flow/congestion_image.py $(FLOW_COMMON)
+	rm -f $(FLOW_DIR)/reports/5_1_groute_congestion.rpt
+	$(call OPENROAD_RUN,5_1_groute) || { $(PYTHON_EXE) flow/congestion_image.py; exit 1; }
+	$(PYTHON_EXE) flow/congestion_image.py
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_groute.odb flow/5_2_droute.tcl $(FLOW_COMMON)
 	$(call OPENROAD_RUN,5_2_droute)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/6_final.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/6_final.tcl flow/place_image.py $(FLOW_COMMON)
 	$(call OPENROAD_RUN,6_final)
+	$(PYTHON_EXE) flow/place_image.py 6_final routed.png
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py

@@ -1,11 +1,12 @@
-# Inlet-RA placement picture
+# Inlet-RA layout picture
 
 import os
+import sys
 import klayout.db as db
 import klayout.lay as lay
 
 # The LEF reader resolves relative paths from the DEF's folder.
-flow_dir = os.path.abspath("build/flow")
+flow_dir = os.path.abspath(os.environ.get("FLOW_DIR", "build/flow"))
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 macro_dir = os.path.join(flow_dir, "macros")
 
@@ -19,7 +20,9 @@ lefdef.lef_files = [
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 1
 placed = db.Layout()
-placed.read(os.path.join(flow_dir, "3_place.def"), options)
+stage = sys.argv[1] if len(sys.argv) > 1 else "3_place"
+picture_name = sys.argv[2] if len(sys.argv) > 2 else "placed.png"
+placed.read(os.path.join(flow_dir, stage + ".def"), options)
 top = placed.top_cell()
 
 # Redraw as plain boxes: macros, standard cells and the met5 straps
@@ -44,9 +47,19 @@ if met5 is not None:
     for shape in top.shapes(met5).each():
         picture_top.shapes(layers["straps"]).insert(shape.bbox())
 
+# Signal wires of a routed layout, one colour a layer
+wire_colours = {"met1": 0x4060c0, "met2": 0xc04040, "met3": 0x40a040, "met4": 0x9050b0}
+for name in wire_colours:
+    source = placed.find_layer(name)
+    if source is None or top.shapes(source).is_empty():
+        continue
+    layers[name] = picture_layout.layer(10 + len(layers), 0)
+    for shape in top.shapes(source).each():
+        picture_top.shapes(layers[name]).insert(shape.bbox())
+
 view = lay.LayoutView()
 view.show_layout(picture_layout, False)
-colours = {"straps": 0xd8dcf0, "cells": 0x1f5f3f, "macros": 0xd0a040, "die": 0x000000}
+colours = {"straps": 0xd8dcf0, "cells": 0x1f5f3f, "macros": 0xd0a040, "die": 0x000000, **wire_colours}
 for name, index in layers.items():
     node = lay.LayerPropertiesNode()
     node.source_layer_index = index
@@ -63,6 +76,6 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
-picture = os.path.join(flow_dir, "reports", "placed.png")
+picture = os.path.join(flow_dir, "reports", picture_name)
 view.save_image(picture, 1200, 800)
-print(f"place: wrote {picture}, {picture_top.shapes(layers['cells']).size()} cells drawn")
+print(f"picture: wrote {picture}, {picture_top.shapes(layers['cells']).size()} cells drawn")

@@ -2,7 +2,7 @@
 
 source flow/macros.tcl
 
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -38,14 +38,35 @@ proc read_constraints {} {
     read_sdc constraints/inlet_ra.func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+
+    # The test mode input is static in every mode, so its own paths (into
+    # the reset bypass) are not timed here. Left in, they sent hold repair
+    # after removal checks that no mode has.
+    set_false_path -from [get_ports test_mode]
 }
 
 # Load the previous stage
 proc read_stage {name} {
     read_db $::flow_dir/$name.odb
     read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_layers
     set_dont_use $::dont_use_cells
+}
+
+# Report setup and hold in functional mode
+proc report_stage_timing {stage} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set result [list [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+    puts [format "%s: func, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast)" \
+        $stage {*}$result]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    return $result
 }
 
 # Bars of each macro supply pin that carry a via to the grid

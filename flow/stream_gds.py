@@ -4,7 +4,7 @@ import os
 import klayout.db as db
 
 # The LEF reader resolves relative paths from the DEF's folder.
-flow_dir = os.path.abspath("build/flow")
+flow_dir = os.path.abspath(os.environ.get("FLOW_DIR", "build/flow"))
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 cell_gds = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds")
 macro_dir = os.path.join(flow_dir, "macros")

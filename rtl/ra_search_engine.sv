@@ -34,7 +34,7 @@ module ra_search_engine #(
   localparam int GROUPS = (M + GROUP - 1) / GROUP;
   localparam int PADDED = GROUPS * GROUP;
 
-  // Lowest set bit, found in groups of four lines. A flat prefix over all lines was mapped as a ripple that missed
+  // Find the lowest set bit in groups of four lines. A flat prefix over all lines was mapped as a ripple that missed
   // the clock, so every search below picks a group first and then a line within it.
   function automatic logic [GROUPS-1:0] occupied_groups(input logic [M-1:0] bits);
     logic [PADDED-1:0] padded;
@@ -152,7 +152,7 @@ module ra_search_engine #(
     end
   end
 
-  // Load: match the cell against the allocated lines
+  // Match the loaded cell against the allocated lines
   logic [M-1:0] row_hit;
   logic [M-1:0] col_hit;
   logic [M-1:0] row_free;
@@ -182,7 +182,7 @@ module ra_search_engine #(
   assign load_row_select = row_known ? row_hit : row_free;
   assign load_col_select = col_known ? col_hit : col_free;
 
-  // Node: mode
+  // Decode the mode
   logic forward;
   logic backward;
   logic stack_empty;
@@ -212,7 +212,7 @@ module ra_search_engine #(
   assign cell_present = |(row_bits & staged_col_select);
   assign load_new = staged_write && !cell_present;
 
-  // Next first live cell after a row push, which is in the next open row because no column changes
+  // Find the first live cell after a row push, which lies in the next open row
   logic [M-1:0] skip_open;
   logic [M-1:0] skip_row;
   logic [M-1:0] skip_bits;
@@ -229,8 +229,8 @@ module ra_search_engine #(
 
   assign skip_col = lowest_one(skip_bits);
 
-  // Next first live cell after a column push or a switch, and for the first node. The last load may still be staged
-  // when the search starts, so its cell is added here, where no line is covered yet.
+  // Find the first live cell after a column push or a switch, and for the first node. The last load may still be
+  // staged when the search starts, so its cell is added here, where no line is covered yet.
   logic [M-1:0]      scan_col_covered;
   logic [PADDED-1:0] live_cells [M];
   logic [GROUPS-1:0] live_groups [M];
@@ -329,7 +329,7 @@ module ra_search_engine #(
     end
   end
 
-  // Node: budget tests
+  // Test the budget
   logic [3:0] lines_used;
   logic       cover_fits;
   logic       room;
@@ -344,7 +344,7 @@ module ra_search_engine #(
   assign can_col = cols_used < held_spare_cols;
   assign prune = live_total > TOTAL_W'(capacity);
 
-  // Node: outcome
+  // Decide the outcome
   logic forward_found;
   logic push_row;
   logic push_col;
@@ -367,7 +367,7 @@ module ra_search_engine #(
   assign found = found_flag || forward_found;
   assign overflow = overflow_flag;
 
-  // Node: line cover changes
+  // Decode the cover changes
   logic row_cover;
   logic row_uncover;
   logic col_cover;
@@ -378,8 +378,8 @@ module ra_search_engine #(
   assign col_cover = push_col || back_switch;
   assign col_uncover = back_col_pop;
 
-  // Node: live total of the next state. A switch uncovers the top row before it covers the column, so the column
-  // also loses the pushed cell, which its count left out while the row was covered.
+  // Step the live total. A switch uncovers the top row before it covers the column, so the column also loses the
+  // pushed cell, which its count left out while the row was covered.
   logic [TOTAL_W-1:0] row_term;
   logic [TOTAL_W-1:0] col_term;
   logic [TOTAL_W-1:0] live_total_next;
@@ -403,7 +403,7 @@ module ra_search_engine #(
 
   assign live_total_next = live_total + row_term + col_term;
 
-  // Node: capacity of the spares left in the next state
+  // Step the capacity of the spares left
   logic [6:0] capacity_next;
 
   always_comb begin
@@ -421,7 +421,7 @@ module ra_search_engine #(
     end
   end
 
-  // Node: next covers and top level
+  // Update the covers and the top level
   logic [M-1:0] row_covered_next;
   logic [M-1:0] col_covered_next;
   logic [M-1:0] top_row_next;
@@ -454,7 +454,7 @@ module ra_search_engine #(
     end
   end
 
-  // Node: kind of the next node
+  // Choose the kind of the next node
   logic next_skip;
   logic next_scan;
   logic next_back;
@@ -463,7 +463,7 @@ module ra_search_engine #(
   assign next_scan = push_col || back_switch || (start && !busy && !overflow_flag);
   assign next_back = forward_back || back_row_pop || back_col_pop;
 
-  // Matrix, line tables and live counts
+  // Store the matrix, line tables and live counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < M; slot++) begin
@@ -553,7 +553,7 @@ module ra_search_engine #(
     end
   end
 
-  // Covers and changed lines
+  // Store the covers and changed lines
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_covered <= '0;
@@ -596,7 +596,7 @@ module ra_search_engine #(
         scan_row_covered <= row_covered_next;
       end
 
-      // Only a forward node reads the open rows
+      // Keep the open rows for a forward node
       if (next_skip) begin
         row_open <= skip_open;
         first_valid <= |skip_open;
@@ -607,7 +607,7 @@ module ra_search_engine #(
     end
   end
 
-  // Stack and result lines
+  // Store the stack and result lines
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;

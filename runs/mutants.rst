@@ -26,6 +26,7 @@ Run                                       All modules   Control logic
 ========================================= ============= ==============
 Bench as first written                    19 of 30      15 of 20
 Directed tests for survivors added        23 of 30      17 of 20
+Search engine restructured (5b93cbb)      21 of 30      14 of 20
 ========================================= ============= ==============
 
 The added tests check each port at the asynchronous assertion of its reset, send two CONFIG writes back to back before a
@@ -34,6 +35,11 @@ live row is slot 11, and walk a must-repair row and column whose faults sit at e
 
 Survivors
 ---------
+
+The restructured search engine changed the draw. Its new survivors (2, 14, 17, 21 and 25 over all modules, 98 and 103 in
+control logic) are in the two-level first-cell search, the column-change step of the live counts and the live total, and
+have not been analysed yet. Survivor 92 of the new control draw sits in the insertion queue's shift, and 3, 95 and 96 in
+deferral entries 20, 26 and 30, which are never used. The table below holds the survivors of the second run.
 
 The survivors below change no port under any input, so no test can catch them. The proof that signoff attempts for each
 did not finish on a design of this size, so they stay survivors, and the 26 of 30 bar is missed.

@@ -46,11 +46,11 @@ as a ripple of nor4 and nand4 cells::
 Diagnosis and fixes
 -------------------
 
-* The buffer chain is a fault of the repair step, not of the logic: the high-fanout lookup nets are now buffered as trees
-  before timing repair, and repair is kept from rebuffering in series.
+* The buffer chain is a fault of the repair step, not of the logic. Timing repair now runs without its rebuffering
+  move, and design repair still buffers the high-fanout nets.
 * The lookup fault now comes from registers with no pointer mux.
-* The search engine's lowest-one search is built in two explicit levels, and the live-row flags and first live columns
-  are kept in registers, so that synthesis cannot form the ripple.
+* The search engine's lowest-one searches are built in two explicit levels, groups of four lines and a group priority,
+  and the live-row flags and first live columns are kept in registers, so that synthesis cannot form the ripple.
 * Synthesis maps with a delay script in ABC.
 
 The mid channel came out at 89.7 um, not the 120 um of the plan, because the cell area is 0.341 mm2 rather than the

@@ -13,7 +13,26 @@ mid-height channel and the cell strips beside the outer columns. It is written b
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the runs named in the last column. The records are in runs/; bench, coverage and mutant figures are
+from `signoff run` at commit 5b93cbb.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -2.930 ns at placement (missed) | place_second |
+| Placement goal on the way | WNS no worse than -0.63 ns at placement | -2.930 ns (missed) | place_second |
+| Hold | ss and ff, 50 ps uncertainty | +0.042 ns at ff after the clock tree | clock_tree_first |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
+| Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass | bench |
+| Coverage | 90% of lines and branches | 99.8% of lines, 97.9% of branches | coverage |
+| Mutants | 26 of 30, 14 of 20 | 21 of 30 (missed), 14 of 20 | runs/mutants.rst |
+| Starting utilization | 46% | 45.9% | place_second |
+| Outline | 3:2 | 2264.6 by 1509.7 um die | place_second |
+| Cells | about 36,000 placed | 40,744 placed, taps excluded | place_second |
+| Idle power | at most 15% of full load | 22.3% on the clock-tree database (missed) | idle_power, clock_tree_first |
+| SRAM clock lead | none (plan, DR11) | up to 1.386 ns at ss (missed) | clock_report, clock_tree_first |
+| Global route | no overflow | 165,135 overflow (missed) | clock_tree_first |
+| IR drop, DRC, LVS, antennas, extracted timing | 3% per rail, clean | not run | . |
+
 
 ## Using the repository
 
@@ -43,4 +62,27 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-STATUS_TEXT
+The figures above are from commit 5b93cbb and the runs that it names. The design is not signed off, and no full
+`signoff run` has been made yet.
+
+Closed:
+
+* The RTL of every unit at full size (MATRIX_SIZE 32, eight 512x32 SRAMs, the 64-entry deferral buffer), with the
+  specification, interface description, reference model and testbench.
+* The testbench passes all twelve runs against the model cycle for cycle, on the RTL and on the synthesized netlist of
+  the clock-tree run from three random starts and from all ones (`signoff run --only gatesim`; the final netlist does
+  not exist yet). Coverage passes.
+* The flow through placement and the clock tree, with scan chains (seven on `clk_core`, one on `clk_apb`), the macro
+  grid on the SRAM supply bars, and checks in CI of the constraints, the floorplan and the scan targets.
+* The four-state reset check and the scan shift simulation pass (the latter on the placed and clock-tree netlists).
+
+Open:
+
+* Setup timing misses by 2.93 ns at placement, in the search engine's node loop (runs/place_second.rst).
+* Global routing overflows across the spine (runs/clock_tree_first.rst). Detailed routing, the GDS, the hand-off views
+  and the full sign-off run have not been made.
+* MATRIX_SIZE is still 32. It is to be set from the placed cell count once design repair stops inflating the cell area.
+* Mutants: the all-modules draw misses its bar, partly through logic that no input reaches (DR13).
+* Idle power and the SRAM clock lead miss their limits on the clock-tree database.
+* Each miss stands in signoff/pending with its figure.
+
