@@ -59,13 +59,16 @@ set period_ps 12500
 
 # Map for delay
 # The default script maps with &nf, which weighs area. The delay mapper 'map'
-# left the slowest register path 3.4 ns shorter at the slow corner before
-# placement, for the same area. ABC still buffers, so that it sizes drivers
-# against buffered loads, but the floorplan removes those buffers and
-# placement repair buffers the nets by gain.
+# is given a 3.5 ns target rather than the period: with the period, and with
+# dc2, ABC rebuilt the search engine's lowest-one searches as ripple chains
+# that its own estimate called fast and that came out about twice as slow
+# after placement. topo keeps ABC from failing on nodes without fanout. ABC
+# still buffers, so that it sizes drivers against buffered loads, but the
+# floorplan removes those buffers and placement repair buffers the nets.
+set map_target_ps 3500
 set abc_script $out_dir/abc.script
 set channel [open $abc_script w]
-puts $channel "strash; dc2; balance; dch -f; map -D $period_ps; topo; buffer; upsize -D $period_ps; dnsize -D $period_ps; stime -p"
+puts $channel "strash; balance; dch -f; map -D $map_target_ps; topo; buffer -N 12; upsize -D $map_target_ps; dnsize -D $map_target_ps; stime -p"
 close $channel
 yosys abc -D $period_ps -liberty $cell_lib -constr $abc_constr -script $abc_script {*}$dont_use_args
 yosys opt_clean

@@ -10,7 +10,7 @@ Run                 Commit  Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overf
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 place_first         f6f89eb placement       -6.658    -3,062     .         .          .     0.496
 clock_tree_first    f20d4a4 global route    -6.228    -2,218     +0.042    165,135    .     0.536
-place_second        5b93cbb placement       -2.930    -91        .         .          .     0.494
+place_second        173b9f5 placement       -2.930    -91        .         .          .     0.494
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 
 Records:

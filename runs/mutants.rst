@@ -26,7 +26,7 @@ Run                                       All modules   Control logic
 ========================================= ============= ==============
 Bench as first written                    19 of 30      15 of 20
 Directed tests for survivors added        23 of 30      17 of 20
-Search engine restructured (5b93cbb)      21 of 30      14 of 20
+Search engine restructured (173b9f5)      21 of 30      14 of 20
 ========================================= ============= ==============
 
 The added tests check each port at the asynchronous assertion of its reset, send two CONFIG writes back to back before a

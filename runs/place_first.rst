@@ -50,8 +50,10 @@ Diagnosis and fixes
   move, and design repair still buffers the high-fanout nets.
 * The lookup fault now comes from registers with no pointer mux.
 * The search engine's lowest-one searches are built in two explicit levels, groups of four lines and a group priority,
-  and the live-row flags and first live columns are kept in registers, so that synthesis cannot form the ripple.
-* Synthesis maps with a delay script in ABC.
+  so that synthesis cannot form the ripple. The node loop is cut at registers holding the lines that the current node
+  changes, and the next first live cell is found in parallel for the row-push and column-push outcomes.
+* Synthesis maps with a delay script in ABC, whose mapping target of 3.5 ns (not the period) keeps the searches from
+  being rebuilt as ripples.
 
 The mid channel came out at 89.7 um, not the 120 um of the plan, because the cell area is 0.341 mm2 rather than the
 0.40 mm2 that the plan assumed, and the 46% starting utilization binds. The floorplan check was first written with a

@@ -14,7 +14,7 @@ mid-height channel and the cell strips beside the outer columns. It is written b
 ## Targets and results
 
 Figures come from the runs named in the last column. The records are in runs/; bench, coverage and mutant figures are
-from `signoff run` at commit 5b93cbb.
+from `signoff run` at commit 173b9f5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-The figures above are from commit 5b93cbb and the runs that it names. The design is not signed off, and no full
+The figures above are from commit 173b9f5 and the runs that it names. The design is not signed off, and no full
 `signoff run` has been made yet.
 
 Closed:
