@@ -11,6 +11,7 @@ Run                 Commit  Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overf
 place_first         f6f89eb placement       -6.658    -3,062     .         .          .     0.496
 clock_tree_first    f20d4a4 global route    -6.228    -2,218     +0.042    165,135    .     0.536
 place_second        173b9f5 placement       -2.930    -91        .         .          .     0.494
+place_third         9eeb856 placement       -0.306    -1.1       .         .          .     0.499
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 
 Records:
@@ -18,4 +19,5 @@ Records:
 * place_first.rst: the first placement, the repair buffer chains and the search engine's ripple.
 * clock_tree_first.rst: the first clock tree and the global route that overflowed.
 * place_second.rst: placement with the restructured search engine.
+* place_third.rst: placement with ABC mapping to a 3.5 ns target.
 * mutants.rst: the mutant runs and their survivors.

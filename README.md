@@ -14,20 +14,21 @@ mid-height channel and the cell strips beside the outer columns. It is written b
 ## Targets and results
 
 Figures come from the runs named in the last column. The records are in runs/; bench, coverage and mutant figures are
-from `signoff run` at commit 173b9f5.
+from `signoff run` at commit 173b9f5, and the placement figures from commit 9eeb856, which changed only the flow's ABC
+script.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -2.930 ns at placement (missed) | place_second |
-| Placement goal on the way | WNS no worse than -0.63 ns at placement | -2.930 ns (missed) | place_second |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -0.306 ns, TNS -1.1 ns at placement (missed) | place_third |
+| Placement goal on the way | WNS no worse than -0.63 ns at placement | -0.306 ns (met) | place_third |
 | Hold | ss and ff, 50 ps uncertainty | +0.042 ns at ff after the clock tree | clock_tree_first |
 | Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
 | Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass | bench |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.9% of branches | coverage |
 | Mutants | 26 of 30, 14 of 20 | 21 of 30 (missed), 14 of 20 | runs/mutants.rst |
-| Starting utilization | 46% | 45.9% | place_second |
-| Outline | 3:2 | 2264.6 by 1509.7 um die | place_second |
-| Cells | about 36,000 placed | 40,744 placed, taps excluded | place_second |
+| Starting utilization | 46% | 46.0% | place_third |
+| Outline | 3:2 | 2273.8 by 1515.9 um die | place_third |
+| Cells | about 36,000 placed | 41,905 placed, taps excluded (MATRIX_SIZE 32) | place_third |
 | Idle power | at most 15% of full load | 22.3% on the clock-tree database (missed) | idle_power, clock_tree_first |
 | SRAM clock lead | none (plan, DR11) | up to 1.386 ns at ss (missed) | clock_report, clock_tree_first |
 | Global route | no overflow | 165,135 overflow (missed) | clock_tree_first |
@@ -62,7 +63,7 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-The figures above are from commit 173b9f5 and the runs that it names. The design is not signed off, and no full
+The figures above are from commits 173b9f5 and 9eeb856 and the runs that they name. The design is not signed off, and no full
 `signoff run` has been made yet.
 
 Closed:
@@ -78,7 +79,8 @@ Closed:
 
 Open:
 
-* Setup timing misses by 2.93 ns at placement, in the search engine's node loop (runs/place_second.rst).
+* Setup timing misses by 0.306 ns at placement, on two SRAM read paths into the commit stage (runs/place_third.rst). The
+  clock tree and routing have not been run on this netlist.
 * Global routing overflows across the spine (runs/clock_tree_first.rst). Detailed routing, the GDS, the hand-off views
   and the full sign-off run have not been made.
 * MATRIX_SIZE is still 32. It is to be set from the placed cell count once design repair stops inflating the cell area.
