@@ -76,7 +76,7 @@ examples. The last column names the bench run (``+test=NAME``) or the flow check
      - serious
      - The lonely decision is registered as one flag beside both entries built as if inserted. The deferral write moves
        to cycle 3, and the lookup compares with the fault held there.
-     - Placed timing at ss on the read paths, in the run record
+     - Placed timing at ss on the read paths (run place_third: the two worst endpoints of the block, -0.306 ns)
    * - DR10
      - Turned 90 degrees, the SRAM's met4 supply bars run parallel to met5, so no strap of a regular grid crosses them and
        all 16 supply pins stay open.
@@ -90,7 +90,8 @@ examples. The last column names the bench run (``+test=NAME``) or the flow check
      - serious
      - No clock lead. The SRAM clock pins are balanced with the registers that capture their read data, and the read
        budget is computed without a lead.
-     - Clock skew between the SRAM clock pins and the capturing registers after the clock tree
+     - The clock report on the clock-tree database, which measures each SRAM clock pin against its capturing registers
+       (still failing, 1.386 ns at ss, and listed as pending)
    * - DR12
      - Turned as first planned, the entry and link stores face their read ports onto a 40 um channel of halos or the 20
        um strip at the core edge. Neither has a cell site, so most of their 128 read pins are beyond reach of a buffer.
