@@ -41,7 +41,7 @@ own-checks: xcheck check-floorplan scan-shift idle-power clock-report
 
 # Rebuild every stage from a clean checkout and run the full sign-off
 # A failing sign-off still runs the own checks, and the target then fails.
-signoff: finish
+signoff: finish views check-power-sources
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) -k own-checks CHECK_ODB=build/flow/6_final.odb || status=1; \

@@ -35,6 +35,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -sequence "unbuffer,sizeup,swap,clone,split"
 
+# Repair the slew that cloning leaves, then setup again
+# A cloned gate drives the original's loads from a new place, and one such
+# nand4 was left at 1.9 ns of slew, 0.8 ns past the limit.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "unbuffer,sizeup,swap"
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -66,3 +66,50 @@ ci-flow: $(FLOW_DIR)/3_1_global_place.odb flow/ci_check.tcl
 # Floorplan and scan targets on the placed database
 check-floorplan: $(CHECK_ODB) scripts/check_floorplan.tcl
 	CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Hand-off views
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/inlet_ra_$(corner).spef)
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/inlet_ra_$(mode)_$(corner).lib))
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/inlet_ra_$(mode).sdc)
+VIEW_RUN = mkdir -p $(FLOW_LOGS) && FLOW_DIR=$(FLOW_DIR) $(3) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 -log $(FLOW_LOGS)/$(1).log flow/$(2).tcl
+
+.PHONY: views power-sources check-power-sources
+
+views: $(VIEW_DIR)/inlet_ra.gds $(VIEW_DIR)/inlet_ra.lef $(VIEW_DIR)/inlet_ra.v $(VIEW_DIR)/inlet_ra.pg.v \
+	$(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+
+$(VIEW_DIR)/inlet_ra.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/inlet_ra.lef $(VIEW_DIR)/inlet_ra.v $(VIEW_DIR)/inlet_ra.pg.v &: $(FLOW_DIR)/6_final.odb flow/7_1_netlist.tcl
+	$(call VIEW_RUN,7_1_netlist,7_1_netlist)
+
+$(VIEW_DIR)/inlet_ra_%.spef: $(FLOW_DIR)/6_final.odb flow/7_2_spef.tcl
+	$(call VIEW_RUN,7_2_spef_$*,7_2_spef,CORNER=$*)
+
+# One session for each corner, so that each model holds its own corner alone
+$(VIEW_DIR)/inlet_ra_func_%.lib: $(VIEW_DIR)/inlet_ra_%.spef flow/7_3_timing.tcl $(SDC_FILES)
+	$(call VIEW_RUN,7_3_timing_func_$*,7_3_timing,MODE=func CORNER=$*)
+
+$(VIEW_DIR)/inlet_ra_shift_%.lib: $(VIEW_DIR)/inlet_ra_%.spef flow/7_3_timing.tcl $(SDC_FILES)
+	$(call VIEW_RUN,7_3_timing_shift_$*,7_3_timing,MODE=shift CORNER=$*)
+
+$(VIEW_DIR)/inlet_ra_%.sdc: $(VIEW_SPEF) flow/7_4_sdc.tcl $(SDC_FILES)
+	$(call VIEW_RUN,7_4_sdc_$*,7_4_sdc,MODE=$*)
+
+# Feed points for static IR drop
+# Sign-off reads a committed copy, because its configuration must be
+# readable on a checkout that has not run the flow.
+POWER_SOURCES := signoff/inlet_ra.power.toml
+
+power-sources: $(FLOW_DIR)/2_2_pdn.odb
+	cp $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES)
+
+check-power-sources: $(FLOW_DIR)/2_2_pdn.odb
+	@echo "== feed points: $(POWER_SOURCES) against $(FLOW_DIR)/power_sources.toml"
+	@cmp $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) || \
+		{ echo "$(POWER_SOURCES) differs from the power grid, run make power-sources"; exit 1; }

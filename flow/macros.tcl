@@ -38,6 +38,8 @@ foreach view [list $sram_lef_source $sram_gds] {
 }
 
 # Write the run-time copies
+# Each session writes through a file of its own, because runs side by side
+# share these views.
 set sram_dir build/flow/macros
 file mkdir $sram_dir
 set sram_lef $sram_dir/$sram_name.lef
@@ -49,10 +51,10 @@ set channel [open $sram_lef_source]
 set text [read $channel]
 close $channel
 set input_pins [regsub -all {(\n\s*)DIRECTION INPUT ;} $text "\\1DIRECTION INPUT ;\\1ANTENNAGATEAREA 0.06 ;" text]
-set channel [open $sram_lef.tmp w]
+set channel [open $sram_lef.[pid] w]
 puts -nonewline $channel $text
 close $channel
-file rename -force $sram_lef.tmp $sram_lef
+file rename -force $sram_lef.[pid] $sram_lef
 
 # Drop the 0.04 ns slew limit of the address and mask buses, which no cell
 # meets. The SDC sets the limit that timing repair works to instead.
@@ -63,9 +65,9 @@ set limits [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text]
 if {$limits != 3} {
     error "expected 3 slew limits of 0.04 ns in $sram_lib_source, found $limits"
 }
-set channel [open $sram_lib.tmp w]
+set channel [open $sram_lib.[pid] w]
 puts -nonewline $channel $text
 close $channel
-file rename -force $sram_lib.tmp $sram_lib
+file rename -force $sram_lib.[pid] $sram_lib
 
 puts "macros: $sram_name, $input_pins input pins, views in $sram_dir"

@@ -1,5 +1,5 @@
 # Inlet-RA sign-off configuration
-include = "signoff/inlet_ra.limits.toml"
+include = ["signoff/inlet_ra.limits.toml", "signoff/inlet_ra.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -26,6 +26,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
 
+# Feed points are in signoff/inlet_ra.power.toml, written with the power grid.
 [power]
 mode = "func"
 workload = "test=workload"
