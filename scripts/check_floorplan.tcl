@@ -176,7 +176,14 @@ set mid_floor [expr {max($crossing / $tracks_per_um - $edge_gaps, 2 * $halo + 2.
 puts [format "check_floorplan: %d nets pass the busier inner column, %.2f horizontal tracks per um, %.2f um of edge gaps" \
     $crossing $tracks_per_um $edge_gaps]
 check {$mid_channel >= $mid_floor} [format "mid channel %.2f um, floor %.2f um" $mid_channel $mid_floor]
-check {$spine >= 400.0} [format "spine %.2f um" $spine]
+
+# Spine from the outline
+# The outline follows the cell area at 46% starting utilization, so the spine
+# is what the core width leaves after the four columns, both outer channels
+# and a halo at each core edge.
+set spine_expected [expr {$core_x1 - $core_x0 - 4 * $width - 2 * 60.0 - 2 * $halo}]
+check {abs($spine - $spine_expected) < 2.0 && $spine >= 2 * $halo + 100.0} \
+    [format "spine %.2f um, %.2f um from the outline" $spine $spine_expected]
 foreach {name x0} [list west [lindex $column_x 0] east [lindex $column_x 2]] {
     set strip [list [expr {$x0 + $width + $halo}] [lindex $row_y 0] \
         [expr {$x0 + $width + $halo + 20.0}] [expr {[lindex $row_y 1] + $height}]]
