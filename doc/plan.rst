@@ -151,6 +151,10 @@ Result        Waits until the repair output is free, then hands over the four be
 A repairable region has at most R + CR distinct rows and C + RC distinct columns after must-repair, 20 of each for four
 spares. A matrix of 24 or more therefore never refuses a repairable region.
 
+``MATRIX_SIZE`` is 27. The matrix moves the cell count most, about 700 cells for each step of the parameter, and 27
+comes nearest the 36,000 placed cells that the block is sized for. The counts behind the choice are in the run record
+place_fourth.
+
 Search
 ------
 

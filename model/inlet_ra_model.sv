@@ -1,7 +1,7 @@
 // Inlet-RA reference model
 
 module inlet_ra_model #(
-  parameter int MATRIX_SIZE = 25
+  parameter int MATRIX_SIZE = 27
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,7 +1,7 @@
 // Inlet-RA redundancy analyzer
 
 module inlet_ra #(
-  parameter int MATRIX_SIZE = 25
+  parameter int MATRIX_SIZE = 27
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,7 +1,7 @@
 // Repair search engine
 
 module ra_search_engine #(
-  parameter int MATRIX_SIZE = 25
+  parameter int MATRIX_SIZE = 27
 ) (
   input  logic            clk,
   input  logic            rst_n,

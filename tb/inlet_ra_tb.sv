@@ -857,6 +857,7 @@ module inlet_ra_tb;
 
   // Eight rows of four cells on 32 columns, then four rows that revisit the columns of slots 16 to 31. Every column
   // number has bit 3 set, so a load that misses a known column overflows the matrix instead of ending in the search.
+  // A matrix of fewer than 32 columns always overflows here, so the cause is left to the model.
   function automatic Region make_wide();
     Region region = new("32 columns", config_rows, config_cols);
     for (int row = 0; row < 8; row++)
@@ -865,7 +866,7 @@ module inlet_ra_tb;
     for (int row = 0; row < 4; row++)
       for (int index = 0; index < 4; index++)
         region.add(200 + row, 16 * (4 * (row + 4) + index) + 8, 0, 6);
-    region.expect_cause = 5;
+    region.expect_cause = UNREPAIRABLE;
     region.expect_entries = 48;
     return region;
   endfunction
@@ -902,6 +903,49 @@ module inlet_ra_tb;
     region.expect_rows_used = 4;
     region.expect_cols_used = 2;
     region.expect_entries = 15;
+    return region;
+  endfunction
+
+  // A lone cell waits in the deferral buffer until a cell on its row arrives, and is stored after that cell. The
+  // regions below therefore send the second cell of each new row first, so that entries and slots follow the list.
+  function automatic Region make_listed(string name, int cells [][2]);
+    Region region = new(name, config_rows, config_cols);
+    foreach (cells[index])
+      region.add(cells[index][0], cells[index][1], 0, 6);
+    region.expect_entries = cells.size();
+    return region;
+  endfunction
+
+  // Row slot 3 holds column slot 3 and a late column slot (25 or 26). When its row level switches to column slot 3,
+  // the late slot is the first live column, so the search reads it while the first open row is in row group 0. A
+  // matrix of fewer than 27 columns overflows on these regions instead.
+  function automatic Region make_late_switch(int slot);
+    int cells [][2] = '{'{101, 500}, '{100, 500}, '{100, 501}, '{101, 502}, '{100, 503}, '{100, 504}, '{101, 505},
+                        '{101, 506}, '{102, 508}, '{102, 507}, '{103, 503}, '{104, 510}, '{104, 509}, '{105, 512},
+                        '{105, 511}, '{106, 514}, '{106, 513}, '{102, 515}, '{105, 516}, '{104, 517}, '{107, 519},
+                        '{107, 518}, '{102, 520}, '{108, 522}, '{108, 521}, '{107, 523}, '{108, 524}, '{105, 525},
+                        '{103, 526}};
+    if (slot == 25) begin
+      cells[27][0] = 103;
+      cells[28][0] = 105;
+    end
+    return make_listed($sformatf("switch to column slot %0d", slot), cells);
+  endfunction
+
+  // Six rows of four cells and one row of two fill exactly 25 column slots, and the last row revisits column slot 17.
+  // A load that misses the known column then needs a 26th slot, which overflows a matrix of 25 columns.
+  function automatic Region make_column_revisit();
+    Region region = new("column slot 17 revisited", config_rows, config_cols);
+    for (int row = 0; row < 6; row++) begin
+      region.add(600 + row, 701 + 4 * row, 0, 6);
+      region.add(600 + row, 700 + 4 * row, 0, 6);
+      region.add(600 + row, 702 + 4 * row, 0, 6);
+      region.add(600 + row, 703 + 4 * row, 0, 6);
+    end
+    region.add(606, 717, 0, 6);
+    region.add(606, 724, 0, 6);
+    region.expect_cause = UNREPAIRABLE;
+    region.expect_entries = 26;
     return region;
   endfunction
 
@@ -1015,6 +1059,12 @@ module inlet_ra_tb;
     send_region(make_wide());
     send_region(make_late_row());
     send_region(make_late_columns());
+    wait_results();
+
+    $display("[%t] phase: searches that switch row slot 3 to a column, and a revisit of column slot 17", $realtime);
+    send_region(make_late_switch(25));
+    send_region(make_late_switch(26));
+    send_region(make_column_revisit());
     wait_results();
 
     $display("[%t] phase: random regions, configurations, gaps and backpressure", $realtime);
@@ -1153,7 +1203,8 @@ module inlet_ra_tb;
     send_region(region);
     wait_results();
 
-    // The grid stores entries 0 to 127, so every list link of the must-repair lines has bit 7 set
+    // The grid stores entries 0 to 127, so every list link of the must-repair lines has bit 7 set. Its 32 rows and
+    // columns overflow a smaller matrix, so the cause is left to the model.
     $display("[%t] phase: DR2 must-repair row and column walked above entry 127", $realtime);
     region = new("walk above entry 127", config_rows, config_cols);
     for (int row = 0; row < 32; row++)
@@ -1163,7 +1214,7 @@ module inlet_ra_tb;
       region.add(900, 950 + col, 0, 6);
     for (int row = 0; row < 5; row++)
       region.add(910 + row, 960, 0, 6);
-    region.expect_cause = 5;
+    region.expect_cause = UNREPAIRABLE;
     region.expect_entries = 138;
     send_region(region);
     wait_results();
