@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 puts "floorplan: $scan_flops scan flops, SCE on scan_en"
 
 # Remove synthesis buffers
-# Placement repair then buffers the long and high-fanout nets by gain.
+# Placement repair then buffers the long and high-fanout nets.
 remove_buffers
 
 # Give every constant load its own tie cell
@@ -219,6 +219,21 @@ foreach inst $macros {
 # Cut rows under macros and halos, then add taps
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Keep cells out of the mid channel beside the columns
+# Every net between the spine and the outer column, the write port of an
+# inner column and the intake and repair buses crosses there, and placed
+# logic took the met1 tracks that they need. The blockages are soft, so
+# that the port buffers can still be legalized beside their pins.
+set mid_keepouts [list [list $core_x0 [expr {$column_x(1) + $macro_width + $halo}]] \
+    [list [expr {$column_x(2) - $halo}] $core_x1]]
+foreach keepout $mid_keepouts {
+    lassign $keepout x0 x1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($south_top * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($row_y(north) * $dbu)}]]
+    $blockage setSoft
+    puts [format "floorplan: soft blockage %.2f to %.2f um across the mid channel" $x0 $x1]
+}
 
 # Pin regions
 # Intake and repair enter the mid channel from the west and east. APB enters

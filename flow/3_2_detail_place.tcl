@@ -18,15 +18,38 @@ proc report_place_timing {tag} {
 }
 set global_timing [report_place_timing "after global placement"]
 
-# Buffer the ports and repair slew, capacitance and fanout
-# Gain buffering builds the reset and scan enable nets into trees. Without it
-# they became chains of 20 buffers that missed the reset recovery check.
+# Buffer the ports
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -slew_margin 10 -cap_margin 10 -buffer_gain 4.0
+
+# Build buffer trees on the nets of more than 32 loads
+# Design repair alone strings these nets (reset, scan enable, the lookup
+# selects) into chains of 20 buffers that miss the reset recovery check. Gain
+# buffering of every net instead added 5,289 buffers and 0.12 mm2 of cells,
+# which the spine cannot route. Only these nets get a tree.
+set rebuffered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 32} {
+        continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    if {[llength $drivers] != 1 || [sta::is_clock [lindex $drivers 0]]} {
+        continue
+    }
+    rsz::fully_rebuffer [lindex $drivers 0]
+    incr rebuffered
+}
+puts "place: buffer trees on $rebuffered nets"
+
+# Repair slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+
+# Legalize with a wider reach
+# The APB registers crowd the top of the spine, where one flop found no site
+# within the default reach.
+detailed_placement -max_displacement {1500 300}
 
 # Repair setup with ideal clocks
 # Rebuffering is left out of the move sequence. On the deferral lookup it
@@ -44,7 +67,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "unbuffer,sizeup,swap"
 
 # Legalize
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,14 +2,13 @@
 
 source flow/setup.tcl
 read_stage 3_place
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
 # Move the unit clock gates next to their clock root
-# Each unit's subtree then starts beside the root, like the tree of the
-# ungated registers.
-set unit_gates {}
+set root_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
@@ -21,148 +20,389 @@ foreach inst [$block getInsts] {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {$port eq "clk_core" ? [[$block getCoreArea] yMin] : [[$block getCoreArea] yMax] - 5 * 2720}]
     $inst setLocation $x $y
-    lappend unit_gates $name
+    lappend root_cells $name
 }
+set unit_gates $root_cells
+
+# Buffer each clock port beside its unit gates
+# The root buffer drives the unit gates and one branch buffer for the
+# ungated registers and fine gates, whose stage stands in for the unit
+# gate's delay. Both are buf_16, because the tree builder skips a net that is
+# driven by a cell from its own buffer list.
+set tree_nets {}
+set subtree_nets {}
+foreach port {clk_core clk_apb} {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {$port eq "clk_core" ? [[$block getCoreArea] yMin] / $dbu + 5.44
+        : [[$block getCoreArea] yMax] / $dbu - 8.16}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets $port] -location [list $x $y] \
+        -buffer_name ${port}_root -net_name ${port}_root
+    set root [[lindex [[$block findNet $port] getITerms] 0] getInst]
+    set branch_pins {}
+    foreach pin [get_pins -of_objects [get_nets [[[$root findITerm X] getNet] getName]] -filter "direction == input"] {
+        if {[lsearch -exact $unit_gates [[[sta::sta_to_db_pin $pin] getInst] getName]] < 0} {
+            lappend branch_pins $pin
+        }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $branch_pins -location [list [expr {$x + 10}] $y] \
+        -buffer_name ${port}_branch -net_name ${port}_branch
+    set branch [[lindex [[[$root findITerm X] getNet] getITerms] end] getInst]
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+        if {[string match ${port}_branch* [[$iterm getInst] getName]]} {
+            set branch [$iterm getInst]
+        }
+    }
+    lappend tree_nets [[[$branch findITerm X] getNet] getName]
+    lappend root_cells [$root getName] [$branch getName]
+    if {$port eq "clk_core"} {
+        lappend subtree_nets [[[$branch findITerm X] getNet] getName]
+    }
+}
+
+# Buffer the fine clock gates
+# A fine gate drives a small, compact group of registers itself. A larger
+# group gets one buffer for each square of 80 um, with the gate moved to the
+# middle of its registers, because the tree builder would put three levels of
+# buffers even on a few dozen registers. Groups that span the die get a tree.
+set bucket_size [expr {80 * $dbu}]
+set fine_gates 0
+set fine_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[lsearch -exact $unit_gates [$inst getName]] >= 0} {
+        lappend tree_nets [$net getName]
+        if {![string match u_apb_regs.* [$inst getName]]} {
+            lappend subtree_nets [$net getName]
+        }
+        continue
+    }
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+    incr fine_gates
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend sinks [list $pin $x $y]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 400 * $dbu} {
+        lappend tree_nets [$net getName]
+        continue
+    }
+    if {[llength $sinks] <= 8 && $span <= $bucket_size} {
+        continue
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set buckets {}
+    foreach sink $sinks {
+        lassign $sink pin x y
+        dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $sink
+    }
+    dict for {key members} $buckets {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members] / double($dbu)}]
+        set cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+        insert_buffer -buffer_cell $cell -load_pins [lmap sink $members {lindex $sink 0}] \
+            -location [list $x $y] -buffer_name fine_clock_buffer -net_name fine_clock_net
+        incr fine_buffers
+    }
+}
+puts "cts: $fine_gates fine clock gates, $fine_buffers buffers below them, [llength $tree_nets] nets get a tree"
+
+# Legalize, then fix the root cells
+# The tree builder otherwise moves each unit gate to the middle of its
+# registers.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-
-# Fix them there, because the tree builder otherwise moves each gate to the
-# middle of its registers.
-foreach name $unit_gates {
+foreach name $root_cells {
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM
     lassign [$inst getLocation] x y
-    puts [format "cts: unit clock gate %s at %.1f %.1f" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    puts [format "cts: %s at %.1f %.1f" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Build the tree
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_enable
+# Build the tree on the unit and branch nets
+set_wire_rc -clock -layers {met3 met4}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable
 set_propagated_clock [all_clocks]
-
-# Registers that capture the read data of a macro
-proc read_captures {inst} {
-    set captures {}
-    set frontier {}
-    foreach iterm [$inst getITerms] {
-        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend frontier [$iterm getNet]
-        }
-    }
-    set seen {}
-    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            if {[dict exists $seen $net]} {
-                continue
-            }
-            dict set seen $net 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set load [$iterm getInst]
-                set master [$load getMaster]
-                if {[$master isSequential] && [$load findITerm CLK] ne "NULL"} {
-                    dict set captures [$load getName] 1
-                } elseif {![$master isBlock]} {
-                    foreach output [$load getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return [dict keys $captures]
-}
-
-proc clock_latency {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Balance the SRAM clock pins with their capturing registers
-# The tree builder gives macro sinks a tree of their own, balanced only
-# roughly with the registers that capture the read data, most of which sit
-# behind a clock gate. An SRAM clock pin that runs early gets a chain of
-# clock buffers that takes up the difference at the slow corner, in three
-# rounds: one buffer to measure a stage, the rest of the chain, then a
-# correction. A late pin is left alone, because it costs only read setup.
 estimate_parasitics -placement
-sta::worst_slack -max
+
+# Median clock latency of the registers below each unit gate and below the
+# branch of the ungated registers
+proc subtree_medians {subtree_nets} {
+    set latencies {}
+    foreach pin [all_registers -clock_pins -clock clk_core] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [lsearch -exact $subtree_nets [$net getName]] < 0} {
+            set driver NULL
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                set net NULL
+                break
+            }
+            set next NULL
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"
+                    && [[$term getMTerm] getName] in {A CLK}} {
+                    set next [$term getNet]
+                }
+            }
+            set net $next
+        }
+        if {$net ne "NULL"} {
+            dict lappend latencies [$net getName] [get_property $pin arrival_max_rise]
+        }
+    }
+    set medians {}
+    dict for {name values} $latencies {
+        set values [lsort -real $values]
+        dict set medians $name [lindex $values [expr {[llength $values] / 2}]]
+    }
+    return $medians
+}
+
+# Delay the early subtrees
+# A subtree whose registers are clocked well before those of the deepest unit
+# gets delay cells in front of its top buffer. Below a unit gate they are
+# gated with the unit, and only the branch of the ungated registers adds cells
+# that run while the block idles.
+set subtree_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set subtree_stages 0
+set medians [subtree_medians $subtree_nets]
+set target [tcl::mathfunc::max {*}[dict values $medians]]
+set gains {}
+foreach round {measure fill} {
+    set added {}
+    dict for {name median} $medians {
+        set gap [expr {$target - $median}]
+        if {$round eq "measure"} {
+            set count [expr {$gap > 0.3 ? 1 : 0}]
+        } else {
+            set gain [expr {[dict exists $gains $name] ? [dict get $gains $name] : 0}]
+            set count [expr {$gain > 0 ? int(round($gap / $gain)) : 0}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $subtree_delay_cell -load_pins $loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name subtree_clock_delay -net_name subtree_clock_delay_net
+        }
+        incr subtree_stages $count
+        dict set added $name $count
+    }
+    estimate_parasitics -placement
+    set before $medians
+    set medians [subtree_medians $subtree_nets]
+    dict for {name count} $added {
+        dict set gains $name [expr {([dict get $medians $name] - [dict get $before $name]) / $count}]
+    }
+}
+dict for {name median} $medians {
+    puts [format "cts: subtree %-24s median latency %.3f ns" $name $median]
+}
+puts "cts: $subtree_stages delay stages at the top of early subtrees"
+
+# Split slow leaf nets
+# A leaf net whose register clock pins see more than 0.2 ns of slew at the
+# slow corner, about 150 ps at the typical one, gets one clkbuf_8 for each
+# square of 60 um of its registers.
+set split_size [expr {60 * $dbu}]
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max_rise] > 0.2} {
+        dict set leaf_nets [[$iterm getNet] getName] 1
+    }
+}
+set split_buffers 0
+foreach name [dict keys $leaf_nets] {
+    set buckets {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        dict lappend buckets [expr {$x / $split_size}],[expr {$y / $split_size}] [list $pin $x $y]
+    }
+    dict for {key members} $buckets {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($dbu)}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap member $members {lindex $member 0}] \
+            -location [list $x $y] -buffer_name leaf_clock_buffer -net_name leaf_clock_net
+        incr split_buffers
+    }
+}
+estimate_parasitics -placement
+puts "cts: [dict size $leaf_nets] slow leaf nets split by $split_buffers buffers"
+
+# Delay early leaf nets
+# Registers that hang straight off a unit's tree run well ahead of those
+# behind fine gates. A leaf net whose registers all arrive more than 1 ns
+# before the median gets a clkbuf_16 beside them and delay cells in front of
+# it. SRAM clock pins on such a net are left to the step below, and nets that
+# also feed a clock gate are left alone.
+set latencies {}
+set leaf_latest {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set latency [get_property $pin arrival_max_rise]
+    lappend latencies $latency
+    set name [[$iterm getNet] getName]
+    if {![dict exists $leaf_latest $name] || $latency > [dict get $leaf_latest $name]} {
+        dict set leaf_latest $name $latency
+    }
+}
+set median [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+set early_stages 0
+dict for {name latest} $leaf_latest {
+    set count [expr {int(($median - 0.5 - $latest) / 0.5)}]
+    if {$latest > $median - 1.0 || $count < 1} {
+        continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    set gated 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            set gated 1
+        } elseif {![[$inst getMaster] isBlock]} {
+            lassign [$inst getLocation] x y
+            lappend loads $pin
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {$gated} {
+        continue
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location $location \
+        -buffer_name early_clock_driver -net_name early_clock_net
+    foreach term [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 -load_pins [get_pins [$driver getName]/A] \
+            -location $location -buffer_name early_clock_delay -net_name early_clock_delay_net
+    }
+    incr early_stages [expr {$count + 1}]
+    puts [format "cts: leaf %s, %d registers at %.3f ns or earlier, %d delay stages" $name [llength $loads] $latest $count]
+}
+estimate_parasitics -placement
+puts [format "cts: median register latency %.3f ns, %d cells on early leaf nets" $median $early_stages]
+
+# Latest register that captures the read data of each SRAM
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_name} {
         continue
     }
-    set latencies [lmap flop [read_captures $inst] {clock_latency $flop/CLK}]
-    if {![llength $latencies]} {
-        error "no register captures the read data of [$inst getName]"
+    set name [$inst getName]
+    set latest ""
+    foreach cell [get_fanout -from [get_pins $name/dout1*] -endpoints_only -only_cells -flat] {
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin]} {
+            set latency [get_property $clock_pin arrival_max_rise]
+            if {$latest eq "" || $latency > $latest} {
+                set latest $latency
+            }
+        }
     }
-    set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    if {$latest eq ""} {
+        error "no register captures the read data of $name"
+    }
     foreach pin {clk0 clk1} {
-        dict set sram_pins [$inst getName]/$pin [list $target [clock_latency [$inst getName]/$pin] 0]
+        dict set sram_pins $name/$pin [list $latest 0 0.0]
     }
 }
-set delay_buffer sky130_fd_sc_hd__clkbuf_2
-set stage_delay 0.0
+
+# Delay each SRAM clock pin to its latest capture register
+# A leading pin first gets a clkbuf_16 beside it, which keeps the pin's slew
+# low and measures a stage. Delay cells for the rest of the lead go in front
+# of that buffer. A pin may end up to one stage late, which costs only read
+# setup.
+set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set lead_target 0.15
 set delay_stages 0
-proc add_delay_stages {pin count} {
-    global block delay_buffer delay_stages
-    lassign [split $pin /] name pin_name
-    set iterm [[$block findInst $name] findITerm $pin_name]
-    set box [$iterm getBBox]
-    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-    for {set index 0} {$index < $count} {incr index} {
-        incr delay_stages
-        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pin] -location $location \
-            -buffer_name sram_clock_delay_$delay_stages -net_name sram_clock_delay_net_$delay_stages
-    }
-}
-foreach round {measure fill correct} {
+for {set round 0} {$round < 6} {incr round} {
     set changed 0
     dict for {pin state} $sram_pins {
-        lassign $state target latency stages
-        set gap [expr {$target - $latency}]
-        if {$round eq "measure"} {
-            set count [expr {$gap > 0.1 ? 1 : 0}]
-        } elseif {$stage_delay > 0} {
-            set count [expr {max(0, int(round($gap / $stage_delay)))}]
-        } else {
-            set count 0
+        lassign $state latest stages gain
+        set latency [get_property [get_pins $pin] arrival_max_rise]
+        set lead [expr {$latest - $latency}]
+        if {$lead <= $lead_target} {
+            continue
         }
-        if {$count > 0} {
-            add_delay_stages $pin $count
-            dict set sram_pins $pin [list $target $latency [expr {$stages + $count}]]
-            incr changed
+        set count [expr {$gain > 0 ? max(1, int(($lead - $lead_target) / $gain)) : 1}]
+        lassign [split $pin /] name pin_name
+        set iterm [[$block findInst $name] findITerm $pin_name]
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        if {$stages == 0} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $pin] -location $location \
+                -buffer_name sram_clock_driver -net_name sram_clock_pin_net
+            incr count -1
         }
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [[$term getInst] getName]
+            }
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $driver/A] -location $location \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+        }
+        incr count [expr {$stages == 0 ? 1 : 0}]
+        set measured [expr {$stages == 0 ? 0 : $count}]
+        incr delay_stages $count
+        dict set sram_pins $pin [list $latest [expr {$stages + $count}] $gain $latency $measured]
+        incr changed
     }
     if {!$changed} {
-        continue
+        break
     }
+
+    # Measure the delay of one stage at each pin
     estimate_parasitics -placement
-    sta::worst_slack -max
-    set gains {}
     dict for {pin state} $sram_pins {
-        lassign $state target latency stages
-        set now [clock_latency $pin]
-        if {$round eq "measure" && $stages == 1} {
-            lappend gains [expr {$now - $latency}]
+        lassign $state latest stages gain before added
+        if {$added ne "" && $added > 0} {
+            set gain [expr {([get_property [get_pins $pin] arrival_max_rise] - $before) / $added}]
         }
-        dict set sram_pins $pin [list $target $now $stages]
-    }
-    if {$round eq "measure" && [llength $gains]} {
-        set stage_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
-        puts [format "cts: one %s stage adds %.3f ns at an SRAM clock pin" $delay_buffer $stage_delay]
+        dict set sram_pins $pin [list $latest $stages $gain]
     }
 }
 dict for {pin state} $sram_pins {
-    lassign $state target latency stages
-    puts [format "cts: %-30s latency %.3f ns, capture registers %.3f ns, %d delay stages" \
-        $pin $latency $target $stages]
+    lassign $state latest stages
+    puts [format "cts: %-30s latency %.3f ns, latest capture register %.3f ns, %d delay stages" \
+        $pin [get_property [get_pins $pin] arrival_max_rise] $latest $stages]
 }
 
 # Repair long clock wires and legalize the tree buffers

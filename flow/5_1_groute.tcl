@@ -17,12 +17,13 @@ foreach net [[ord::get_db_block] getNets] {
 puts "groute: non-default rules taken off $ndr_nets clock nets"
 
 # Global routing
-# Reserving more of the lower layers keeps detailed routing short beside
-# the SRAM pins.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# The macros block met1 to met4, so every signal runs in the spine and the
+# channels. Reserving 45% of met1 and 35% of met2 there overflowed, so the
+# reserve is cut to what pin access needs.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allow_congestion -verbose
 

@@ -131,8 +131,8 @@ check {abs($west_channel - 60.0) < 1.0 && abs($east_channel - 60.0) < 1.0} \
 # pins on both sides of it runs through the mid channel or through the gaps
 # between the column and the die edge. Those runs are horizontal, on met1 and
 # met3 at their track pitches, less the share that global routing reserves
-# on each layer for pin access (45% and 10%).
-set reserve {met1 0.45 met3 0.10}
+# on each layer for pin access (25% and 5%).
+set reserve {met1 0.25 met3 0.05}
 set tracks_per_um 0.0
 foreach grid [$block getTrackGrids] {
     set layer [[$grid getTechLayer] getName]
