@@ -932,8 +932,8 @@ module inlet_ra_tb;
     return make_listed($sformatf("switch to column slot %0d", slot), cells);
   endfunction
 
-  // Six rows of four cells and one row of two fill exactly 25 column slots, and the last row revisits column slot 17.
-  // A load that misses the known column then needs a 26th slot, which overflows a matrix of 25 columns.
+  // Six rows of four cells and one row of four fill exactly 27 column slots, and the last row revisits column slot 17.
+  // A load that misses the known column then needs a 28th slot, which overflows the matrix of 27 columns.
   function automatic Region make_column_revisit();
     Region region = new("column slot 17 revisited", config_rows, config_cols);
     for (int row = 0; row < 6; row++) begin
@@ -943,9 +943,36 @@ module inlet_ra_tb;
       region.add(600 + row, 703 + 4 * row, 0, 6);
     end
     region.add(606, 717, 0, 6);
-    region.add(606, 724, 0, 6);
+    for (int col = 724; col < 727; col++)
+      region.add(606, col, 0, 6);
     region.expect_cause = UNREPAIRABLE;
-    region.expect_entries = 26;
+    region.expect_entries = 28;
+    return region;
+  endfunction
+
+  // Four rows take the spare rows and column slots 0 to 15, and three columns of four clear row slots 4 to 15. The
+  // first open row after the third column push is then row slot 16, whose only cell sits in column slot 15 while
+  // column slot 14 is still open.
+  function automatic Region make_row_slot_16();
+    Region region;
+    int cells [$][2];
+    for (int row = 0; row < 4; row++) begin
+      cells.push_back('{100 + row, 501 + 4 * row});
+      cells.push_back('{100 + row, 500 + 4 * row});
+      cells.push_back('{100 + row, 502 + 4 * row});
+      cells.push_back('{100 + row, 503 + 4 * row});
+    end
+    for (int col = 0; col < 3; col++) begin
+      cells.push_back('{111 + 4 * col, 520 + col});
+      cells.push_back('{110 + 4 * col, 520 + col});
+      cells.push_back('{112 + 4 * col, 520 + col});
+      cells.push_back('{113 + 4 * col, 520 + col});
+    end
+    cells.push_back('{130, 515});
+    region = make_listed("row slot 16 after three columns", cells);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 4;
     return region;
   endfunction
 
@@ -1061,9 +1088,11 @@ module inlet_ra_tb;
     send_region(make_late_columns());
     wait_results();
 
-    $display("[%t] phase: searches that switch row slot 3 to a column, and a revisit of column slot 17", $realtime);
+    $display("[%t] phase: searches that switch row slot 3 to a column, reach row slot 16 and revisit column slot 17",
+             $realtime);
     send_region(make_late_switch(25));
     send_region(make_late_switch(26));
+    send_region(make_row_slot_16());
     send_region(make_column_revisit());
     wait_results();
 
@@ -1301,6 +1330,23 @@ module inlet_ra_tb;
     $display("[%t] bench: DR4 promotion region fault interval %0.3f cycles", $realtime, interval);
     if (interval > 2.0)
       fail($sformatf("DR4 fault interval %0.3f cycles", interval));
+
+    // Hold the lookup stage with one more arrival while the last pair is pushed, so that the queue reaches five faults.
+    // The later repeat of (7,7) is stored again only if the last promoted fault freed its own deferral entry.
+    $display("[%t] phase: DR4 promotions that fill the queue to five", $realtime);
+    region = new("queue of five, then a repeat of (7,7)", config_rows, config_cols);
+    for (int index = 0; index < 8; index++)
+      region.add(index, index);
+    for (int index = 0; index < 4; index++)
+      region.add(2 * index, 2 * index + 1);
+    region.add(0, 3);
+    region.add(7, 7, 0, 20);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 4;
+    region.expect_entries = 14;
+    send_region(region);
+    wait_results();
     check_counters();
   endtask
 
