@@ -15,8 +15,8 @@ include flow/flow.mk
 
 # Run the checks that every landing must pass
 test:
-	@echo "== sign-off: lock, design, bench, mutants"
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	@echo "== sign-off: lock, design, bench, coverage, mutants"
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	@echo "== flow through global placement"
 	$(MAKE) ci-flow
 	@echo "== floorplan and scan targets"

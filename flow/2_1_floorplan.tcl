@@ -220,19 +220,24 @@ foreach inst $macros {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# Keep cells out of the mid channel beside the columns
-# Every net between the spine and the outer column, the write port of an
-# inner column and the intake and repair buses crosses there, and placed
-# logic took the met1 tracks that they need. The blockages are soft, so
-# that the port buffers can still be legalized beside their pins.
-set mid_keepouts [list [list $core_x0 [expr {$column_x(1) + $macro_width + $halo}]] \
-    [list [expr {$column_x(2) - $halo}] $core_x1]]
-foreach keepout $mid_keepouts {
-    lassign $keepout x0 x1
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($south_top * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($row_y(north) * $dbu)}]]
+# Keep logic out of the channels around the columns
+# Every net between the spine and an outer column, the write port of an inner
+# column and the intake and repair buses run in the mid channel and the
+# channels between the columns. Logic that global placement put there took
+# their tracks and, wired to the spine, forced routes over the macros, whose
+# capacity is zero on met1 to met4. The blockages are soft, so that the
+# buffers of the outer read ports and the port buffers are still legalized
+# beside their pins.
+set keepouts [list \
+    [list $core_x0 $south_top [expr {$column_x(1) + $macro_width + $halo}] $row_y(north)] \
+    [list [expr {$column_x(2) - $halo}] $south_top $core_x1 $row_y(north)] \
+    [list [expr {$column_x(0) + $macro_width}] $core_y0 $column_x(1) $core_y1] \
+    [list [expr {$column_x(2) + $macro_width}] $core_y0 $column_x(3) $core_y1]]
+foreach keepout $keepouts {
+    lassign [lmap value $keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     $blockage setSoft
-    puts [format "floorplan: soft blockage %.2f to %.2f um across the mid channel" $x0 $x1]
+    puts [format "floorplan: soft blockage %.2f %.2f to %.2f %.2f um" {*}$keepout]
 }
 
 # Pin regions

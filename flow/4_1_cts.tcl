@@ -122,7 +122,7 @@ puts "cts: $fine_gates fine clock gates, $fine_buffers buffers below them, [llen
 # The tree builder otherwise moves each unit gate to the middle of its
 # registers.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 foreach name $root_cells {
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM
@@ -408,7 +408,7 @@ dict for {pin state} $sram_pins {
 # Repair long clock wires and legalize the tree buffers
 repair_clock_nets
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $report_dir/4_1_cts_skew.txt
