@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 # A tie cell beside some cells breaks a poly rule, so it keeps a site clear
 # on both sides.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# Routability mode spreads the cells of the table logic beside the SRAM read
-# ports, where a trial without it overflowed.
-global_placement -density 0.55 -routability_driven
+# Routability mode is left off. With the clock tree in, global routing of
+# its placement overflowed 25,792 times against 8,022 without it.
+global_placement -density 0.55
 
 # Clock port that drives a register, through gates and buffers
 proc clock_root {net} {

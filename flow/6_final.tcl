@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_stage 5_route
+read_stage 5_3_eco
 
 # Fill the rows and the metal
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -50,7 +50,17 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/5_1_groute.tcl flow/conge
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_groute.odb flow/5_2_droute.tcl $(FLOW_COMMON)
 	$(call OPENROAD_RUN,5_2_droute)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/6_final.tcl flow/place_image.py $(FLOW_COMMON)
+# Timing ECO on the routed database, with each corner extracted in a session
+# of its own
+ECO_SPEF := $(FLOW_DIR)/eco/inlet_ra_ss_100C_1v60.spef $(FLOW_DIR)/eco/inlet_ra_ff_n40C_1v95.spef
+
+$(FLOW_DIR)/eco/inlet_ra_%.spef: $(FLOW_DIR)/5_route.odb flow/7_2_spef.tcl
+	$(call VIEW_RUN,5_3_spef_$*,7_2_spef,VIEW_SOURCE=5_route VIEW_DIR=$(FLOW_DIR)/eco CORNER=$*)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
+	$(call OPENROAD_RUN,5_3_eco)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/6_final.tcl flow/place_image.py $(FLOW_COMMON)
 	$(call OPENROAD_RUN,6_final)
 	$(PYTHON_EXE) flow/place_image.py 6_final routed.png
 

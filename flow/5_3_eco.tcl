@@ -1,0 +1,79 @@
+# Inlet-RA timing ECO on the routed database
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+read_stage 5_route
+set block [ord::get_db_block]
+
+# Read the parasitics extracted from the routed database
+# They come from a session of their own for each corner, because extraction
+# drops the router's patches from the database that it reads.
+set eco_dir $flow_dir/eco
+read_spef -corner slow $eco_dir/inlet_ra_ss_100C_1v60.spef
+read_spef -corner fast $eco_dir/inlet_ra_ff_n40C_1v95.spef
+set before [report_stage_timing "eco, before"]
+
+# Note every cell's master
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair hold, then setup
+global_route -start_incremental
+set hold_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0.02 -max_passes 5
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
+
+# Legalize only the new and resized cells
+# Cells that the repair left alone are locked, so that their wires stay.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {200 40}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or resized cells"
+
+# Reroute the nets of the changed cells
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental
+puts "eco: $rerouted nets rerouted"
+
+# Route the changes on met1 to met4
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 12 -verbose 1
+set channel [open $report_dir/5_3_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations left"
+
+write_db $flow_dir/5_3_eco.odb
+puts "eco: wrote $flow_dir/5_3_eco.odb"
+puts [format "eco, before: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast)" {*}$before]
