@@ -41,10 +41,15 @@ own-checks: xcheck check-floorplan scan-shift idle-power clock-report
 
 # Rebuild every stage from a clean checkout and run the full sign-off
 # A failing sign-off still runs the own checks, and the target then fails.
-signoff: finish views check-power-sources
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
+signoff: finish views build/flow/views/inlet_ra_tt_025C_1v80.spef check-power-sources
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
-	$(MAKE) -k own-checks CHECK_ODB=build/flow/6_final.odb || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks CHECK_ODB=build/flow/6_final.odb CLOCK_SPEF_DIR=build/flow/views \
+		POWER_SPEF=build/flow/views/inlet_ra_tt_025C_1v80.spef || status=1; \
 	exit $$status
 
 clean:

@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, by working concrete cases through it: area and pin counts against
-the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each
-finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of the plan
-added DR11 and DR12, and the mutant runs showed DR13. R and C are the spare rows and spare columns, four each in the
-examples. The last column names the bench run (``+test=NAME``) or the flow check that covers the finding.
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of
+the plan added DR11 and DR12, the mutant runs showed DR13, and the global routing trials of the fourth placement showed
+DR14. R and C are the spare rows and spare columns, four each in the examples. The last column names the bench run
+(``+test=NAME``) or the flow check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +70,8 @@ examples. The last column names the bench run (``+test=NAME``) or the flow check
        the mid channel shrinks to 64 um.
      - serious
      - The halos count as blocked. The outline grows to about 2,300 by 1,530 um, with a 120 um mid channel.
-     - Floorplan check on the placed database (starting utilization)
+     - Floorplan check on the placed database: starting utilization 46.0%, die 2244.37 by 1496.24 um, spine 407.78 um,
+       mid channel 75.90 um (run place_fourth, MATRIX_SIZE 27, 0.308 mm2 of cells entering placement)
    * - DR9
      - Read data reaches the pin about 6.83 ns into the cycle. Buffer, bank select, bypass, epoch check, lonely AND,
        fan-out to 64 deferral entries and a D mux need 6.29 ns, 1.42 ns more than is left.
@@ -105,4 +107,13 @@ examples. The last column names the bench run (``+test=NAME``) or the flow check
      - minor
      - None. The 64 entries are a requirement, and the abort is what keeps the insertion queue short (DR4). The unused
        entries cost area and leakage but no function, and their mutants survive.
-     - Mutant run, survivors 3, 16 and 18
+     - Mutant run at MATRIX_SIZE 27, survivors 3, 17, 22, 95 and 96 (runs/mutants.rst)
+   * - DR14
+     - Global placement fills the strips beside the outer columns and the mid channel with logic that is wired to the
+       spine. Those nets can only cross an inner column through the mid channel, which they fill, so global routing
+       sends the rest over the macros, where met1 to met4 have no capacity (25,974 overflowed routing cells at
+       MATRIX_SIZE 27).
+     - serious
+     - Soft blockages keep logic out of both channels between the columns and out of the mid channel beside them. The
+       buffers of the outer read ports and the port buffers are still legalized there.
+     - Global routing of the placed design in run place_fourth (1,749 overflowed routing cells with the blockages)

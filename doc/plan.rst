@@ -224,9 +224,14 @@ are the entry store, the row and column tables' bank 0 (row table north, column 
 bank 1 and the link store. The table banks turn their read ports toward the spine, so the bank select of the one-cycle loop
 spans only the spine. The entry and link stores turn their read ports toward the channel beside the tables. That channel
 is 60 um wide: two 20 um halos with a powered 20 um strip of cell rows between them, which holds the read data buffers of
-the outer macros. Every macro keeps 20 um to the core edge, since every macro edge carries pins. A horizontal channel of
-about 120 um at mid-height carries the intake bus from the west edge, the repair bus to the east edge and the outer
-columns' nets. APB enters the spine from the north, and clocks, resets and scan ports from the south.
+the outer macros. Every macro keeps 20 um to the core edge, since every macro edge carries pins. A horizontal channel at
+mid-height carries the intake bus from the west edge, the repair bus to the east edge and the outer columns' nets. Its
+height follows from the outline (75.9 um at ``MATRIX_SIZE`` 27, against about 120 um for the 0.40 mm2 first estimated).
+APB enters the spine from the north, and clocks, resets and scan ports from the south.
+
+The logic lives in the spine. Soft placement blockages cover both channels between the columns and the mid channel
+beside them, because logic placed there is wired to the spine and its nets then cross the macros, which block met1 to
+met4 (DR14). The read data buffers of the outer macros and the port buffers are still legalized in those rows.
 
 Power grid
 ----------

@@ -6,9 +6,10 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$flow_di
 set corner $::env(CORNER)
 
 # Take the kit's RC rules of the corner
-# The slow corner is extracted with maximum RC and the fast corner with
-# minimum RC, as sign-off extracts them.
-set rc [dict get {ss_100C_1v60 max ff_n40C_1v95 min} $corner]
+# The slow corner is extracted with maximum RC, the typical corner (for the
+# idle power script) with nominal RC and the fast corner with minimum RC, as
+# sign-off extracts them.
+set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 foreach input [list $flow_dir/$stage.odb $rules] {
     if {![file exists $input]} {

@@ -7,7 +7,7 @@ POWER_ODB ?= $(call FINAL_OR_PLACED,odb)
 POWER_SPEF ?=
 POWER_LIMIT ?= 15
 CLOCK_ODB ?= $(if $(wildcard build/flow/6_final.odb),build/flow/6_final.odb,build/flow/4_cts.odb)
-CLOCK_SPEF ?=
+CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 .PHONY: scan-shift idle-power clock-report scan-shift-cut idle-power-limit idle-power-open-gates
@@ -27,7 +27,7 @@ clock-report:
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		log=$(SCRIPTS_BUILD)/clock_report/$$corner.log; \
-		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/inlet_ra_$$corner.spef) CLOCK_CORNER=$$corner \
 			openroad -no_init -exit -threads 4 -log $$log scripts/clock_report.tcl > /dev/null || status=1; \
 		grep "^clock:\|^CLOCK_REPORT\|^Error" $$log; \
 	done; \
