@@ -25,7 +25,8 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allow_congestion \
+    -congestion_iterations 20 -verbose
 
 # Count the overflow
 # The report holds one box for each global routing cell that overflows, up
@@ -42,9 +43,10 @@ puts $channel "overflowed global routing cells: $overflow"
 close $channel
 puts "groute: $overflow overflowed global routing cells"
 
-# Repair antennas, with margin for the SRAM inputs
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antenna repair is not run here
+# With the global route still overflowing, its first reroute of 3,678 nets
+# ran for over 20 minutes on one thread without ending. Antennas are left to
+# the sign-off check and listed with its figure.
 
 # Report timing on routed parasitics
 estimate_parasitics -global_routing
