@@ -26,7 +26,7 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allow_congestion \
-    -congestion_iterations 20 -verbose
+    -verbose
 
 # Count the overflow
 # The report holds one box for each global routing cell that overflows, up
