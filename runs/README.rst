@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at MATRIX_SIZE 32. Setup slack is at ss_100C_1v60 in the functional
-mode, hold slack at ff_n40C_1v95. Area is the standard-cell area at the last stage reached, taps excluded. A dot means
-that the stage was not reached.
+Each row is one run of the flow on the full design, at MATRIX_SIZE 32 up to place_third and at the size that the row
+names after it. Setup slack is at ss_100C_1v60 in the functional mode, hold slack at ff_n40C_1v95. Area is the
+standard-cell area at the last stage reached, taps excluded. A dot means that the stage was not reached. For a placement
+row the overflow comes from a global routing trial of the placed database, without a clock tree. Run place_fourth_d
+added the strip keep-outs by hand to the flow of 76f48c4. The flow builds the same placement from commit 454b487 on, and
+route_first is that placement.
 
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 Run                 Commit  Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overflow   DRC   Area (mm2)
@@ -12,6 +15,12 @@ place_first         f6f89eb placement       -6.658    -3,062     .         .    
 clock_tree_first    f20d4a4 global route    -6.228    -2,218     +0.042    165,135    .     0.536
 place_second        173b9f5 placement       -2.930    -91        .         .          .     0.494
 place_third         9eeb856 placement       -0.306    -1.1       .         .          .     0.499
+place_fourth_a (25) 3d18349 placement       -0.259    -0.59      .         > 20,000   .     0.420
+place_fourth_b (25) 76f48c4 placement       -0.012    -0.01      .         15,743     .     0.359
+place_fourth_c (27) 76f48c4 placement       -1.023    -8.0       .         25,974     .     0.374
+place_fourth_d (27) 76f48c4 placement       -0.006    -0.006     .         1,749      .     0.365
+clock_tree_second   7f4d25f global route    -0.039    -0.039     +0.044    25,792     .     0.369
+route_first (27)    66e1e2a global route    +0.007    0          +0.026    8,022      .     0.365
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 
 Records:
@@ -20,4 +29,6 @@ Records:
 * clock_tree_first.rst: the first clock tree and the global route that overflowed.
 * place_second.rst: placement with the restructured search engine.
 * place_third.rst: placement with ABC mapping to a 3.5 ns target.
+* place_fourth.rst: the matrix size, placement repair without gain buffering and the channel keep-outs.
+* route_first.rst: the clock tree and global routing of the frozen RTL, and the congestion left in the spine.
 * mutants.rst: the mutant runs and their survivors.

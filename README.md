@@ -8,41 +8,49 @@ macros, two for each of its four 1,024-word arrays.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed block: the eight SRAMs turned 90 degrees in four columns, the logic spine in the middle, the
-mid-height channel and the cell strips beside the outer columns. It is written by `flow/place_image.py`.
+The picture shows the placed block of run route_first: the eight SRAMs turned 90 degrees in four columns and the logic
+spine in the middle. Soft blockages keep logic out of the mid-height channel and the channels between the columns, whose
+rows hold 1,027 cells, nearly all of them buffers, tie cells and clock cells. It is written by `flow/place_image.py`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The records are in runs/; bench, coverage and mutant figures are
-from `signoff run` at commit 173b9f5, and the placement figures from commit 9eeb856, which changed only the flow's ABC
-script.
+The RTL is frozen at commit 7bc2a8a with MATRIX_SIZE 27. Bench, coverage and mutant figures are from `signoff run` at
+commit bb58985 (the frozen RTL with the last tests), and the layout figures from run route_first at commit 66e1e2a.
+The records are in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -0.306 ns, TNS -1.1 ns at placement (missed) | place_third |
-| Placement goal on the way | WNS no worse than -0.63 ns at placement | -0.306 ns (met) | place_third |
-| Hold | ss and ff, 50 ps uncertainty | +0.042 ns at ff after the clock tree | clock_tree_first |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS +0.007 ns after the clock tree (placement parasitics); not measured after routing | route_first |
+| Placement goal on the way | WNS no worse than -0.63 ns at placement | -0.006 ns (met) | route_first |
+| Hold | ss and ff, 50 ps uncertainty | +0.026 ns at ff after the clock tree (placement parasitics) | route_first |
 | Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
 | Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass | bench |
-| Coverage | 90% of lines and branches | 99.8% of lines, 97.9% of branches | coverage |
-| Mutants | 26 of 30, 14 of 20 | 21 of 30 (missed), 14 of 20 | runs/mutants.rst |
-| Starting utilization | 46% | 46.0% | place_third |
-| Outline | 3:2 | 2273.8 by 1515.9 um die | place_third |
-| Cells | about 36,000 placed | 41,905 placed, taps excluded (MATRIX_SIZE 32) | place_third |
-| Idle power | at most 15% of full load | 22.3% on the clock-tree database (missed) | idle_power, clock_tree_first |
-| SRAM clock lead | none (plan, DR11) | up to 1.386 ns at ss (missed) | clock_report, clock_tree_first |
-| Global route | no overflow | 165,135 overflow (missed) | clock_tree_first |
+| Coverage | 90% of lines and branches | 99.82% of lines, 97.87% of branches | coverage |
+| Mutants | 26 of 30, 14 of 20 | 23 of 30 (missed), 15 of 20 | runs/mutants.rst |
+| Starting utilization | 46% | 46.0% | route_first |
+| Outline | 3:2 | 2244.37 by 1496.24 um die | route_first |
+| Cells | about 36,000 placed | 35,454 placed, taps excluded (MATRIX_SIZE 27) | route_first |
+| Idle power | at most 15% of full load | 13.4% on the clock-tree database with placement parasitics; not measured on the final netlist | idle_power, route_first |
+| SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.179 ns at ss on the clock-tree database | clock_report, route_first |
+| Global route | no overflow | 8,022 overflow in 6,052 routing cells (missed) | route_first |
 | IR drop, DRC, LVS, antennas, extracted timing | 3% per rail, clean | not run | . |
 
+## RTL freeze and outline
+
+The RTL was frozen at commit 7bc2a8a, with MATRIX_SIZE 27. The netlist of the frozen RTL enters placement with 31,591
+cells and 0.308 mm2 of standard-cell area. At 46% starting utilization, counting each SRAM with its 20 um halo as
+blocked, that gives a 3:2 die of 2244.37 by 1496.24 um (3.358 mm2) with a core of 2234.22 by 1482.40 um. That die area
+is the goal to be fixed with the locked limits.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks, as CI runs them: sign-off of lock, design, bench and mutants, the flow through global placement with its constraint and supply checks, the floorplan and scan check on the placed database, and the early sign-off check |
+| `make test` | The landing checks, as CI runs them: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its constraint and supply checks, the floorplan and scan check on the placed database, the early sign-off check and the four-state reset simulation |
 | `make bench` | The testbench against the reference model, through `signoff` |
 | `make place`, `make cts`, `make route`, `make finish` | The flow up to that stage, each stage saving its database under build/flow/ |
-| `make signoff` | Every stage from a clean checkout to GDS, the full sign-off run and the project's own scripts |
+| `make views` | The hand-off views from the final database: GDS, abstract LEF, netlists, SPEF and Liberty at the slow and fast corners, and each mode's SDC, in build/flow/views/ |
+| `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
 | `make xcheck` | The four-state reset simulation in Icarus |
 
 The test command is `make test`.
@@ -58,33 +66,36 @@ SRAM views from the installed release by script and writes its run-time copies u
 |---|---|
 | doc/plan.rst | The specification: function unit by unit, pipeline, analysis sequence, search, clocking, floorplan and grid |
 | doc/interface.rst | Ports, fault word, repair beats, registers, crossings and the outcome wherever requests meet |
+| doc/integration.rst | Integration notes: views, pins by edge, supplies and feed points, macro placement, clocks, port budgets and scan |
 | doc/design_review.rst | The review findings with their fixes and the test or run that covers each |
 | runs/ | The run table and a record of each run that decided something |
 
 ## Status
 
-The figures above are from commits 173b9f5 and 9eeb856 and the runs that they name. The design is not signed off, and no full
-`signoff run` has been made yet.
+The figures above are from the commits and runs that they name. The design is not signed off, and no full `signoff run`
+has been made, because no run has finished detailed routing.
 
 Closed:
 
-* The RTL of every unit at full size (MATRIX_SIZE 32, eight 512x32 SRAMs, the 64-entry deferral buffer), with the
-  specification, interface description, reference model and testbench.
-* The testbench passes all twelve runs against the model cycle for cycle, on the RTL and on the synthesized netlist of
-  the clock-tree run from three random starts and from all ones (`signoff run --only gatesim`; the final netlist does
-  not exist yet). Coverage passes.
-* The flow through placement and the clock tree, with scan chains (seven on `clk_core`, one on `clk_apb`), the macro
-  grid on the SRAM supply bars, and checks in CI of the constraints, the floorplan and the scan targets.
-* The four-state reset check and the scan shift simulation pass (the latter on the placed and clock-tree netlists).
+* The RTL of every unit at full size (MATRIX_SIZE 27, eight 512x32 SRAMs, the 64-entry deferral buffer), frozen at
+  7bc2a8a, with the specification, interface description, integration notes, reference model and testbench.
+* MATRIX_SIZE set from the placed cell count: 35,454 placed cells at 27 (runs/place_fourth.rst).
+* The testbench passes all twelve runs against the model cycle for cycle. Coverage passes, and runs in CI.
+* The flow through placement, the clock tree and global routing, with scan chains (seven on `clk_core`, one on
+  `clk_apb`), the macro grid on the SRAM supply bars, channel keep-outs, and checks in CI of the constraints, the
+  floorplan and the scan targets. Placement and the clock tree meet setup and hold at their own estimates.
+* Scripts for the detailed route, a timing ECO on the routed database, fill, the GDS and every hand-off view, run by
+  `make signoff`. Apart from the view scripts, which were tried on a placed database, none of them has run on this design.
+* On the clock-tree database: the clock report (SRAM clock lead), the idle power script and, on the placed netlist, the
+  scan shift simulation pass. The four-state reset check passes.
 
 Open:
 
-* Setup timing misses by 0.306 ns at placement, on two SRAM read paths into the commit stage (runs/place_third.rst). The
-  clock tree and routing have not been run on this netlist.
-* Global routing overflows across the spine (runs/clock_tree_first.rst). Detailed routing, the GDS, the hand-off views
-  and the full sign-off run have not been made.
-* MATRIX_SIZE is still 32. It is to be set from the placed cell count once design repair stops inflating the cell area.
-* Mutants: the all-modules draw misses its bar, partly through logic that no input reaches (DR13).
-* Idle power and the SRAM clock lead miss their limits on the clock-tree database.
+* Global routing overflows (8,022 in 6,052 routing cells) in the two densest units of the spine, the search engine and
+  the deferral buffer. The spine is filled at a density of 0.64 by the 46% starting utilization, and signals are held to
+  met1 to met4 (runs/route_first.rst). Fewer fine clock gates and clock routing on more layers are the next changes to
+  judge.
+* Detailed routing, antenna repair, the ECO, the GDS, the views and the full sign-off run have not been completed.
+* Mutants: the all-modules draw misses its bar through logic that no input reaches (DR13, runs/mutants.rst).
+* Idle power and the SRAM clock lead pass on the clock-tree database but are not yet measured on the final netlist.
 * Each miss stands in signoff/pending with its figure.
-
