@@ -8,8 +8,7 @@ read_stage 5_1_groute
 # The router stops after 8 rounds of repair, so that a congested design
 # ends in a bounded time. The violations left are counted below.
 set_thread_count 8
-detailed_route -output_drc $report_dir/5_route_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 8 -verbose 1
 
 # Count the remaining violations
 set channel [open $report_dir/5_route_drc.rpt]

@@ -67,8 +67,7 @@ global_route -end_incremental
 puts "eco: $rerouted nets rerouted"
 
 # Route the changes on met1 to met4
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 8 -verbose 1
 set channel [open $report_dir/5_3_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel

@@ -81,6 +81,33 @@ to 8,022: 264 fine clock gates each bring a clock net and a subtree, and clock n
 layers that overflow most. Fewer, larger fine gates and clock routing on met2 to met4 are the next changes to judge at
 global routing, before a second detailed routing attempt.
 
+Clock tree trials
+-----------------
+
+Two trials followed on the clock tree, judged at global routing like the changes above. Each ran the committed stage
+scripts in a folder of its own with four threads, with the one change named:
+
+=============================================== =============== ============ =============== ======================
+Trial                                           Fine gates      Overflow     Setup / hold    Idle power
+=============================================== =============== ============ =============== ======================
+route_first as it stands                        264             8,022        +0.007 / +0.026 13.4%
+Clock nets routed on met1 to met4               264             7,363        (same tree)     (same tree)
+Fine gates on groups of 16 registers or more    118             2,622        -0.140 / +0.050 16.0% (limit 15%)
+=============================================== =============== ============ =============== ======================
+
+Setup and hold are after the tree's repair, and idle power is on the clock-tree database with placement parasitics.
+With groups of 16, synthesis gives 34,881 cells, 33,065 enter placement (0.314 mm2), the die grows to 2252.63 by 1501.76
+um and 36,838 cells are placed. Global routing then overflows mainly in met3 and met4 (991 and 908), in the same two
+units, and hardly any route crosses a macro. The idle limit is lost, because the registers of the groups below 16 run
+ungated.
+
+Detailed routing
+----------------
+
+The routing script stopped at once on its first use (``DRT-0509``: the layer options of ``detailed_route`` are gone from
+this OpenROAD), so the layers now come from ``set_routing_layers`` alone. Detailed routing of the route_first database
+(8,022 overflow) was then started with eight threads, to measure the router on it.
+
 What was not run
 ----------------
 
