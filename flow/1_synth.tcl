@@ -35,8 +35,11 @@ yosys techmap
 yosys opt -fast
 
 # Gate clocks of registers with a shared enable
-# Groups below four registers keep a mux, since a gate costs about two flops.
-yosys clockgate -pos sky130_fd_sc_hd__sdlclkp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+# Groups below eight registers keep a mux. Each gate brings a clock net and a
+# subtree, and with groups of four the clock tree took global routing from
+# 1,749 to 8,022 overflow. Groups of eight halved that and still met the idle
+# power limit, which groups of 16 did not.
+yosys clockgate -pos sky130_fd_sc_hd__sdlclkp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 
 # Keep register names for equivalence
 yosys splitnets

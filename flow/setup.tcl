@@ -25,10 +25,12 @@ set dont_use_cells {
 }
 
 # Layer parasitics and routing layers
-# Signals stay on met1 to met4, because met5 carries only the grid.
+# Signals stay on met1 to met4, because met5 carries only the grid. Clock
+# nets may use all four, because holding them to met3 and met4 crowded the
+# two layers that overflow most.
 proc set_layers {} {
     source $::platform_dir/setRC.tcl
-    set_routing_layers -signal met1-met4 -clock met3-met4
+    set_routing_layers -signal met1-met4 -clock met1-met4
 }
 
 # Read the functional constraints
