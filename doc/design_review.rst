@@ -92,8 +92,8 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
      - serious
      - No clock lead. The SRAM clock pins are balanced with the registers that capture their read data, and the read
        budget is computed without a lead.
-     - The clock report on the clock-tree database, which measures each SRAM clock pin against its capturing registers
-       (still failing, 1.386 ns at ss, and listed as pending)
+     - The clock report, which measures each SRAM clock pin against its capturing registers. On the clock-tree database
+       of run route_first_g8 the worst lead is 0.027 ns at ss and 0.079 ns at ff (the final database is not built yet)
    * - DR12
      - Turned as first planned, the entry and link stores face their read ports onto a 40 um channel of halos or the 20
        um strip at the core edge. Neither has a cell site, so most of their 128 read pins are beyond reach of a buffer.

@@ -6,7 +6,8 @@ names after it. Setup slack is at ss_100C_1v60 in the functional mode, hold slac
 standard-cell area at the last stage reached, taps excluded. A dot means that the stage was not reached. For a placement
 row the overflow comes from a global routing trial of the placed database, without a clock tree. Run place_fourth_d
 added the strip keep-outs by hand to the flow of 76f48c4. The flow builds the same placement from commit 454b487 on, and
-route_first is that placement.
+route_first is that placement. Run route_first_g8 ran the stage scripts of 000bfb0 with the two settings that 08f9889
+commits, in a folder of its own.
 
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 Run                 Commit  Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overflow   DRC   Area (mm2)
@@ -21,6 +22,7 @@ place_fourth_c (27) 76f48c4 placement       -1.023    -8.0       .         25,97
 place_fourth_d (27) 76f48c4 placement       -0.006    -0.006     .         1,749      .     0.365
 clock_tree_second   7f4d25f global route    -0.039    -0.039     +0.044    25,792     .     0.369
 route_first (27)    66e1e2a global route    +0.007    0          +0.026    8,022      .     0.365
+route_first_g8 (27) 08f9889 global route    -0.379    -0.586     +0.050    4,395      .     0.364
 =================== ======= =============== ========= ========== ========= ========== ===== ============
 
 Records:
@@ -30,5 +32,6 @@ Records:
 * place_second.rst: placement with the restructured search engine.
 * place_third.rst: placement with ABC mapping to a 3.5 ns target.
 * place_fourth.rst: the matrix size, placement repair without gain buffering and the channel keep-outs.
-* route_first.rst: the clock tree and global routing of the frozen RTL, and the congestion left in the spine.
+* route_first.rst: the clock tree and global routing of the frozen RTL, the congestion left in the spine, and the clock
+  tree trials that led to gating groups of eight (route_first_g8).
 * mutants.rst: the mutant runs and their survivors.

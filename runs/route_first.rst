@@ -93,6 +93,7 @@ Trial                                           Fine gates      Overflow     Set
 route_first as it stands                        264             8,022        +0.007 / +0.026 13.4%
 Clock nets routed on met1 to met4               264             7,363        (same tree)     (same tree)
 Fine gates on groups of 16 registers or more    118             2,622        -0.140 / +0.050 16.0% (limit 15%)
+Groups of 8 or more, clock nets on met1 to met4 203             4,395        -0.379 / +0.050 12.2%
 =============================================== =============== ============ =============== ======================
 
 Setup and hold are after the tree's repair, and idle power is on the clock-tree database with placement parasitics.
@@ -101,15 +102,30 @@ um and 36,838 cells are placed. Global routing then overflows mainly in met3 and
 units, and hardly any route crosses a macro. The idle limit is lost, because the registers of the groups below 16 run
 ungated.
 
+The flow now gates groups of eight or more and routes clock nets on met1 to met4 (the last trial, run route_first_g8).
+There, synthesis gives 33,512 cells, 31,828 enter placement (0.309 mm2), the die is 2244.80 by 1496.54 um, and 35,522
+cells are placed (0.364 mm2) with WNS +0.010 ns. After the tree and its repair setup misses by 0.379 ns (TNS -0.586
+ns) with 471 hold cells (4,732 um2), register clock latency at ss is 3.49 to 5.55 ns, the worst SRAM clock lead is
+0.027 ns at ss and 0.079 ns at ff, and idle power is 12.2% (1.594 of 13.051 mW). Global routing overflows 4,395 times
+(met1 830, met2 1,226, met3 1,610, met4 729). The picture doc/images/congestion.png shows its overflowed routing cells,
+drawn by ``flow/congestion_image.py``.
+
 Detailed routing
 ----------------
 
 The routing script stopped at once on its first use (``DRT-0509``: the layer options of ``detailed_route`` are gone from
 this OpenROAD), so the layers now come from ``set_routing_layers`` alone. Detailed routing of the route_first database
-(8,022 overflow) was then started with eight threads, to measure the router on it.
+(8,022 overflow) was then started with eight threads, to measure the router on it. Its first round reported::
+
+    Completing 60% with 86096 violations.
+    Completing 70% with 86096 violations.
+
+It was stopped there, in its first round, after about 45 minutes, because the flow had moved on to gating groups of
+eight and no later round could have ended before this record was written.
 
 What was not run
 ----------------
 
 Detailed routing finished no run, so there is no DRC count, routed timing, GDS, hand-off view or full sign-off run. The
-scripts above ran on the clock-tree and placed databases, not on a final netlist with extracted parasitics.
+timing ECO stage (5_3_eco) has never run. The project's scripts ran on the clock-tree and placed databases, not on a
+final netlist with extracted parasitics, and the scan shift simulation did not run on route_first_g8.

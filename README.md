@@ -15,32 +15,32 @@ rows hold 1,027 cells, nearly all of them buffers, tie cells and clock cells. It
 ## Targets and results
 
 The RTL is frozen at commit 7bc2a8a with MATRIX_SIZE 27. Bench, coverage and mutant figures are from `signoff run` at
-commit bb58985 (the frozen RTL with the last tests), and the layout figures from run route_first at commit 66e1e2a.
-The records are in runs/.
+commit bb58985 (the frozen RTL with the last tests). Layout figures are from run route_first_g8, which ran the flow
+settings of commit 08f9889 through global routing, and the records are in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS +0.007 ns after the clock tree (placement parasitics); not measured after routing | route_first |
-| Placement goal on the way | WNS no worse than -0.63 ns at placement | -0.006 ns (met) | route_first |
-| Hold | ss and ff, 50 ps uncertainty | +0.026 ns at ff after the clock tree (placement parasitics) | route_first |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -0.379 ns, TNS -0.586 ns after the clock tree (placement parasitics); not measured after routing | route_first_g8 |
+| Placement goal on the way | WNS no worse than -0.63 ns at placement | +0.010 ns (met) | route_first_g8 |
+| Hold | ss and ff, 50 ps uncertainty | +0.050 ns at ff after the clock tree (placement parasitics) | route_first_g8 |
 | Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
 | Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass | bench |
 | Coverage | 90% of lines and branches | 99.82% of lines, 97.87% of branches | coverage |
 | Mutants | 26 of 30, 14 of 20 | 23 of 30 (missed), 15 of 20 | runs/mutants.rst |
-| Starting utilization | 46% | 46.0% | route_first |
-| Outline | 3:2 | 2244.37 by 1496.24 um die | route_first |
-| Cells | about 36,000 placed | 35,454 placed, taps excluded (MATRIX_SIZE 27) | route_first |
-| Idle power | at most 15% of full load | 13.4% on the clock-tree database with placement parasitics; not measured on the final netlist | idle_power, route_first |
-| SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.179 ns at ss on the clock-tree database | clock_report, route_first |
-| Global route | no overflow | 8,022 overflow in 6,052 routing cells (missed) | route_first |
+| Starting utilization | 46% | 46.0% | route_first_g8 |
+| Outline | 3:2 | 2244.80 by 1496.54 um die | route_first_g8 |
+| Cells | about 36,000 placed | 35,522 placed, taps excluded (MATRIX_SIZE 27) | route_first_g8 |
+| Idle power | at most 15% of full load | 12.2% on the clock-tree database with placement parasitics; not measured on the final netlist | idle_power, route_first_g8 |
+| SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.027 ns at ss, 0.079 ns at ff on the clock-tree database | clock_report, route_first_g8 |
+| Global route | no overflow | 4,395 overflow (missed) | route_first_g8 |
 | IR drop, DRC, LVS, antennas, extracted timing | 3% per rail, clean | not run | . |
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 7bc2a8a, with MATRIX_SIZE 27. The netlist of the frozen RTL enters placement with 31,591
-cells and 0.308 mm2 of standard-cell area. At 46% starting utilization, counting each SRAM with its 20 um halo as
-blocked, that gives a 3:2 die of 2244.37 by 1496.24 um (3.358 mm2) with a core of 2234.22 by 1482.40 um. That die area
-is the goal to be fixed with the locked limits.
+The RTL was frozen at commit 7bc2a8a, with MATRIX_SIZE 27. With the flow of commit 08f9889 its netlist enters placement
+with 31,828 cells and 0.309 mm2 of standard-cell area. At 46% starting utilization, counting each SRAM with its 20 um
+halo as blocked, that gives a 3:2 die of 2244.80 by 1496.54 um (3.359 mm2) with a core of 2234.68 by 1482.40 um. That
+die area is the goal to be fixed with the locked limits.
 
 ## Using the repository
 
@@ -79,7 +79,7 @@ Closed:
 
 * The RTL of every unit at full size (MATRIX_SIZE 27, eight 512x32 SRAMs, the 64-entry deferral buffer), frozen at
   7bc2a8a, with the specification, interface description, integration notes, reference model and testbench.
-* MATRIX_SIZE set from the placed cell count: 35,454 placed cells at 27 (runs/place_fourth.rst).
+* MATRIX_SIZE set from the placed cell count: 35,522 placed cells at 27 (runs/place_fourth.rst, runs/route_first.rst).
 * The testbench passes all twelve runs against the model cycle for cycle. Coverage passes, and runs in CI.
 * The flow through placement, the clock tree and global routing, with scan chains (seven on `clk_core`, one on
   `clk_apb`), the macro grid on the SRAM supply bars, channel keep-outs, and checks in CI of the constraints, the
@@ -91,11 +91,12 @@ Closed:
 
 Open:
 
-* Global routing overflows (8,022 in 6,052 routing cells) in the two densest units of the spine, the search engine and
-  the deferral buffer. The spine is filled at a density of 0.64 by the 46% starting utilization, and signals are held to
-  met1 to met4 (runs/route_first.rst). Fewer fine clock gates and clock routing on more layers are the next changes to
-  judge.
-* Detailed routing, antenna repair, the ECO, the GDS, the views and the full sign-off run have not been completed.
+* Global routing overflows (4,395 with the flow of 08f9889) in the two densest units of the spine, the search engine and
+  the deferral buffer. The spine is filled at a density of 0.64 by the 46% starting utilization, and signals are held
+  to met1 to met4 (runs/route_first.rst). The clock tree's nets took most of the rest of the tracks.
+* Setup misses by 0.379 ns after the clock tree with the present flow.
+* Detailed routing, antenna repair, the ECO, the GDS, the views and the full sign-off run have not been completed. The
+  one detailed route started, on the earlier database with 8,022 overflow, was stopped in its first round.
 * Mutants: the all-modules draw misses its bar through logic that no input reaches (DR13, runs/mutants.rst).
 * Idle power and the SRAM clock lead pass on the clock-tree database but are not yet measured on the final netlist.
 * Each miss stands in signoff/pending with its figure.
