@@ -76,8 +76,9 @@ The worst paths are SRAM reads of the column table's bank 0 into the commit stag
 
 Overflow grew from 25 to 27. The picture of the trial still shows routes over all four columns, and the 443 nets that
 cross macros include logic that placement put in the strips beside the outer columns, so a trial with soft blockages
-over the strips follows. The mid channel is 75.9 um tall, below the plan's 120 um, because the outline follows the cell
-area at 46% starting utilization.
+over the strips followed (run place_fourth_d). It took the overflow to 1,749 and placed WNS to -0.006 ns, and the flow
+has kept those blockages since. The mid channel is 75.9 um tall, below the plan's 120 um, because the outline follows
+the cell area at 46% starting utilization.
 
 What was not run
 ----------------

@@ -83,17 +83,18 @@ Closed:
 * The testbench passes all twelve runs against the model cycle for cycle. Coverage passes, and runs in CI.
 * The flow through placement, the clock tree and global routing, with scan chains (seven on `clk_core`, one on
   `clk_apb`), the macro grid on the SRAM supply bars, channel keep-outs, and checks in CI of the constraints, the
-  floorplan and the scan targets. Placement and the clock tree meet setup and hold at their own estimates.
+  floorplan and the scan targets. Placement meets setup at its own estimate, and the clock tree meets hold.
 * Scripts for the detailed route, a timing ECO on the routed database, fill, the GDS and every hand-off view, run by
-  `make signoff`. Apart from the view scripts, which were tried on a placed database, none of them has run on this design.
-* On the clock-tree database: the clock report (SRAM clock lead), the idle power script and, on the placed netlist, the
-  scan shift simulation pass. The four-state reset check passes.
+  `make signoff`. Only the detailed route has started on this design, and it was stopped. The view scripts were tried on
+  a placed database.
+* On the clock-tree database the clock report (SRAM clock lead) and the idle power script pass, and the scan shift
+  simulation passes on the placed netlist of run route_first. The four-state reset check passes.
 
 Open:
 
 * Global routing overflows (4,395 with the flow of 08f9889) in the two densest units of the spine, the search engine and
   the deferral buffer. The spine is filled at a density of 0.64 by the 46% starting utilization, and signals are held
-  to met1 to met4 (runs/route_first.rst). The clock tree's nets took most of the rest of the tracks.
+  to met1 to met4 (runs/route_first.rst).
 * Setup misses by 0.379 ns after the clock tree with the present flow.
 * Detailed routing, antenna repair, the ECO, the GDS, the views and the full sign-off run have not been completed. The
   one detailed route started, on the earlier database with 8,022 overflow, was stopped in its first round.
