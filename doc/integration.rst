@@ -159,7 +159,8 @@ Scan
 
 Full scan has eight chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. You shift with ``scan_en`` and
 ``test_mode`` both at 1, and hold both at 0 in functional operation. ``test_mode`` also bypasses the reset
-synchronizers, so the resets reach the registers directly during test.
+synchronizers, so the resets reach the registers directly during test. Hold both resets deasserted while you shift. In
+the shift mode the constraints time them as ports of that mode, with a quarter of the shift period, for recovery only.
 
 ======= ========= ======================
 Chain   Clock     Flops

@@ -191,7 +191,8 @@ Test and clock gating
 ---------------------
 
 Full scan has eight chains, seven on ``clk_core`` and one on ``clk_apb``, stitched in placement order. No chain ends on the
-first stage of a synchronizer. In the shift mode ``scan_en`` and ``test_mode`` are both 1, and both clocks run at 25 MHz.
+first stage of a synchronizer. In the shift mode ``scan_en`` and ``test_mode`` are both 1, both clocks run at 25 MHz, and
+both resets are held deasserted, so they reach the registers through the bypass and are timed only for recovery.
 
 Every unit except the intake and region control sits behind its own clock gate, placed next to the clock root, because the
 ungated clock network above the gates counts against the idle power limit. Registers with enables get fine gates in
