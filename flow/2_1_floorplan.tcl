@@ -118,7 +118,9 @@ source $platform_dir/make_tracks.tcl
 # Macro columns, west to east
 # The table banks face their read ports toward the spine. The outer stores
 # face theirs toward the powered strip between them and the inner column.
-set strip 20.0
+# The strip holds only those read buffers and a strap pair, so it is as
+# narrow as a row that still gets taps, and the spine takes the rest.
+set strip 15.0
 set outer_channel [expr {2 * $halo + $strip}]
 proc on_site {value direction} {
     set sites [expr {$value / $::site_width}]

@@ -21,6 +21,11 @@ set global_timing [report_place_timing "after global placement"]
 # Buffer the ports
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
+# Keep the largest buffers out of placement repair
+# Repair met timing here, but chose buf_12 and buf_16 for most long nets,
+# which took spine area that the clock tree and routing need.
+set_dont_use {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16}
+
 # Build buffer trees on the nets of more than 32 loads
 # Design repair alone strings these nets (reset, scan enable, the lookup
 # selects) into chains of 20 buffers that miss the reset recovery check. Gain

@@ -65,7 +65,16 @@ foreach port {clk_core clk_apb} {
 # group gets one buffer for each square of 80 um, with the gate moved to the
 # middle of its registers, because the tree builder would put three levels of
 # buffers even on a few dozen registers. Groups that span the die get a tree.
+# Most squares hold four or five registers, which a clkbuf_4 drives within
+# the clock slew limit. A clkbuf_8 on each of them took 0.006 mm2 more of the
+# spine.
 set bucket_size [expr {80 * $dbu}]
+proc fine_buffer_cell {sinks} {
+    if {$sinks > 16} {
+        return sky130_fd_sc_hd__clkbuf_16
+    }
+    return [expr {$sinks > 6 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+}
 set fine_gates 0
 set fine_buffers 0
 foreach inst [$block getInsts] {
@@ -110,7 +119,7 @@ foreach inst [$block getInsts] {
     dict for {key members} $buckets {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members] / double($dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members] / double($dbu)}]
-        set cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+        set cell [fine_buffer_cell [llength $members]]
         insert_buffer -buffer_cell $cell -load_pins [lmap sink $members {lindex $sink 0}] \
             -location [list $x $y] -buffer_name fine_clock_buffer -net_name fine_clock_net
         incr fine_buffers
@@ -226,8 +235,8 @@ puts "cts: $subtree_stages delay stages at the top of early subtrees"
 
 # Split slow leaf nets
 # A leaf net whose register clock pins see more than 0.2 ns of slew at the
-# slow corner, about 150 ps at the typical one, gets one clkbuf_8 for each
-# square of 60 um of its registers.
+# slow corner, about 150 ps at the typical one, gets one buffer for each
+# square of 60 um of its registers, sized as below the fine gates.
 set split_size [expr {60 * $dbu}]
 set leaf_nets {}
 foreach pin [all_registers -clock_pins] {
@@ -246,7 +255,7 @@ foreach name [dict keys $leaf_nets] {
     dict for {key members} $buckets {
         set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($dbu)}]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap member $members {lindex $member 0}] \
+        insert_buffer -buffer_cell [fine_buffer_cell [llength $members]] -load_pins [lmap member $members {lindex $member 0}] \
             -location [list $x $y] -buffer_name leaf_clock_buffer -net_name leaf_clock_net
         incr split_buffers
     }

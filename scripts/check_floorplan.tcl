@@ -56,6 +56,8 @@ check {abs($ratio - 1.5) < 0.002} [format "die %.2f x %.2f um, ratio %.3f" \
 # Starting utilization from the netlist entering placement
 # Each macro counts with its 20 um halo as blocked.
 set halo 20.0
+set strip 15.0
+set outer_channel [expr {2 * $halo + $strip}]
 set starting [odb::dbDatabase_create]
 odb::read_db $starting $floorplan_odb
 set cell_area 0.0
@@ -123,7 +125,7 @@ set west_channel [expr {[lindex $column_x 1] - [lindex $column_x 0] - $width}]
 set east_channel [expr {[lindex $column_x 3] - [lindex $column_x 2] - $width}]
 set spine [expr {[lindex $column_x 2] - [lindex $column_x 1] - $width}]
 set mid_channel [expr {[lindex $row_y 1] - [lindex $row_y 0] - $height}]
-check {abs($west_channel - 60.0) < 1.0 && abs($east_channel - 60.0) < 1.0} \
+check {abs($west_channel - $outer_channel) < 1.0 && abs($east_channel - $outer_channel) < 1.0} \
     [format "outer channels %.2f and %.2f um" $west_channel $east_channel]
 
 # Mid channel floor from the nets that pass an inner column
@@ -181,15 +183,15 @@ check {$mid_channel >= $mid_floor} [format "mid channel %.2f um, floor %.2f um" 
 # The outline follows the cell area at 46% starting utilization, so the spine
 # is what the core width leaves after the four columns, both outer channels
 # and a halo at each core edge.
-set spine_expected [expr {$core_x1 - $core_x0 - 4 * $width - 2 * 60.0 - 2 * $halo}]
+set spine_expected [expr {$core_x1 - $core_x0 - 4 * $width - 2 * $outer_channel - 2 * $halo}]
 check {abs($spine - $spine_expected) < 2.0 && $spine >= 2 * $halo + 100.0} \
     [format "spine %.2f um, %.2f um from the outline" $spine $spine_expected]
 foreach {name x0} [list west [lindex $column_x 0] east [lindex $column_x 2]] {
-    set strip [list [expr {$x0 + $width + $halo}] [lindex $row_y 0] \
-        [expr {$x0 + $width + $halo + 20.0}] [expr {[lindex $row_y 1] + $height}]]
+    set strip_box [list [expr {$x0 + $width + $halo}] [lindex $row_y 0] \
+        [expr {$x0 + $width + $halo + $strip}] [expr {[lindex $row_y 1] + $height}]]
     set strip_rows 0
     foreach row [$block getRows] {
-        if {[overlaps $strip [microns [$row getBBox]]]} {
+        if {[overlaps $strip_box [microns [$row getBBox]]]} {
             incr strip_rows
         }
     }
@@ -414,11 +416,20 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach {layer} [lsort -unique [lmap shape [$wire getShapes] {
-            expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}}]] {
-            if {$layer ne "via" && $layer ni $signal_layers} {
-                dict set wrong_layers "[$net getName] $layer" 1
+    if {$wire eq "NULL"} {
+        continue
+    }
+
+    # Walk the routed paths, since a wire has no shape list here
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set layer [$shape cget -layer]
+            if {$layer ne "NULL" && [$layer getName] ni $signal_layers} {
+                dict set wrong_layers "[$net getName] [$layer getName]" 1
             }
         }
     }
