@@ -5,13 +5,17 @@ source flow/setup.tcl
 read_stage 5_1_groute
 
 # Detailed routing on met1 to met4
-# The router stops after DROUTE_ITERATIONS rounds of repair (8 unless set),
-# so that a congested design ends in a bounded time. The violations left
-# are counted below. It runs on 13 threads, pinned so that the route
-# repeats exactly.
-set droute_iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 8}]
-set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
-puts "droute: $droute_iterations rounds of routing, up to $antenna_limit rounds of antenna repair"
+# The spine does not route clean at this density: each round of repair
+# takes about 20 minutes and leaves nearly as many violations as it found
+# (run route_second). The router therefore stops after the last round
+# index DROUTE_ITERATIONS (2 unless set, so three rounds), and each route
+# after a repair gets the rounds of REPAIR_DROUTE_ITERATIONS (0, one round).
+# The violations left are counted below. It runs on 13 threads, pinned so
+# that the route repeats exactly.
+set droute_iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 2}]
+set repair_iterations [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)] ? $::env(REPAIR_DROUTE_ITERATIONS) : 0}]
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
+puts "droute: rounds 0 to $droute_iterations of routing, up to $antenna_limit rounds of antenna repair"
 set_thread_count 13
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
@@ -23,7 +27,7 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $droute_
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     repair_antennas -ratio_margin 10
-    detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $repair_iterations -verbose 1
     incr antenna_rounds
 }
 check_antennas -report_file $report_dir/5_route_antennas.txt
@@ -49,11 +53,9 @@ if {[llength $capped]} {
     puts "droute: $violations violations left"
 }
 
+# Timing of the route is reported by the timing ECO, from parasitics
+# extracted in a session of their own for each corner. Extraction here, with
+# both corners loaded, read setup 7.5 ns better than sign-off did on the
+# same database (run route_second).
 write_db $flow_dir/5_route.odb
 puts "droute: wrote $flow_dir/5_route.odb"
-
-# Report timing on extracted parasitics
-# The database is written first, because extraction drops the router's
-# patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_timing "droute"
