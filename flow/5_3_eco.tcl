@@ -25,6 +25,37 @@ repair_design
 set hold_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.02 -max_passes 5
+
+# Mend the hold misses that repair left
+# Repair gives up on a few registers (RSZ-0064), most of them where the
+# clock of the capture register comes well after that of the launch. Each
+# gets a delay gate in front of its data pin, up to three, while its setup
+# slack keeps a nanosecond.
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 100 \
+            -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > 1.0} {
+                dict set endpoints [get_full_name $pin] 1
+            }
+        }
+    }
+    if {![dict size $endpoints]} {
+        break
+    }
+    foreach name [dict keys $endpoints] {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set box [[$iterm getInst] getBBox]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $name] \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name hold_mend -net_name hold_mend_net
+        incr mended
+    }
+}
+puts "eco: $mended delay gates on hold misses that repair left"
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 
