@@ -20,14 +20,6 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # instead. The SRAM setup and hold times do not vary with slew in its view.
 set_max_transition 1.5 [current_design]
 
-# Reset inputs
-# Both resets are asserted asynchronously, and their release is never timed
-# for removal. The functional mode bounds them to one core period into their
-# synchronizers. In the shift mode they bypass the synchronizers and are held
-# still by the tester, and their recovery is timed as ports of that mode.
-set reset_ports [get_ports {rst_core_n rst_apb_n}]
-set_false_path -hold -from $reset_ports
-
 # Crossings into the core clock
 # Synchronizer first stages, and the configuration registers, which take a
 # word held still while its request is high, are bounded to one core period.

@@ -61,7 +61,11 @@ set_input_delay {*}$apb_reference -max 6.25 -add_delay [get_ports {scan_en test_
 set_input_delay {*}$apb_reference -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # Reset inputs
+# Both resets are asserted asynchronously and released through a reset
+# synchronizer, so their paths are bounded to one core period, not timed.
+set reset_ports [get_ports {rst_core_n rst_apb_n}]
 set_max_delay 12.5 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
 set_input_delay {*}$core_reference -max 3.125 [get_ports rst_core_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb_reference -max 6.25 [get_ports rst_apb_n]

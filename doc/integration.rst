@@ -66,7 +66,7 @@ cells' ``VPWR`` and ``VGND`` are joined to them inside the block.
 Layer            Grid
 ================ ===================================================================================================
 met1             Standard-cell rails
-met4             Vertical strap pairs of ``VDD`` and ``VSS``, 1.6 um wide and 1.8 um apart, 16 pairs on a 144.59 um
+met4             Vertical strap pairs of ``VDD`` and ``VSS``, 1.6 um wide and 1.8 um apart, 16 pairs on a 145.10 um
                  pitch, kept at least 19.9 um clear of the SRAMs. Four pairs run the full core height (one in each
                  strip between an outer and an inner column and two in the spine, 72 um either side of its centre
                  line), and the other 12 only cross the mid channel. The pitch leaves the spine's vertical tracks to
@@ -96,16 +96,16 @@ Instance                          Column Row   Orientation Origin x, y (um)     
 ================================= ====== ===== =========== ======================== ================
 ``u_entry_store.u_bank0.u_macro`` 0      North R270        25.30, 787.40            East
 ``u_entry_store.u_bank1.u_macro`` 0      South MXR90       25.30, 28.40             East
-``u_row_table.u_bank0.u_macro``   1      North R270        501.86, 787.40           East
-``u_col_table.u_bank0.u_macro``   1      South MXR90       501.86, 28.40            East
-``u_row_table.u_bank1.u_macro``   2      North MYR90       1326.64, 787.40          West
-``u_col_table.u_bank1.u_macro``   2      South R90         1326.64, 28.40           West
+``u_row_table.u_bank0.u_macro``   1      North R270        497.26, 787.40           East
+``u_col_table.u_bank0.u_macro``   1      South MXR90       497.26, 28.40            East
+``u_row_table.u_bank1.u_macro``   2      North MYR90       1331.24, 787.40          West
+``u_col_table.u_bank1.u_macro``   2      South R90         1331.24, 28.40           West
 ``u_link_store.u_bank0.u_macro``  3      North MYR90       1803.20, 787.40          West
 ``u_link_store.u_bank1.u_macro``  3      South R90         1803.20, 28.40           West
 ================================= ====== ===== =========== ======================== ================
 
 Each macro has a 20 um halo, in which no standard cell is placed. The channel between an outer and an inner column is
-60.02 um wide (two halos and a strip of rows that carries a met4 strap pair), the spine is 408.24 um wide and the mid
+55.42 um wide (two halos and a 15 um strip of rows that carries a met4 strap pair), the spine is 417.44 um wide and the mid
 channel 75.90 um tall. No macro edge is flush with the core edge, because each edge of the turned macro carries pins.
 All macros are placed FIRM by the floorplan script, and you must not move them within the block.
 
@@ -159,8 +159,8 @@ Scan
 
 Full scan has eight chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. You shift with ``scan_en`` and
 ``test_mode`` both at 1, and hold both at 0 in functional operation. ``test_mode`` also bypasses the reset
-synchronizers, so the resets reach the registers directly during test. Hold both resets deasserted while you shift. In
-the shift mode the constraints time them as ports of that mode, with a quarter of the shift period, for recovery only.
+synchronizers, so the resets reach the registers directly during test. Hold both resets deasserted while you shift, as
+the shift mode's constraints assume.
 
 ======= ========= ======================
 Chain   Clock     Flops

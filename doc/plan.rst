@@ -192,7 +192,7 @@ Test and clock gating
 
 Full scan has eight chains, seven on ``clk_core`` and one on ``clk_apb``, stitched in placement order. No chain ends on the
 first stage of a synchronizer. In the shift mode ``scan_en`` and ``test_mode`` are both 1, both clocks run at 25 MHz, and
-both resets are held deasserted, so they reach the registers through the bypass and are timed only for recovery.
+both resets are held deasserted, as the shift constraints state by case analysis.
 
 Every unit except the intake and region control sits behind its own clock gate, placed next to the clock root, because the
 ungated clock network above the gates counts against the idle power limit. Registers with enables get fine gates in
@@ -224,8 +224,8 @@ The macros are turned 90 degrees (683.1 um tall, 416.54 um wide) and stand in fo
 are the entry store, the row and column tables' bank 0 (row table north, column table south), the logic spine, the tables'
 bank 1 and the link store. The table banks turn their read ports toward the spine, so the bank select of the one-cycle loop
 spans only the spine. The entry and link stores turn their read ports toward the channel beside the tables. That channel
-is 60 um wide: two 20 um halos with a powered 20 um strip of cell rows between them, which holds the read data buffers of
-the outer macros. Every macro keeps 20 um to the core edge, since every macro edge carries pins. A horizontal channel at
+is 55 um wide: two 20 um halos with a powered 15 um strip of cell rows between them, which holds the read data buffers of
+the outer macros and a strap pair. The strip is as narrow as a row that still gets taps, and the spine takes the rest. Every macro keeps 20 um to the core edge, since every macro edge carries pins. A horizontal channel at
 mid-height carries the intake bus from the west edge, the repair bus to the east edge and the outer columns' nets. Its
 height follows from the outline (75.9 um at ``MATRIX_SIZE`` 27, against about 120 um for the 0.40 mm2 first estimated).
 APB enters the spine from the north, and clocks, resets and scan ports from the south.

@@ -50,10 +50,10 @@ proc read_constraints {} {
     # their synchronizers. With test_mode free it also caught the bypass of
     # the shift mode, where no register can meet it (rst_apb_n to
     # apb_pready missed by 8.6 ns), and repair chased those paths first.
-    # The bypass gets the shift mode's budget, 40 ns less the 10 ns input
-    # delay. Scan enable switches only between shift cycles, so it gets the
-    # same budget, in place of a core cycle that sent repair after its 5,453
-    # loads.
+    # The shift mode holds the resets still, so the bypass gets the shift
+    # period less a quarter. Scan enable switches only between shift
+    # cycles, so it gets the same, in place of a core cycle that sent repair
+    # after its 5,453 loads.
     set_max_delay 30.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n scan_en}]
 }
 

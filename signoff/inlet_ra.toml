@@ -60,12 +60,6 @@ from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through ra_reset_sync in their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers during scan shift, so the resets reach the registers directly"
-
 # SRAM input pins whose Liberty asks for 0.04 ns
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
