@@ -128,3 +128,8 @@ check-power-sources: $(FLOW_DIR)/2_2_pdn.odb
 	@echo "== feed points: $(POWER_SOURCES) against $(FLOW_DIR)/power_sources.toml"
 	@cmp $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) || \
 		{ echo "$(POWER_SOURCES) differs from the power grid, run make power-sources"; exit 1; }
+
+# IR drop picture from the node voltages of the last sign-off run
+.PHONY: ir-image
+ir-image:
+	$(PYTHON_EXE) flow/ir_image.py build/signoff/inlet_ra/ir doc/images/ir_drop.png
