@@ -102,7 +102,7 @@ puts "eco: $rerouted nets rerouted"
 # With the rounds of a route after a repair, and the threads of the
 # detailed route.
 set droute_iterations [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)] ? $::env(REPAIR_DROUTE_ITERATIONS) : 0}]
-set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
 set_thread_count 13
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
