@@ -70,26 +70,27 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
        the mid channel shrinks to 64 um.
      - serious
      - The halos count as blocked. The outline grows to about 2,300 by 1,530 um, with a 120 um mid channel.
-     - Floorplan check on the final database of run route_second: starting utilization 46.0% (0.309 mm2 of cells
-       entering placement), die 2244.80 by 1496.54 um, spine 408.24 um, mid channel 75.90 um; every floorplan and scan
-       target passes there, while the check's routing-layer test stops on a routed database (a listed miss)
+     - Floorplan check on the final database of run route_third: starting utilization 46.0% (0.309 mm2 of cells
+       entering placement), die 2244.80 by 1496.54 um, spine 417.44 um between macros, mid channel 75.90 um; every
+       floorplan, scan and routing-layer target passes. At this outline the spine's tracks are short (global routing
+       at realistic reserves overflows 16,314 routing cells), and the route stays open
    * - DR9
      - Read data reaches the pin about 6.83 ns into the cycle. Buffer, bank select, bypass, epoch check, lonely AND,
        fan-out to 64 deferral entries and a D mux need 6.29 ns, 1.42 ns more than is left.
      - serious
      - The lonely decision is registered as one flag beside both entries built as if inserted. The deferral write moves
        to cycle 3, and the lookup compares with the fault held there.
-     - Routed timing at ss on the read paths (run route_second, runs/route_second.rst): the worst read path, from
-       ``u_col_table.u_bank0`` to ``u_list_manager.decrement_word[20]``, misses by 0.581 ns, with the SRAM clock pin
-       0.66 ns after its capture register's; the route is unfinished and had no timing ECO
+     - Routed timing of the sign-off run of route_third: the worst setup path at ss (-5.317 ns) lies in the search
+       engine, and at ff the worst setup path is a read path, ``u_col_table.u_bank1`` ``dout1[30]`` to
+       ``u_table_update.s3_col_count[0]``, with +3.545 ns. The read paths' own slack at ss was not reported in that
+       run; in run route_second the worst missed by 0.581 ns
    * - DR10
      - Turned 90 degrees, the SRAM's met4 supply bars run parallel to met5, so no strap of a regular grid crosses them and
        all 16 supply pins stay open.
      - moderate
      - A macro grid lays a met5 strap on each bar, across each macro row.
-     - Grid and IR checks of the sign-off runs of route_second: grid PASS (every supply pin on the grid), IR drop
-       12.1 mV, 0.67% of the supply (limit 3%); the grid log finds vias on both bars of ``vccd1`` and of ``vssd1``
-       on each of the eight macros
+     - Grid and IR checks of the sign-off run of route_third: grid PASS (every supply pin on the grid), IR drop
+       12.0 mV, 0.67% of the supply (limit 3%)
    * - DR11
      - With the SRAM clocks 1 ns ahead of the table registers, the register samples read data just as the macro's model
        stops holding it (1 ns after its next rising edge). Timing analysis sees only the falling-edge arc and reports a
@@ -99,13 +100,13 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
        budget is computed without a lead.
      - The clock report, which measures each SRAM clock pin against its capturing registers. On the clock-tree database
        of run route_first_g8 the worst lead was 0.027 ns at ss and 0.079 ns at ff. On the final database of run
-       route_second with extracted parasitics it is 0.580 ns at ss (``u_row_table.u_bank0`` ``clk1``), over the
-       limit, and 0.221 ns at ff: a listed miss
+       route_third with extracted parasitics it is 0.370 ns at ss (``u_row_table.u_bank0`` ``clk1``), over the
+       limit, and 0.103 ns at ff: a listed miss
    * - DR12
      - Turned as first planned, the entry and link stores face their read ports onto a 40 um channel of halos or the 20
        um strip at the core edge. Neither has a cell site, so most of their 128 read pins are beyond reach of a buffer.
      - serious
-     - The channels between outer and inner macro columns are 60 um, with a 20 um strip of powered rows between the
+     - The channels between outer and inner macro columns are 55 um, with a 15 um strip of powered rows between the
        halos, and the outer read ports face them. The width comes from the spine.
      - Floorplan check (read pin sides) and the capacitance check of the sign-off run
    * - DR13

@@ -6,11 +6,11 @@ with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros inside it. You place it as a
 the chip grid and time it at the chip level from its Liberty models. The ports and registers are specified in the
 interface description, and the function, floorplan and clocking in the specification.
 
-The sizes and places on this page were measured in run route_second (flow of commit a4a4785), on its floorplan and
+The sizes and places on this page were measured in run route_third (flow of commit 92c3f5c), on its floorplan and
 power grid databases. Pins, macros and the power grid are fixed at the floorplan and do not move in later stages. The
-views of that run were written from a final database whose detailed route is unfinished (runs/route_second.rst), so
-none of them is fit to hand off yet, and this page gives no timing or parasitic figure from them. The IR drop of that
-run, 12.1 mV or 0.67% of the supply from the feed points below, is an estimate on the SRAMs' typical-only views.
+views of that run were written from a final database whose detailed route is unfinished, so none of them is signed
+off, and this page gives no timing or parasitic figure from them. The IR drop of that run, 12.0 mV or 0.67% of the
+supply from the feed points below, is an estimate on the SRAMs' typical-only views.
 
 Views
 -----

@@ -25,6 +25,7 @@ clock_tree_second   7f4d25f global route    -0.039    -0.039     +0.044    25,79
 route_first (27)    66e1e2a global route    +0.007    0          +0.026    8,022      .      0.365
 route_first_g8 (27) 08f9889 global route    -0.379    -0.586     +0.050    4,395      .      0.364
 route_second (27)   a4a4785 sign-off        -8.103    -3,205     -0.459    1          18,383 0.415
+route_third (27)    92c3f5c sign-off        -5.317    -504       +0.049    0          40,303 0.404
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -38,4 +39,6 @@ Records:
   tree trials that led to gating groups of eight (route_first_g8).
 * route_second.rst: the strap pitch trials, repair at global route, the bounded detailed route, the first full
   sign-off run and its worst paths.
+* route_third.rst: the third routing attempt, the spine's routing capacity at three outlines, the timing ECO with and
+  without its route round, and the full sign-off run.
 * mutants.rst: the mutant runs and their survivors.

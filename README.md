@@ -8,45 +8,45 @@ macros, two for each of its four 1,024-word arrays.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run route_second: the eight SRAMs turned 90 degrees in four columns, the logic
+The picture shows the routed block of run route_third: the eight SRAMs turned 90 degrees in four columns, the logic
 spine in the middle and the channels between and across the columns. It is drawn by `flow/place_image.py`. The route is
-not finished (see below).
+not finished, and the block is not signed off (see Status).
 
 ## Targets and results
 
-The RTL is frozen at commit 7bc2a8a with MATRIX_SIZE 27. Layout, timing and sign-off figures are from run
-route_second: the flow of commit a4a4785 to a routed and filled database, with the detailed route bounded to two
-rounds and no timing ECO or antenna repair, its GDS streamed by the script of commit 645ed69, and the first full
-`signoff run` on it (runs/route_second.rst). Gate-level, power and IR figures are from `signoff run --only
-bench,gatesim,power,ir` on the same database after the bench fix of commit e5686a2. Coverage and mutant figures are from
-the full run; the RTL and its tests are those of commit bb58985.
+The RTL is frozen at commit 7bc2a8a with MATRIX_SIZE 27. Layout, timing, power and sign-off figures are from run
+route_third: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 92c3f5c, which built every stage
+to the GDS with the detailed route bounded to two rounds, the timing ECO and no antenna repair, the views, the full
+`signoff run` and the project's own scripts (runs/route_third.rst). The bench, coverage and mutant figures are from
+the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -8.103 ns, 979 of 11,075 endpoints (missed); +1.557 ns at tt | route_second, sign-off |
-| Hold | ss and ff, 50 ps uncertainty | -1.147 ns at ss, -0.459 ns at ff (missed) | route_second, sign-off |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -5.317 ns, 508 of 11,075 endpoints (missed) | route_third, sign-off |
+| Hold | ss and ff, 50 ps uncertainty | met at every corner in both modes, +0.049 ns worst | route_third, sign-off |
 | Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
-| Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass on the RTL; every run passes on the synthesized and the final netlist | bench, gatesim |
+| Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass on the RTL; each passes on the synthesized and the final netlist from four starting states | bench, gatesim |
 | Coverage | 90% of lines and branches | 99.82% of lines, 97.87% of branches | coverage |
-| Mutants | 26 of 30, 14 of 20 | 23 of 30 (missed), 15 of 20 | runs/mutants.rst |
-| Starting utilization | 46% | 46.0% | route_second |
-| Outline | 3:2 | 2244.80 by 1496.54 um die | route_second |
-| Cells | about 36,000 placed | 35,522 after placement, 38,245 in the final database, taps excluded | route_second |
-| Idle power | at most 15% of full load | 12.8% on the final netlist with extracted parasitics | idle_power, route_second |
-| SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.580 ns at ss (missed), 0.221 ns at ff | clock_report, route_second |
-| Global route | no overflow | 1 overflowed routing cell | route_second |
-| Detailed route, DRC, LVS | clean | router's count 129,623 after two rounds; 18,383 DRC markers; 604 LVS shorts (missed) | route_second, sign-off |
-| Antennas | clean | 563 nets over the ratio, no repair run (missed) | route_second, sign-off |
-| IR drop | 3% of the supply per rail | 12.1 mV, 0.67% | route_second, sign-off |
-| Power | not specified | 95.69 mW on the workload, 81.54 mW of it in the SRAMs (estimate, typical-only SRAM views) | route_second, sign-off |
+| Mutants | 26 of 30, 14 of 20 | 23 of 30 (missed), 15 of 20 | mutants |
+| Starting utilization | 46% | 46.0% | route_third |
+| Outline | 3:2 | 2244.80 by 1496.54 um die | route_third |
+| Cells | about 36,000 placed | 31,828 entering placement, taps excluded; 0.404 mm2 of cells in the final database | route_third |
+| Idle power | at most 15% of full load | 11.9% (1.542 of 12.984 mW) on the final netlist with extracted parasitics | idle_power, route_third |
+| SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.370 ns at ss (missed), 0.103 ns at ff | clock_report, route_third |
+| Global route | no overflow | no overflow at the flow's reserves; 16,314 overflowed routing cells at reserves near the router's needs (missed) | route_third and its trials |
+| Detailed route, DRC, LVS | clean | 15,763 routing markers; 40,303 DRC markers; 191 LVS shorts (missed) | route_third, sign-off |
+| Antennas | clean | 396 nets over the ratio, no repair run (missed) | route_third, sign-off |
+| IR drop | 3% of the supply per rail | 12.0 mV, 0.67% | route_third, sign-off |
+| Power | not specified | 94.23 mW on the workload (estimate, typical-only SRAM views) | route_third, sign-off |
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit 7bc2a8a, with MATRIX_SIZE 27. With the flow of commit 08f9889 and later its netlist enters
-placement with 31,828 cells and 0.309 mm2 of standard-cell area. At 46% starting utilization, counting each SRAM with
-its 20 um halo as blocked, that gives a 3:2 die of 2244.80 by 1496.54 um (3.359 mm2) with a core of 2234.68 by 1482.40
-um. That die area is the goal to be fixed with the locked limits. The bench change of commit e5686a2 touches the bench
-only.
+placement with 31,828 cells and 0.309 mm2 of standard-cell area (run route_third repeats both). At 46% starting
+utilization, counting each SRAM with its 20 um halo as blocked, that gives a 3:2 die of 2244.80 by 1496.54 um (3.359
+mm2) with a core of 2234.68 by 1482.40 um. That die area is the goal to be fixed with the locked limits. Three routing
+attempts show that this outline leaves the spine short of met1 to met4 tracks (see Status), so the die area needs the
+owner's decision before it is fixed.
 
 ## Using the repository
 
@@ -57,7 +57,8 @@ only.
 | `make place`, `make cts`, `make route`, `make finish` | The flow up to that stage, each stage saving its database under build/flow/ |
 | `make views` | The hand-off views from the final database: GDS, abstract LEF, netlists, SPEF and Liberty at the slow and fast corners, and each mode's SDC, in build/flow/views/ |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
-| `DROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0 make FINAL_SOURCE=5_route ...` | The bounded variant that run route_second used: two rounds of detailed routing, no antenna repair and no timing ECO |
+| `DROUTE_ITERATIONS=1 REPAIR_DROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0 make ...` | The route settings, here at their defaults: the detailed route's last round index (two rounds), that of each route after a repair (one round) and the antenna repair rounds (none). `FINAL_SOURCE=5_route` builds the final database without the timing ECO |
+| `make ir-image` | The IR drop picture doc/images/ir_drop.png from the last sign-off run |
 | `make xcheck` | The four-state reset simulation in Icarus |
 
 The test command is `make test`.
@@ -79,8 +80,10 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-The figures above are from the commits and runs that they name. The design is not signed off: the first full `signoff
-run` (run route_second) ended SIGNOFF FAIL, and each of its misses stands in signoff/pending with its figure.
+The figures above are from the commits and runs that they name. The design is not signed off: the full `signoff run`
+of run route_third ended SIGNOFF OPEN, and each of its misses stands in signoff/pending with its figure. The route
+is the third well-founded attempt that misses, so it stays listed with its best figure and cause, and the views of
+run route_third are the ones to hand off, marked as not signed off.
 
 Closed:
 
@@ -90,25 +93,26 @@ Closed:
   netlists. Coverage passes, and runs in CI.
 * The flow from synthesis to the GDS: scan chains (seven on `clk_core`, one on `clk_apb`), the macro grid on the SRAM
   supply bars, channel keep-outs, met4 straps that leave the spine's vertical tracks to the signals, the clock tree,
-  global routing with one overflowed routing cell and repair on its parasitics, a bounded detailed route, fill on the
-  kit's fill layers, the GDS and every hand-off view, run by `make signoff`.
-* Sign-off passes lock, design, size, placement, equivalence of the final and synthesized netlists, the RTL match, grid,
-  macros, parasitics, corners, the constraint checks (sdc, constrained, exceptions), coverage, bench, gate-level
-  simulation, power, IR drop (0.67%), goals and faults. Structure and crossings failed in the full run on entries
-  missing from the configuration; with the 28 unread inputs and the `core_alive` crossing listed (commit 15470dc), a
-  run of those two checks on the same database passes.
-* The project's scripts on the final database: the four-state reset check, the scan shift simulation of all eight chains
-  and the idle power script (12.8%) pass.
+  global routing without overflow at the flow's reserves and repair on its parasitics, a bounded detailed route, the
+  timing ECO on the routed database with per-corner parasitics, fill, the GDS and every hand-off view, run by one `make
+  signoff` from a clean checkout.
+* Sign-off passes lock, design, size, structure, placement, crossings, equivalence of the final and synthesized
+  netlists, the RTL match, grid, macros, parasitics, corners, the constraint checks (sdc, constrained, exceptions),
+  coverage, bench, gate-level simulation, power, IR drop (0.67%), goals and faults. Hold passes at every corner in
+  both modes, and the shift mode's timing passes.
+* The project's scripts on the final database: the four-state reset check, the floorplan and scan check (routing
+  layers included), the scan shift simulation of all eight chains and the idle power script (11.9%) pass.
 
 Open:
 
-* The detailed route: the router left 129,623 violations after its two rounds, in the search engine and deferral buffer
-  regions of the spine, which hold about 72% of their rows' area in cells after the clock tree and repair. The route,
-  DRC (18,383 markers), LVS (604 shorts), antennas (563 nets, no repair run) and the timing ECO stay open
-  (runs/route_second.rst).
-* Setup misses by 8.103 ns at ss on nets that global routing sends round the macro columns, and hold by up to 1.147 ns;
-  slew and capacitance limits, port skew and clock pin slew miss with them.
-* In the shift mode, the output path from `rst_apb_n` to `apb_pready` and recovery from `rst_core_n` miss.
-* The SRAM clock lead is 0.580 ns at ss on the final database (limit 0.30 ns).
-* The floorplan check's routing-layer test stops on a routed database (it passes on the placed database, as CI runs it).
+* The detailed route. The spine's met1 to met4 tracks are too few for the search engine and the deferral buffer at
+  this outline: at reserves near those that the router needs, global routing overflows 16,314 routing cells at 46%,
+  7,780 at 40% and 3,744 at 36% starting utilization. The router left 122,068 violations after two rounds, and the
+  checker finds 15,763 markers on the final database, after the timing ECO's own route round. DRC (40,303 markers), LVS (191 shorts) and antennas (396 nets,
+  repair off because its diodes find no site in the spine) stay open with it. The next step is the owner's: a larger
+  outline than 46% gives, or fewer wires in the spine (DR13).
+* Setup misses by 5.317 ns at ss (508 endpoints) through long routes in the spine, and slew, capacitance, port skew
+  and clock pin slew miss with them.
+* The SRAM clock lead is 0.370 ns at ss on the final database (limit 0.30 ns).
 * Mutants: the all-modules draw misses its bar through logic that no input reaches (DR13, runs/mutants.rst).
+
