@@ -30,7 +30,7 @@ the same run.
 | Mutants | 26 of 30, 14 of 20 | 23 of 30 (missed), 15 of 20 | mutants |
 | Starting utilization | 46% | 46.0% | route_third |
 | Outline | 3:2 | 2244.80 by 1496.54 um die | route_third |
-| Cells | about 36,000 placed | 31,828 entering placement, taps excluded; 0.404 mm2 of cells in the final database | route_third |
+| Cells | about 36,000 placed | 31,828 entering placement; 35,635 legalized by the detailed placer after placement repair; 0.404 mm2 of cells in the final database | route_third |
 | Idle power | at most 15% of full load | 11.9% (1.542 of 12.984 mW) on the final netlist with extracted parasitics | idle_power, route_third |
 | SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.370 ns at ss (missed), 0.103 ns at ff | clock_report, route_third |
 | Global route | no overflow | no overflow at the flow's reserves; 16,314 overflowed routing cells at reserves near the router's needs (missed) | route_third and its trials |
