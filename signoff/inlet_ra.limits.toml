@@ -97,3 +97,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_fault_interval_cycles"
 max = 2.0
+
+# outline at RTL freeze: 3:2 at 46% starting utilization, every instance
+# entering placement (standard cells and the eight SRAMs) over the core
+[[goal]]
+figure = "die_area_um2"
+max = 5720000
