@@ -65,22 +65,23 @@ foreach inst [$block getInsts] {
 }
 
 # Derive the outline
-# Starting utilization counts each macro with its halo as blocked. The macros
-# stand turned, so the LEF height becomes the width.
+# Starting utilization is the area of every instance entering placement,
+# the macros included, over the core, as initialize_floorplan measures it.
+# Taps, end caps and fill come later and are not counted.
 set utilization 0.46
 set halo 20.0
 set sram_master [[ord::get_db] findMaster $sram_name]
 set macro_width [expr {double([$sram_master getHeight]) / $dbu}]
 set macro_height [expr {double([$sram_master getWidth]) / $dbu}]
-set blocked [expr {8 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
-set core_needed [expr {$cell_area / $utilization + $blocked}]
+set macro_area [expr {8 * $macro_width * $macro_height}]
+set instance_area [expr {$cell_area + $macro_area}]
+set core_needed [expr {$instance_area / $utilization}]
 
 # Size a 3:2 die
-# The core ends one halo beyond each macro row, rounded out to whole rows,
-# so that no sliver of rows is left between a macro and the core edge. A
-# macro top edge 0.8 um above a multiple of 6.9 um gives the router clean
-# access to the pins. The die grows from an estimate until starting
-# utilization is at its target.
+# Each macro row stands one halo inside the core edge, and the core is
+# rounded out to whole rows. A macro top edge 0.8 um above a multiple of
+# 6.9 um gives the router clean access to the pins. The die grows from an
+# estimate until starting utilization is at its target.
 set site_width 0.46
 set row_height 2.72
 set pitch 6.9
@@ -97,7 +98,7 @@ while 1 {
     set core_y0 [expr {$row_height * floor(($south_top - $macro_height - $halo) / $row_height)}]
     set core_y1 [expr {$core_y0 + $row_height * ceil(($north_top + $halo - $core_y0) / $row_height)}]
     set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-    if {$cell_area / ($core_area - $blocked) <= $utilization} {
+    if {$instance_area / $core_area <= $utilization} {
         break
     }
 }
@@ -106,9 +107,6 @@ set die_width [format %.2f $die_width]
 set row_y(south) [expr {$south_top - $macro_height}]
 set row_y(north) [expr {$north_top - $macro_height}]
 set mid_channel [expr {$row_y(north) - $south_top}]
-if {$mid_channel < 2 * $halo + $row_height} {
-    error "mid channel of $mid_channel um leaves no rows between the halos"
-}
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -116,20 +114,29 @@ initialize_floorplan -site unithd \
 source $platform_dir/make_tracks.tcl
 
 # Macro columns, west to east
-# The table banks face their read ports toward the spine. The outer stores
-# face theirs toward the powered strip between them and the inner column.
-# The strip holds only those read buffers and a strap pair, so it is as
-# narrow as a row that still gets taps, and the spine takes the rest.
-set strip 15.0
-set outer_channel [expr {2 * $halo + $strip}]
+# The spine between the inner columns holds the table loop, whose read path
+# grows with the distance between the table banks, so it is only as wide as
+# its routing needs. Every macro long edge gets a strip of rows beside its
+# halo for its pin buffers, repeaters and antenna diodes. The strips outside
+# the spine share the width that is left, six of them: both sides of each
+# outer column and the table write side of each inner column. A 200 um
+# spine routed with no overflow where 300 um did not, and it left less
+# setup to repair (runs/floorplan_trials.rst).
+set spine [expr {[info exists ::env(SPINE_WIDTH)] ? $::env(SPINE_WIDTH) : 200.0}]
+set spine_strip 20.0
+set strip [expr {($core_x1 - $core_x0 - 4 * $macro_width - $spine - 6 * $halo) / 6.0}]
+if {$strip < $spine_strip} {
+    error [format "a %.0f um spine leaves %.2f um strips" $spine $strip]
+}
 proc on_site {value direction} {
     set sites [expr {$value / $::site_width}]
     set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
     return [expr {$sites * $::site_width}]
 }
-set column_x(0) [on_site [expr {$core_x0 + $halo}] up]
+set outer_channel [expr {2 * $halo + 2 * $strip}]
+set column_x(0) [on_site [expr {$core_x0 + $strip + $halo}] up]
 set column_x(1) [on_site [expr {$column_x(0) + $macro_width + $outer_channel}] up]
-set column_x(3) [on_site [expr {$core_x1 - $halo - $macro_width}] down]
+set column_x(3) [on_site [expr {$core_x1 - $strip - $halo - $macro_width}] down]
 set column_x(2) [on_site [expr {$column_x(3) - $outer_channel - $macro_width}] down]
 set spine [expr {$column_x(2) - $column_x(1) - $macro_width}]
 
@@ -137,16 +144,15 @@ set spine [expr {$column_x(2) - $column_x(1) - $macro_width}]
 set derivation [open $report_dir/floorplan.txt w]
 foreach output [list stdout $derivation] {
     puts $output [format "floorplan: %d cells entering placement, %.0f um2" $cell_count $cell_area]
-    puts $output [format "floorplan: 8 macros with %.0f um halos block 8 x %.2f x %.2f = %.0f um2" \
-        $halo [expr {$macro_width + 2 * $halo}] [expr {$macro_height + 2 * $halo}] $blocked]
-    puts $output [format "floorplan: core needed %.0f / %.2f + %.0f = %.0f um2" \
-        $cell_area $utilization $blocked $core_needed]
-    puts $output [format "floorplan: die %.2f x %.2f um (3:2), core %.2f x %.2f um, %.0f um2" \
-        $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area]
-    puts $output [format "floorplan: starting utilization %.1f%%" \
-        [expr {100.0 * $cell_area / ($core_area - $blocked)}]]
-    puts $output [format "floorplan: spine %.2f um between macros, %.2f um between halos" \
-        $spine [expr {$spine - 2 * $halo}]]
+    puts $output [format "floorplan: 8 macros of %.2f x %.2f um, %.0f um2" $macro_width $macro_height $macro_area]
+    puts $output [format "floorplan: core needed (%.0f + %.0f) / %.2f = %.0f um2" \
+        $cell_area $macro_area $utilization $core_needed]
+    puts $output [format "floorplan: die %.2f x %.2f um (3:2), %.0f um2, core %.2f x %.2f um, %.0f um2" \
+        $die_width $die_height [expr {$die_width * $die_height}] \
+        [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area]
+    puts $output [format "floorplan: starting utilization %.2f%%" [expr {100.0 * $instance_area / $core_area}]]
+    puts $output [format "floorplan: spine %.2f um between macros, %.2f um strips outside it, %.2f um inside" \
+        $spine $strip $spine_strip]
     puts $output [format "floorplan: mid channel %.2f um" $mid_channel]
 }
 close $derivation
@@ -222,19 +228,20 @@ foreach inst $macros {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# Keep logic out of the channels around the columns
-# Every net between the spine and an outer column, the write port of an inner
-# column and the intake and repair buses run in the mid channel and the
-# channels between the columns. Logic that global placement put there took
-# their tracks and, wired to the spine, forced routes over the macros, whose
-# capacity is zero on met1 to met4. The blockages are soft, so that the
-# buffers of the outer read ports and the port buffers are still legalized
-# beside their pins.
-set keepouts [list \
-    [list $core_x0 $south_top [expr {$column_x(1) + $macro_width + $halo}] $row_y(north)] \
-    [list [expr {$column_x(2) - $halo}] $south_top $core_x1 $row_y(north)] \
-    [list [expr {$column_x(0) + $macro_width}] $core_y0 $column_x(1) $core_y1] \
-    [list [expr {$column_x(2) + $macro_width}] $core_y0 $column_x(3) $core_y1]]
+# Hold the strips for pin cells
+# Beside each macro row, everything outside the spine is strip, and the
+# spine keeps a strip on each side. The blockages are soft, so global
+# placement leaves the strips empty while the buffers, repeaters and diodes
+# of the macro pins are still legalized there.
+set spine_x0 [expr {$column_x(1) + $macro_width + $halo}]
+set spine_x1 [expr {$column_x(2) - $halo}]
+set keepouts {}
+foreach {y0 y1} [list $core_y0 $south_top $row_y(north) $core_y1] {
+    lappend keepouts [list $core_x0 $y0 $column_x(1) $y1]
+    lappend keepouts [list $spine_x0 $y0 [expr {$spine_x0 + $spine_strip}] $y1]
+    lappend keepouts [list [expr {$spine_x1 - $spine_strip}] $y0 $spine_x1 $y1]
+    lappend keepouts [list [expr {$column_x(2) + $macro_width}] $y0 $core_x1 $y1]
+}
 foreach keepout $keepouts {
     lassign [lmap value $keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
@@ -245,17 +252,19 @@ foreach keepout $keepouts {
 # Pin regions
 # Intake and repair enter the mid channel from the west and east. APB enters
 # the spine from the north. Clocks and resets come up the centre of the
-# spine from the south, with the test ports beside them.
-set spine_x0 [expr {$column_x(1) + $macro_width + $halo}]
-set spine_x1 [expr {$column_x(2) - $halo}]
+# spine from the south, with the test ports beside them. Each data
+# interface keeps its pins within a short span, because its port registers
+# are placed by their pins and a compact group of registers gets a compact
+# clock leaf.
 set spine_centre [expr {($spine_x0 + $spine_x1) / 2.0}]
-set mid_y0 $south_top
-set mid_y1 $row_y(north)
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $mid_y0 $mid_y1] \
+set mid_centre [expr {($south_top + $row_y(north)) / 2.0}]
+set side_span 120.0
+set top_span 160.0
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$mid_centre - $side_span / 2}] [expr {$mid_centre + $side_span / 2}]] \
     -pin_names [get_ports {flt_*}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $mid_y0 $mid_y1] \
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$mid_centre - $side_span / 2}] [expr {$mid_centre + $side_span / 2}]] \
     -pin_names [get_ports {rep_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $spine_x0 $spine_x1] \
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$spine_centre - $top_span / 2}] [expr {$spine_centre + $top_span / 2}]] \
     -pin_names [get_ports {apb_* clk_apb rst_apb_n}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_centre - 10}] [expr {$spine_centre + 10}]] \
     -pin_names [get_ports {clk_core rst_core_n}]

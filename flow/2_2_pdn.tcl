@@ -35,20 +35,15 @@ foreach inst [$block getInsts] {
 }
 
 # Standard-cell rails and met4 straps
-# The met4 pitch is stretched so that a strap pair falls in the middle of
-# each 20 um strip of rows between an outer and an inner macro column.
-# The pairs stand about 145 um apart, which puts two of them in the spine,
-# each about 72 um from its centre line. Each pair and its via stacks down
-# to the met1 rails take about 5 um of met2 and met4 tracks, so at the
-# 27 um pitch of the platform's grid the straps took about a fifth of the
-# spine's vertical tracks. With the same placement and clock tree, global
-# routing overflowed 4,395 times at 27 um (run route_first_g8), 1,212 times
-# at 54 um, 496 at 108 um, 227 at 217 um and once at 145 um (run
-# route_second). At 108 and 217 um a pair stands on the spine's centre
-# line, where the north-south traffic is densest, and the overflow
-# gathered along it. The rails carry little current: at about 35 mW/mm2
-# of standard-cell power a rail 110 um from its strap drops well under
-# 1 mV.
+# The met4 pitch is stretched so that a strap pair stands in the middle of
+# each channel between an outer and an inner macro column, and the pairs
+# stand about 145 um apart. Each pair and its via stacks down to the met1
+# rails take about 5 um of met2 and met4 tracks, so at the 27 um pitch of the
+# platform's grid the straps took about a fifth of the vertical tracks where
+# the logic is densest (global routing overflowed 4,395 times at 27 um in
+# run route_first_g8 and once at 145 um in run route_second). The rails
+# carry little current: at about 35 mW/mm2 of standard-cell power a rail
+# 72 um from its strap drops well under 1 mV.
 set strap_width 1.6
 set strap_spacing 1.8
 set strap_target 144.6

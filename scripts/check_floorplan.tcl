@@ -1,7 +1,7 @@
 # Inlet-RA floorplan and scan check
 
 set placed_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/flow/3_place.odb"}]
-set floorplan_odb build/flow/2_1_floorplan.odb
+set floorplan_odb [file join [file dirname $placed_odb] 2_1_floorplan.odb]
 set sram_pattern sky130_sram_*_32x512_*
 set failures 0
 
@@ -54,28 +54,34 @@ check {abs($ratio - 1.5) < 0.002} [format "die %.2f x %.2f um, ratio %.3f" \
     [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio]
 
 # Starting utilization from the netlist entering placement
-# Each macro counts with its 20 um halo as blocked.
+# It counts every instance of the floorplan, the macros included, and no
+# tap. The sign-off figure beside it counts every instance of the checked
+# database, taps and repair cells too, so it reads several points higher.
 set halo 20.0
-set strip 15.0
-set outer_channel [expr {2 * $halo + $strip}]
 set starting [odb::dbDatabase_create]
 odb::read_db $starting $floorplan_odb
-set cell_area 0.0
-foreach inst [[[$starting getChip] getBlock] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} {
-        continue
+proc instance_area {block skip_taps} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {$skip_taps && [string match *tapvpwrvgnd* [$master getName]]} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    return $area
 }
-set blocked 0.0
-foreach inst $macros {
-    lassign [grown $macro_box([$inst getName]) $halo] x0 y0 x1 y1
-    set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
-}
+set instance_area [instance_area [[$starting getChip] getBlock] 1]
+set placed_area [instance_area $block 0]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
-check {$utilization >= 45.0 && $utilization <= 46.5} [format "starting utilization %.1f%% (%.0f um2 of cells)" $utilization $cell_area]
+set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+set utilization [expr {100.0 * $instance_area / $core_area}]
+check {$utilization >= 45.0 && $utilization <= 46.5} \
+    [format "starting utilization %.2f%% (%.0f um2 of instances over %.0f um2 of core)" \
+    $utilization $instance_area $core_area]
+puts [format "check_floorplan: sign-off utilization %.2f%% (%.0f um2 with taps and repair cells)" \
+    [expr {100.0 * $placed_area / $core_area}] $placed_area]
+check {$die_area <= 5720000.0} [format "die area %.0f um2, at most 5,720,000" $die_area]
 
 # Halos and keep-outs
 set rows_in_halo 0
@@ -121,12 +127,17 @@ lassign $macro_box([[lindex $macros 0] getName]) x0 y0 x1 y1
 set width [expr {$x1 - $x0}]
 set height [expr {$y1 - $y0}]
 check {$height > $width} [format "macros turned, %.2f um tall and %.2f um wide" $height $width]
-set west_channel [expr {[lindex $column_x 1] - [lindex $column_x 0] - $width}]
-set east_channel [expr {[lindex $column_x 3] - [lindex $column_x 2] - $width}]
+set west_edge [expr {[lindex $column_x 0] - $core_x0 - $halo}]
+set east_edge [expr {$core_x1 - [lindex $column_x 3] - $width - $halo}]
+set west_channel [expr {[lindex $column_x 1] - [lindex $column_x 0] - $width - 2 * $halo}]
+set east_channel [expr {[lindex $column_x 3] - [lindex $column_x 2] - $width - 2 * $halo}]
 set spine [expr {[lindex $column_x 2] - [lindex $column_x 1] - $width}]
 set mid_channel [expr {[lindex $row_y 1] - [lindex $row_y 0] - $height}]
-check {abs($west_channel - $outer_channel) < 1.0 && abs($east_channel - $outer_channel) < 1.0} \
-    [format "outer channels %.2f and %.2f um" $west_channel $east_channel]
+set strip [expr {$west_edge}]
+check {$strip >= 20.0 && abs($east_edge - $strip) < 1.0 && abs($west_channel - 2 * $strip) < 1.0
+    && abs($east_channel - 2 * $strip) < 1.0} \
+    [format "strips of %.2f and %.2f um at the core edges, channels of %.2f and %.2f um between the columns" \
+    $west_edge $east_edge $west_channel $east_channel]
 
 # Mid channel floor from the nets that pass an inner column
 # An inner column blocks met1 to met3 over its full height, so a net with
@@ -179,24 +190,103 @@ puts [format "check_floorplan: %d nets pass the busier inner column, %.2f horizo
     $crossing $tracks_per_um $edge_gaps]
 check {$mid_channel >= $mid_floor} [format "mid channel %.2f um, floor %.2f um" $mid_channel $mid_floor]
 
-# Spine from the outline
-# The outline follows the cell area at 46% starting utilization, so the spine
-# is what the core width leaves after the four columns, both outer channels
-# and a halo at each core edge.
-set spine_expected [expr {$core_x1 - $core_x0 - 4 * $width - 2 * $outer_channel - 2 * $halo}]
-check {abs($spine - $spine_expected) < 2.0 && $spine >= 2 * $halo + 100.0} \
-    [format "spine %.2f um, %.2f um from the outline" $spine $spine_expected]
-foreach {name x0} [list west [lindex $column_x 0] east [lindex $column_x 2]] {
-    set strip_box [list [expr {$x0 + $width + $halo}] [lindex $row_y 0] \
-        [expr {$x0 + $width + $halo + $strip}] [expr {[lindex $row_y 1] + $height}]]
-    set strip_rows 0
+# Spine and strips
+# The spine is narrower than an even spread of the width, and every strip
+# beside a macro holds rows under a soft blockage.
+set spread [expr {($core_x1 - $core_x0 - 4 * $width) / 5.0}]
+check {$spine >= 2 * $halo + 100.0 && $spine < $spread} \
+    [format "spine %.2f um between macros, even spread %.2f um" $spine $spread]
+set spine_strip 20.0
+set strips {}
+foreach y0 [list [lindex $row_y 0] [lindex $row_y 1]] {
+    set y1 [expr {$y0 + $height}]
+    lappend strips [list $core_x0 $y0 [expr {[lindex $column_x 0] - $halo}] $y1]
+    lappend strips [list [expr {[lindex $column_x 0] + $width + $halo}] $y0 [expr {[lindex $column_x 1] - $halo}] $y1]
+    lappend strips [list [expr {[lindex $column_x 1] + $width + $halo}] $y0 \
+        [expr {[lindex $column_x 1] + $width + $halo + $spine_strip}] $y1]
+    lappend strips [list [expr {[lindex $column_x 2] - $halo - $spine_strip}] $y0 \
+        [expr {[lindex $column_x 2] - $halo}] $y1]
+    lappend strips [list [expr {[lindex $column_x 2] + $width + $halo}] $y0 [expr {[lindex $column_x 3] - $halo}] $y1]
+    lappend strips [list [expr {[lindex $column_x 3] + $width + $halo}] $y0 $core_x1 $y1]
+}
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [microns [$blockage getBBox]]
+    }
+}
+proc inside {inner outer} {
+    lassign $inner ax0 ay0 ax1 ay1
+    lassign $outer bx0 by0 bx1 by1
+    return [expr {$ax0 >= $bx0 - 0.01 && $ay0 >= $by0 - 0.01 && $ax1 <= $bx1 + 0.01 && $ay1 <= $by1 + 0.01}]
+}
+set bare 0
+set open_strips 0
+foreach strip_box $strips {
+    set rows 0
     foreach row [$block getRows] {
         if {[overlaps $strip_box [microns [$row getBBox]]]} {
-            incr strip_rows
+            incr rows
         }
     }
-    check {$strip_rows > 400} "$strip_rows rows in the $name strip between outer and inner column"
+    set held 0
+    foreach box $soft {
+        set held [expr {$held || [inside $strip_box $box]}]
+    }
+    incr bare [expr {$rows < 200}]
+    incr open_strips [expr {!$held}]
 }
+check {$bare == 0 && $open_strips == 0} \
+    "[llength $strips] strips beside the macro long edges, $bare without rows, $open_strips without a soft blockage"
+
+# Logic in the strips
+# Only pin cells belong there: buffers, inverters and diodes, besides taps
+# and fill, and any cell wired to a macro pin directly or through buffers,
+# such as the bank select that takes a read port's data first. Any other cell in a strip is
+# logic that placement pushed out of the cross.
+proc on_macro_pin {inst {depth 0}} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+            || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[[$neighbour getMaster] isBlock]} {
+                return 1
+            }
+            if {$depth < 3 && $neighbour ne $inst
+                && [regexp {__(buf|clkbuf|inv|clkinv)_} [[$neighbour getMaster] getName]]
+                && [on_macro_pin $neighbour [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set strip_logic {}
+set strip_pin_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]
+        || [regexp {__(tap|fill|decap|diode|buf|clkbuf|inv|clkinv|conb)} $master]} {
+        continue
+    }
+    set box [microns [$inst getBBox]]
+    foreach strip_box $strips {
+        if {[overlaps $strip_box $box]} {
+            if {[on_macro_pin $inst]} {
+                incr strip_pin_cells
+            } else {
+                lappend strip_logic [$inst getName]
+            }
+            break
+        }
+    }
+}
+check {[llength $strip_logic] == 0} \
+    "[llength $strip_logic] logic cells in the strips, besides $strip_pin_cells on macro pins [lrange $strip_logic 0 3]"
 
 # Macro orientation by pin positions
 proc pin_side {inst pattern} {
