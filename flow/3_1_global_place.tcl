@@ -9,8 +9,40 @@ set block [ord::get_db_block]
 # on both sides.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Routability mode is left off. With the clock tree in, global routing of
-# its placement overflowed 25,792 times against 8,022 without it.
-global_placement -density 0.55
+# its placement overflowed 25,792 times against 8,022 without it. The
+# target density of 0.35 spreads the logic over the cross: at 0.55 global
+# routing at the router's reserves had not ended after 20 rounds of overflow
+# repair (trials in runs/floorplan_trials.rst).
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.35}]
+global_placement -density $density
+
+# Place the port registers by their pins
+# A register whose data comes straight from an input port, or whose output
+# is an output port, is moved to its pin, 10 um inside the core,
+# and detailed placement legalizes it there. The port paths are then short
+# at both ends of the block, and the long wires sit inside a core cycle.
+set core [$block getCoreArea]
+set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+set port_registers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set wanted [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq $wanted && [[$inst getMaster] isSequential]
+            && ![string match *sync* [$inst getName]]} {
+            $inst setLocation $x $y
+            incr port_registers
+        }
+    }
+}
+puts "place: $port_registers port registers moved to their pins"
 
 # Clock port that drives a register, through gates and buffers
 proc clock_root {net} {

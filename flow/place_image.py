@@ -26,6 +26,8 @@ placed.read(os.path.join(flow_dir, stage + ".def"), options)
 top = placed.top_cell()
 
 # Redraw as plain boxes: macros, standard cells and the met5 straps
+# Taps, fill and decap cells are left out, so that the picture shows where
+# the logic sits.
 picture_layout = db.Layout()
 picture_layout.dbu = placed.dbu
 picture_top = picture_layout.create_cell("inlet_ra")
@@ -37,7 +39,9 @@ layers = {
 }
 picture_top.shapes(layers["die"]).insert(top.bbox())
 for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA"):
+    if instance.cell.name.startswith("VIA") or any(
+        kind in instance.cell.name for kind in ("tapvpwrvgnd", "__fill", "__decap")
+    ):
         continue
     box = instance.bbox()
     is_macro = box.width() > 100000 and box.height() > 100000
@@ -48,8 +52,10 @@ if met5 is not None:
         picture_top.shapes(layers["straps"]).insert(shape.bbox())
 
 # Signal wires of a routed layout, one colour a layer
+# A placed layout has only the grid on these layers, whose met1 rails would
+# cover every row.
 wire_colours = {"met1": 0x4060c0, "met2": 0xc04040, "met3": 0x40a040, "met4": 0x9050b0}
-for name in wire_colours:
+for name in wire_colours if stage != "3_place" else ():
     source = placed.find_layer(name)
     if source is None or top.shapes(source).is_empty():
         continue

@@ -7,7 +7,8 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set_thread_count 8
+# Trials side by side may pin fewer threads
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Slow corner for setup, fast corner for hold
 # The SRAM has only a typical view, which stands in at both corners.
