@@ -234,14 +234,16 @@ dict for {name median} $medians {
 puts "cts: $subtree_stages delay stages at the top of early subtrees"
 
 # Split slow leaf nets
-# A leaf net whose register clock pins see more than 0.2 ns of slew at the
-# slow corner, about 150 ps at the typical one, gets one buffer for each
-# square of 60 um of its registers, sized as below the fine gates.
+# A leaf net whose register clock pins see more than 0.18 ns of slew at the
+# slow corner, about 125 ps at the typical one, gets one buffer for each
+# square of 60 um of its registers, sized as below the fine gates. The
+# margin to the 150 ps limit covers the routed wires (at 0.2 ns, 44 pins
+# ended at up to 199 ps in run route_third).
 set split_size [expr {60 * $dbu}]
 set leaf_nets {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max_rise] > 0.2} {
+    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max_rise] > 0.18} {
         dict set leaf_nets [[$iterm getNet] getName] 1
     }
 }
@@ -327,6 +329,127 @@ dict for {name latest} $leaf_latest {
 estimate_parasitics -placement
 puts [format "cts: median register latency %.3f ns, %d cells on early leaf nets" $median $early_stages]
 
+# Balance the port registers
+# Sign-off holds the registers on port paths within 0.5 ns of their mean
+# clock arrival at ss. They sit by their pins at the block's edges, below
+# different gates, so the tree reaches some groups of them far earlier than
+# others. The port registers of each leaf net that runs early are split onto
+# a clock buffer of their own, with delay cells in front of it, until they
+# come within 0.15 ns of the median register of their clock. The median,
+# not the latest group, is the target, so that the paths between the port
+# registers and the logic keep their cycle.
+set port_groups {}
+foreach {clock inputs outputs} [list \
+    clk_core {flt_valid flt_data[*] rep_ready} {flt_ready rep_valid rep_data[*]} \
+    clk_apb {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}] {
+    set latencies {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend latencies [get_property $pin arrival_max_rise]
+        }
+    }
+    set target [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+    set cells [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
+        [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -flat]]
+    set groups {}
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential]
+                || [string match *sdlclkp* [$master getName]]} {
+                continue
+            }
+            dict set groups [[$iterm getNet] getName] [get_full_name $pin] 1
+        }
+    }
+    dict for {name pins} $groups {
+        dict set port_groups $clock/$name [list [dict keys $pins] $target]
+    }
+    puts [format "cts: %d port registers of %s on %d leaf nets, median register at %.3f ns" \
+        [llength [join [lmap value [dict values $groups] {dict keys $value}]]] $clock [dict size $groups] $target]
+}
+proc group_latency {pins} {
+    set latency 0.0
+    foreach pin $pins {
+        set latency [expr {max($latency, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    return $latency
+}
+dict for {key group} $port_groups {
+    lassign $group pins target
+    puts [format "cts: port group %-40s %3d registers at %.3f ns before balancing" $key [llength $pins] [group_latency $pins]]
+}
+set port_stages 0
+set port_state {}
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    dict for {key group} $port_groups {
+        lassign $group pins target
+        set latency [group_latency $pins]
+        if {$latency >= $target - 0.15} {
+            continue
+        }
+        lassign [expr {[dict exists $port_state $key] ? [dict get $port_state $key] : {"" 0.0}}] driver gain
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+        if {$driver eq ""} {
+            insert_buffer -buffer_cell [fine_buffer_cell [llength $pins]] -load_pins [get_pins $pins] \
+                -location $location -buffer_name port_clock_driver -net_name port_clock_net
+            foreach term [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [[$term getInst] getName]
+                }
+            }
+            set count 0
+        } elseif {$gain > 0} {
+            set count [expr {int(round(($target - $latency) / $gain))}]
+        } else {
+            set count [expr {$target - $latency > 0.3 ? 1 : 0}]
+        }
+        if {$count <= 0 && [dict exists $port_state $key]} {
+            continue
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 -load_pins [get_pins $driver/A] \
+                -location $location -buffer_name port_clock_delay -net_name port_clock_delay_net
+        }
+        incr port_stages $count
+        dict set port_state $key [list $driver $gain $latency $count]
+        incr changed
+    }
+    if {!$changed} {
+        break
+    }
+
+    # Measure the delay of one stage in each group
+    estimate_parasitics -placement
+    dict for {key state} $port_state {
+        lassign $state driver gain before count
+        if {$count ne "" && $count > 0} {
+            set gain [expr {([group_latency [lindex [dict get $port_groups $key] 0]] - $before) / $count}]
+        }
+        dict set port_state $key [list $driver $gain]
+    }
+}
+dict for {key group} $port_groups {
+    lassign $group pins target
+    puts [format "cts: port group %-40s %3d registers at %.3f ns, target %.3f ns" \
+        $key [llength $pins] [group_latency $pins] $target]
+}
+puts "cts: $port_stages delay stages in front of early port registers"
+
 # Latest register that captures the read data of each SRAM
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -356,9 +479,10 @@ foreach inst [$block getInsts] {
 # A leading pin first gets a clkbuf_16 beside it, which keeps the pin's slew
 # low and measures a stage. Delay cells for the rest of the lead go in front
 # of that buffer. A pin may end up to one stage late, which costs only read
-# setup.
+# setup. The target lead is small, because routing added about 0.2 ns to
+# the lead at ss (0.370 ns against 0.15 at placement in run route_third).
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
-set lead_target 0.15
+set lead_target 0.05
 set delay_stages 0
 for {set round 0} {$round < 6} {incr round} {
     set changed 0
