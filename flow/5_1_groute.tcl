@@ -17,13 +17,14 @@ foreach net [[ord::get_db_block] getNets] {
 puts "groute: non-default rules taken off $ndr_nets clock nets"
 
 # Global routing
-# The macros block met1 to met4, so every signal runs in the spine and the
-# channels. Reserving 45% of met1 and 35% of met2 there overflowed, so the
-# reserve is cut to what pin access needs.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# The reserves are those that the detailed router needs for pin access and
+# vias: half of met1, a third of met2 and a tenth of met3 and met4. At the
+# 25%, 20% and 5% of earlier runs global routing reported one or two
+# overflows where detailed routing then left thousands of violations.
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allow_congestion \
     -verbose
@@ -57,9 +58,7 @@ proc route_again {tag} {
 set overflow_lines [list [count_overflow $report_dir/5_1_groute_congestion.rpt "global route"]]
 
 # Repair on global-route parasitics
-# To relieve the spine, global routing sends about 160 nets round the macro
-# columns, each a millimetre or more long, and setup then misses by 17 ns
-# at ss (run route_second). As in the platform's stock flow, the design is
+# As in the platform's stock flow, the design is
 # repaired on the global route's parasitics before detailed routing: slew
 # and capacitance first, then setup and hold, each followed by legalization
 # and an incremental route of the changed nets. Scan enable and test mode
@@ -75,13 +74,18 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.05 -max_passes 5
 set_dont_use $hold_cells
 lappend overflow_lines [route_again repair_timing]
+
+# Repair antennas on the global routes
+# Diodes go beside the gates of every net that breaks the ratio, most of
+# them in the strips beside the macro pins, and the changed nets are routed
+# again. Detailed routing then starts from a design that is nearly clean.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Record the overflow of each routing pass
 set channel [open $report_dir/5_1_groute_overflow.txt w]
 puts $channel [join $overflow_lines \n]
 close $channel
-
-# Antennas are repaired after detailed routing
-# Repair inside global routing inserted 2,292 diodes, and its reroute of
-# 3,185 nets had not ended after 16 minutes.
 
 # Report timing on routed parasitics
 estimate_parasitics -global_routing

@@ -101,16 +101,17 @@ puts "eco: $rerouted nets rerouted"
 # Route the changes on met1 to met4
 # With the rounds of a route after a repair, and the threads of the
 # detailed route.
-set droute_iterations [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)] ? $::env(REPAIR_DROUTE_ITERATIONS) : 0}]
-set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
+set droute_rounds [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)]
+    ? [list -droute_end_iter $::env(REPAIR_DROUTE_ITERATIONS)] : {}}]
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set_thread_count 13
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
 
 # Repair the antennas of the rerouted nets
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     repair_antennas -ratio_margin 10
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
     incr antenna_rounds
 }
 check_antennas -report_file $report_dir/5_3_eco_antennas.txt
