@@ -66,10 +66,10 @@ which can cost spares but never leaves a cell unrepaired.
 Intake timing
 -------------
 
-``flt_ready`` is a register. It is high in cycle *t* + 1 only if the core is in its intake phase in that cycle, no beat was
-accepted in cycle *t*, and the insertion queue holds four faults or fewer in cycle *t* + 1. A source that keeps
-``flt_valid`` high therefore sees exactly one beat every two cycles. The beat with ``last`` set closes the intake, and
-``flt_ready`` stays low until the region's result has been handed to the repair output. A region that is found to be
+``flt_ready`` is a register. It is high in cycle *t* + 1 exactly when the core is in its intake phase in that cycle and
+no beat was accepted in cycle *t*. Faults held or promoted inside the block never lower it, so a source that keeps
+``flt_valid`` high sees exactly one beat every two cycles in every region. The beat with ``last`` set closes the intake,
+and ``flt_ready`` stays low until the region's result has been handed to the repair output. A region that is found to be
 unrepairable during intake (below) still takes its remaining beats at the same pace and stores nothing.
 
 After the core reset ends, and after every 255th region, the core sweeps its tables for exactly 1,024 cycles with
@@ -109,20 +109,25 @@ Unused bits and unused line fields are 0. Rows are listed with the must-repair r
 flagged, then the rows chosen by the search in the order chosen, then the rows given to sparse faults in deferral buffer
 order. Columns follow the same order. An unrepairable region lists no lines and reports 0 spares used.
 
-===== =============================================================
+===== ====================================================================================
 Cause Meaning
-===== =============================================================
+===== ====================================================================================
 0     Repaired (beat 0 bit 6 is set)
 1     More must-repair rows than spare rows, or columns than columns
-2     More sparse faults than R + C
+2     More cells left in the deferral buffer than spares left after must-repair
 3     More than 1,024 faults stored
 4     More distinct lines left after must-repair than the matrix holds
 5     The search found no cover
-===== =============================================================
+6     A lonely cell found all 64 deferral buffer entries in use
+===== ====================================================================================
 
-Causes 1 to 3 are found during intake, and the region is aborted at once. The fault whose insertion flags one
+Causes 1, 3 and 6 are found during intake, and the region is aborted at once. The fault whose insertion flags one
 must-repair line too many is still stored and counted in the faults-stored field, while a fault that would be the
-1,025th, or a sparse fault beyond R + C, is not. Causes 4 and 5 are found after the last beat.
+1,025th is not, nor is a cell still in the deferral buffer. The other causes are found after the last beat, in the order
+of the analysis: cause 2 when the must-repair walk ends, or in the check cycle when no line is must-repair (before any
+matrix load, so the node field is 0), then 4 after the load, then 5 after the search. A region reports the first cause found, so any intake cause takes precedence over
+2, 2 over 4, and 4 over 5. One fault is committed per cycle, so two intake causes can only meet in one insertion, which
+reports cause 3 when it finds all 1,024 indices used and cause 1 otherwise.
 
 Registers
 ---------
@@ -179,6 +184,9 @@ same row or column                                         count as if the first
 A beat arrives while a fault on its row or column is       The arrival is not lonely, and the fault in flight is not deferred
 still being decided or inserted
 Two arrivals hit the same deferred fault                   It is promoted once, by the first
+Promoted faults wait while arrivals keep coming            An arrival always takes the lookup slot. Each free slot
+                                                           takes the promoted fault in the lowest-numbered buffer
+                                                           entry, which fixes the order of the entry indices
 A CONFIG write during a region                             The region keeps the values that it sampled at its first beat
 Two CONFIG writes close together                           The core ends with the last value written
 A result is ready while the output still holds beats       The new result waits, and ``flt_ready`` stays low until it is

@@ -14,13 +14,14 @@ Region flow
 A region is analysed in three phases.
 
 #. Intake. Each new cell is looked up in the row and column tables and in the deferral buffer. A cell that is alone in its
-   row and in its column (lonely) is held in the deferral buffer. Any other cell is inserted: it is counted on its row and
-   its column and linked at the head of both lists. A lonely cell that later gets a neighbour is promoted from the buffer
-   and inserted too. A row with more cells than spare columns, or a column with more cells than spare rows, is flagged
-   must-repair, and later cells on it are dropped because its spare covers them.
-#. Analysis. The must-repair lines are walked and their cells marked covered. The cells left are loaded into a square
-   incidence matrix, and a depth-first search finds a set of spare lines that covers them and leaves one spare for every
-   cell still in the deferral buffer. Those sparse cells then take the spares left.
+   row and in its column (lonely) is held in the deferral buffer, which has room for 64. Any other cell is inserted: it is
+   counted on its row and its column and linked at the head of both lists. A lonely cell that later gets a neighbour is
+   promoted from the buffer and inserted too. A row with more cells than spare columns, or a column with more cells than
+   spare rows, is flagged must-repair, and later cells on it are dropped because its spare covers them.
+#. Analysis. The must-repair lines are walked and their cells marked covered. A region with more cells in the deferral
+   buffer than spares left is unrepairable at that point. Otherwise the cells left are loaded into a square incidence
+   matrix, and a depth-first search finds a set of spare lines that covers them and leaves one spare for every cell
+   still in the deferral buffer. Those sparse cells then take the spares left.
 #. Report. Four beats carry the result, and the tables are invalidated by advancing the region epoch.
 
 Units
@@ -31,7 +32,8 @@ Module                Function
 ===================== ===================================================================================================
 ``ra_intake``         Port register, field decode, merge of beats of one cell, region start and last beat, rate of one
                       beat every two cycles
-``ra_defer_buffer``   64 entries in flops, searched by row and by column on every lookup, promotion and pending marks
+``ra_defer_buffer``   64 entries in flops, searched by row and by column on every lookup, promotion, and issue of
+                      promoted entries in free lookup slots
 ``ra_table_update``   Row and column tables: read, bank select, bypass, epoch check, count, must-repair flags, write
 ``ra_list_manager``   Entry and link stores: entry allocation, head insertion, walks of must-repair lines, matrix load
 ``ra_region_control`` Phases, sweep, end-of-region sequence, handoff, status counters
@@ -79,8 +81,8 @@ register in cycle 1.
 ===== ===============================================================================================================
 Cycle Work
 ===== ===============================================================================================================
-1     Lookup. The intake register (or, when it is empty, the head of the insertion queue) drives the deferral search,
-      the comparison with every fault in flight, and the read addresses of both tables on port 1
+1     Lookup. The intake register (or, when it is empty, the issue head) drives the deferral search, the comparison
+      with every fault in flight, and the read addresses of both tables on port 1
 2     Decide. Read data arrives after the falling edge. Bank select, bypass and epoch check give the row and column
       counts. The action (insert, defer or drop) is registered as a flag, beside both table words built as if inserted
 3     Commit. The flag selects either the deferral buffer write or the table, entry and link writes on port 0
@@ -90,12 +92,13 @@ Cycle Work
 A fault is therefore in the tables four cycles after it is accepted, within the five that the reference model allows.
 
 Lookup
-    Every valid buffer entry, pending or not, is compared with the fault by row and by column. A hit on both fields marks
-    the fault as a repeat. A hit on either is a deferral hit, and the non-pending entries that hit are the promotion
-    candidates. At most two exist, one by row and one by column, because deferred faults share no line. The fault is also
-    compared with the faults in the decide and commit stages and with every queue entry. A match there makes the fault not
-    lonely, and it also stops the matched fault from being deferred: in the decide stage its flag cannot become lonely,
-    and in the commit stage its write turns into an insertion in that same cycle.
+    Every buffer entry that is not free (deferred, pending or issued, below) is compared with the fault by row and by
+    column. A hit on both fields marks the fault as a repeat. A hit on either is a deferral hit, and the deferred entries
+    that hit are the promotion candidates. At most two exist, one by row and one by column, because deferred faults share
+    no line. The fault is also compared with the faults in the decide and commit stages. A match there makes the fault
+    not lonely, and it also stops the matched fault from being deferred: in the decide stage its flag cannot become
+    lonely, and in the commit stage its write turns into an insertion in that same cycle. A promoted fault that waits for
+    its lookup needs no compare of its own, because its entry is still in the buffer.
 
 Decide
     A read that meets a table write to the same line, still in the commit stage or in the SRAM's write cycle, takes the
@@ -108,21 +111,34 @@ Commit
     An insertion takes the next entry index. It writes both table words (count plus one, the new index as head, and as tail
     when the list is new), the entry word and one link word, holding the old heads of both lists. When a row count
     reaches C + 1 the row is appended to the must-repair row list, and a column at R + 1 likewise. The promotion
-    candidates that are still neither pending nor freed are marked pending and pushed into the insertion queue, the row hit
-    first. A promoted fault frees its buffer entry at its own commit, so that it counts for the lonely test until its table
-    write is under way and is never promoted twice. A lonely fault takes the lowest free buffer entry.
+    candidates that are still deferred are marked pending. A promoted fault frees its buffer entry at its own commit, so
+    that it counts for the lonely test until its table write is under way and is never promoted twice. A lonely fault
+    takes the lowest free buffer entry. When all 64 entries are in use, the lonely fault aborts the region instead.
 
-Insertion queue
-    Eight places, first in first out, served whenever the intake register is empty. Lonely faults share no line, so a
-    region with more than R + C of them cannot be repaired and is aborted. Before that point at most four arrivals can
-    promote two faults each. With arrivals at most every other cycle, the queue stays short, and ``flt_ready`` falls only
-    when it holds more than four. It cannot overflow, because at most two arrivals are in flight when ``flt_ready`` falls.
+Issue
+    The deferral buffer is also the insertion queue. Each entry is free, deferred, pending (promoted and waiting for a
+    lookup slot) or issued (its own lookup done and its insertion in flight). A lookup slot that no arrival uses, because
+    the intake register is empty, takes the lowest-numbered pending entry and marks it issued, so it is issued exactly
+    once. Its own commit then frees it. A fault promoted at the commit of cycle *t* can take the lookup slot of cycle
+    *t* + 1.
+
+    The issue head is a register that holds the index and fields of the entry that the next free slot takes. Every cycle
+    it is loaded with the lowest pending entry other than the one being issued, counting the entries that this cycle's
+    commit promotes. The comparators therefore see registers through one 2:1 mux, and the 64-way priority select runs
+    beside the lookup, in the cycle before.
+
+    Every promoted fault has its place in the buffer, so the intake never waits for queue room. With 64 lonely faults
+    deferred and then 32 arrivals that each promote two, the arrivals take one lookup slot in two and the 64 promoted
+    faults take the others and the cycles after the last beat. The intake keeps its rate of one fault every two cycles.
 
 Aborts
-    The region is aborted when a must-repair list would exceed its spares, when lonely faults exceed R + C, or when an
-    insertion finds all 1,024 entry indices used. A repairable region stores at most R(C + 1) + C(R + 1) + 2RC faults (72
-    for four spares of each kind), so the last case proves the region unrepairable. From the cycle after an abort the
-    pipeline and queue are empty and nothing more is written for the region.
+    The region is aborted when a must-repair list would exceed its spares, when a lonely fault finds no free buffer entry,
+    or when an insertion finds all 1,024 entry indices used. A fault is deferred only when it shares no line with any
+    entry in use, and it keeps its entry until it is inserted, so the faults of the entries in use, pending and issued
+    ones included, need one spare line each. A repairable region therefore never uses more than R + C entries, and a
+    full buffer proves the region unrepairable. A repairable region stores at most R(C + 1) + C(R + 1) + 2RC faults (72
+    for four spares of each kind), so a full entry store proves it unrepairable too. From the cycle after an abort no
+    entry is pending or issued, the pipeline is empty, and nothing more is written for the region.
 
 Analysis sequence
 -----------------
@@ -133,11 +149,14 @@ appears in the same cycle as in the reference model.
 ============= ======================================================================================================
 Step          Length and work
 ============= ======================================================================================================
-Drain         Until the intake register, the decide and commit stages and the queue are empty
+Drain         Until the intake register and the decide and commit stages are empty and no buffer entry is pending
 Check         1 cycle. An aborted region goes straight to the result
 Walk          2 + 3n cycles for each must-repair row, then each must-repair column, with n the faults in its list. The
               walk reads the line's table word, then each fault's entry and link words. A fault not yet covered gets
               its covered flag through the write mask, and the count of its other line is decremented
+Bound         No cycle of its own. In the last walk cycle, or in the check cycle when no line is must-repair, the
+              faults still deferred (S) are compared with the spares left (R' + C'). When S is larger, the region is
+              unrepairable and goes to the result with no load and no search
 Load          N + 2 cycles for N stored faults. Entries are read in index order, and each one not covered sets its cell
               in the matrix. Rows and columns take matrix slots in order of first appearance. A line beyond
               ``MATRIX_SIZE`` slots makes the region unrepairable after the load
@@ -151,6 +170,12 @@ Result        Waits until the repair output is free, then hands over the four be
 A repairable region has at most R + CR distinct rows and C + RC distinct columns after must-repair, 20 of each for four
 spares. A matrix of 24 or more therefore never refuses a repairable region.
 
+With the last beat accepted in cycle 0 and no promotion behind it, the drain ends in cycle 4 and the check is cycle 5.
+The hand-over is in the cycle after the last step, and beat 0 is on the repair output in the cycle after that, so a
+region that ends at the bound without a walk shows beat 0 in cycle 7. When the last beat itself promotes k faults (one
+or two) and no other fault is pending, they take the lookup slots of cycles 4 to 3 + k, the drain ends in cycle 6 + k,
+and beat 0 follows in cycle 9 + k.
+
 ``MATRIX_SIZE`` is 27. The matrix moves the cell count most, about 700 cells for each step of the parameter, and 27
 comes nearest the 36,000 placed cells that the block is sized for. The counts behind the choice are in the run record
 place_fourth.
@@ -159,9 +184,10 @@ Search
 ------
 
 The search takes the loaded matrix, the spares left after must-repair (R' and C') and the number S of sparse faults. It
-accepts a cover of at most R' rows and C' columns that leaves at least S spares. It keeps a stack of at most eight levels,
-each holding the branching cell and whether its row or its column was taken. A cell is live when neither its row nor its
-column is taken. The branching cell is the first live cell, in the lowest row slot and then the lowest column slot.
+accepts a cover of at most R' rows and C' columns that leaves at least S spares, the bound that the analysis has already
+checked before the load, and takes no line that would break it. It keeps a stack of at most eight levels, each holding
+the branching cell and whether its row or its column was taken. A cell is live when neither its row nor its column is
+taken. The branching cell is the first live cell, in the lowest row slot and then the lowest column slot.
 
 Each cycle evaluates one node:
 
