@@ -52,6 +52,7 @@ module inlet_ra_model #(
   localparam int CAUSE_SPARSE = 2;
   localparam int CAUSE_OVERFLOW = 4;
   localparam int CAUSE_NO_COVER = 5;
+  localparam int CAUSE_BUFFER_FULL = 6;
 
   assign scan_out = 8'h00;
 
@@ -95,21 +96,14 @@ module inlet_ra_model #(
   logic [31:0] link_store [0:1023];
 
   // Deferral buffer
+  // An entry in use is deferred, pending (promoted, waiting for a lookup slot) or issued (its insertion in flight).
 
   logic       buffer_valid [0:63];
   logic       buffer_pending [0:63];
+  logic       buffer_issued [0:63];
   logic [9:0] buffer_row [0:63];
   logic [9:0] buffer_col [0:63];
   logic [4:0] buffer_io [0:63];
-
-  // Insertion queue
-
-  logic [9:0] queue_row [0:7];
-  logic [9:0] queue_col [0:7];
-  logic [4:0] queue_io [0:7];
-  logic [5:0] queue_index [0:7];
-  logic [2:0] queue_head;
-  logic [3:0] queue_count;
 
   // Pipeline stages
 
@@ -176,7 +170,6 @@ module inlet_ra_model #(
   logic        aborted;
   logic [2:0]  abort_cause;
   logic [10:0] entry_count;
-  logic [3:0]  lonely_count;
   logic [2:0]  repair_row_count;
   logic [9:0]  repair_rows [0:3];
   logic [2:0]  repair_col_count;
@@ -187,6 +180,7 @@ module inlet_ra_model #(
   int          search_length;
   logic        search_found;
   logic        matrix_overflow;
+  logic        sparse_over;
   logic [31:0] result_beat [0:3];
 
   // Repair output and counters
@@ -432,7 +426,7 @@ module inlet_ra_model #(
   // once when CHECK is reached and the end phase then only counts their cycles, because nothing at the
   // ports can see them in between.
   task automatic finish_region(output int walk_cycles, output int search_nodes, output logic found,
-                               output logic overflow, output logic [31:0] beat [0:3]);
+                               output logic overflow, output logic bound_failed, output logic [31:0] beat [0:3]);
     int spare_rows;
     int spare_cols;
     int sparse;
@@ -441,7 +435,6 @@ module inlet_ra_model #(
     logic [15:0] node_field;
 
     walk_lines(walk_cycles);
-    load_matrix(overflow);
 
     spare_rows = int'(region_rows) - int'(repair_row_count);
     spare_cols = int'(region_cols) - int'(repair_col_count);
@@ -450,9 +443,15 @@ module inlet_ra_model #(
       if (buffer_valid[entry])
         sparse++;
 
+    // Compare the deferred faults with the spares left before any load
+    bound_failed = sparse > spare_rows + spare_cols;
+    overflow = 1'b0;
+    if (!bound_failed)
+      load_matrix(overflow);
+
     search_nodes = 0;
     found = 1'b0;
-    if (!overflow)
+    if (!overflow && !bound_failed)
       run_search(spare_rows, spare_cols, sparse, search_nodes, found);
 
     // Lines: must-repair, then search (stack order), then sparse
@@ -489,13 +488,15 @@ module inlet_ra_model #(
       end
     end
 
-    if (overflow)
+    if (bound_failed)
+      cause = 3'(CAUSE_SPARSE);
+    else if (overflow)
       cause = 3'(CAUSE_OVERFLOW);
     else if (!found)
       cause = 3'(CAUSE_NO_COVER);
     else
       cause = 3'd0;
-    node_field = overflow ? 16'd0 : (search_nodes > 65535 ? 16'hffff : 16'(search_nodes));
+    node_field = (overflow || bound_failed) ? 16'd0 : (search_nodes > 65535 ? 16'hffff : 16'(search_nodes));
     if (!found) begin
       lines_row_count = 0;
       lines_col_count = 0;
@@ -525,6 +526,8 @@ module inlet_ra_model #(
     logic [4:0]  lookup_io;
     logic [5:0]  lookup_index;
     logic        pop;
+    int          head;
+    logic        any_pending;
     logic        lookup_repeat;
     logic        lookup_defer_hit;
     logic        lookup_inflight_hit;
@@ -558,12 +561,12 @@ module inlet_ra_model #(
     int          decide_action;
 
     logic [1:0]  phase_next;
-    logic [3:0]  queue_count_next;
     logic        handoff;
     int          walk_cycles;
     int          search_nodes;
     logic        found;
     logic        overflow;
+    logic        bound_failed;
     logic [31:0] beat [0:3];
 
     if (!core_reset_n) begin
@@ -580,7 +583,6 @@ module inlet_ra_model #(
       aborted <= 1'b0;
       abort_cause <= 3'd0;
       entry_count <= 11'd0;
-      lonely_count <= 4'd0;
       repair_row_count <= 3'd0;
       repair_col_count <= 3'd0;
       for (int line = 0; line < 4; line++) begin
@@ -595,22 +597,16 @@ module inlet_ra_model #(
       search_length <= 0;
       search_found <= 1'b0;
       matrix_overflow <= 1'b0;
+      sparse_over <= 1'b0;
 
       for (int entry = 0; entry < 64; entry++) begin
         buffer_valid[entry] <= 1'b0;
         buffer_pending[entry] <= 1'b0;
+        buffer_issued[entry] <= 1'b0;
         buffer_row[entry] <= 10'd0;
         buffer_col[entry] <= 10'd0;
         buffer_io[entry] <= 5'd0;
       end
-      for (int place = 0; place < 8; place++) begin
-        queue_row[place] <= 10'd0;
-        queue_col[place] <= 10'd0;
-        queue_io[place] <= 5'd0;
-        queue_index[place] <= 6'd0;
-      end
-      queue_head <= 3'd0;
-      queue_count <= 4'd0;
 
       ir_valid <= 1'b0;
       ir_row <= 10'd0;
@@ -688,14 +684,21 @@ module inlet_ra_model #(
       merged = region_open && beat_row == previous_row && beat_col == previous_col;
       load_ir = accept && !merged && !aborted;
 
-      // Lookup source
-      lookup_valid = ir_valid || queue_count != 4'd0;
-      pop = !ir_valid && queue_count != 4'd0;
+      // Lookup source, the arrival or else the lowest pending entry
+      head = 0;
+      any_pending = 1'b0;
+      for (int entry = 63; entry >= 0; entry--)
+        if (buffer_pending[entry]) begin
+          head = entry;
+          any_pending = 1'b1;
+        end
+      lookup_valid = ir_valid || any_pending;
+      pop = !ir_valid && any_pending;
       lookup_promoted = pop;
-      lookup_row = ir_valid ? ir_row : queue_row[queue_head];
-      lookup_col = ir_valid ? ir_col : queue_col[queue_head];
-      lookup_io = ir_valid ? ir_io : queue_io[queue_head];
-      lookup_index = ir_valid ? 6'd0 : queue_index[queue_head];
+      lookup_row = ir_valid ? ir_row : buffer_row[head];
+      lookup_col = ir_valid ? ir_col : buffer_col[head];
+      lookup_io = ir_valid ? ir_io : buffer_io[head];
+      lookup_index = ir_valid ? 6'd0 : 6'(head);
 
       // Deferral search
       lookup_repeat = 1'b0;
@@ -713,11 +716,11 @@ module inlet_ra_model #(
           lookup_repeat = 1'b1;
         if (row_hit || col_hit)
           lookup_defer_hit = 1'b1;
-        if (row_hit && !buffer_pending[entry] && !row_candidate_valid) begin
+        if (row_hit && !buffer_pending[entry] && !buffer_issued[entry] && !row_candidate_valid) begin
           row_candidate_valid = 1'b1;
           row_candidate = 6'(entry);
         end
-        if (col_hit && !buffer_pending[entry] && !col_candidate_valid) begin
+        if (col_hit && !buffer_pending[entry] && !buffer_issued[entry] && !col_candidate_valid) begin
           col_candidate_valid = 1'b1;
           col_candidate = 6'(entry);
         end
@@ -727,12 +730,6 @@ module inlet_ra_model #(
       kill_s2 = lookup_valid && s2_valid && (s2_row == lookup_row || s2_col == lookup_col);
       kill_s3 = lookup_valid && s3_valid && (s3_row == lookup_row || s3_col == lookup_col);
       lookup_inflight_hit = kill_s2 || kill_s3;
-      for (int place = 0; place < 8; place++) begin
-        logic [2:0] slot;
-        slot = queue_head + 3'(place);
-        if (place < int'(queue_count) && (queue_row[slot] == lookup_row || queue_col[slot] == lookup_col))
-          lookup_inflight_hit = 1'b1;
-      end
 
       // Commit
       commit_action = int'(s3_action);
@@ -794,11 +791,13 @@ module inlet_ra_model #(
             end
 
             // Promotion of deferred faults on the same lines
-            if (s3_row_candidate_valid && buffer_valid[s3_row_candidate] && !buffer_pending[s3_row_candidate]) begin
+            if (s3_row_candidate_valid && buffer_valid[s3_row_candidate] && !buffer_pending[s3_row_candidate]
+                && !buffer_issued[s3_row_candidate]) begin
               push_index[pushes] = s3_row_candidate;
               pushes++;
             end
             if (s3_col_candidate_valid && buffer_valid[s3_col_candidate] && !buffer_pending[s3_col_candidate]
+                && !buffer_issued[s3_col_candidate]
                 && !(s3_row_candidate_valid && s3_row_candidate == s3_col_candidate)) begin
               push_index[pushes] = s3_col_candidate;
               pushes++;
@@ -807,28 +806,28 @@ module inlet_ra_model #(
               buffer_pending[push_index[push]] <= 1'b1;
           end
         end else if (commit_action == ACTION_LONELY) begin
-          if (int'(lonely_count) + 1 > int'(region_rows) + int'(region_cols)) begin
+          free_entry = -1;
+          for (int entry = 63; entry >= 0; entry--)
+            if (!buffer_valid[entry])
+              free_entry = entry;
+          if (free_entry < 0) begin
             abort_now = 1'b1;
-            abort_code = 3'(CAUSE_SPARSE);
+            abort_code = 3'(CAUSE_BUFFER_FULL);
           end else begin
-            free_entry = -1;
-            for (int entry = 63; entry >= 0; entry--)
-              if (!buffer_valid[entry])
-                free_entry = entry;
-            if (free_entry >= 0) begin
-              buffer_valid[free_entry] <= 1'b1;
-              buffer_pending[free_entry] <= 1'b0;
-              buffer_row[free_entry] <= s3_row;
-              buffer_col[free_entry] <= s3_col;
-              buffer_io[free_entry] <= s3_io;
-            end
+            buffer_valid[free_entry] <= 1'b1;
+            buffer_pending[free_entry] <= 1'b0;
+            buffer_issued[free_entry] <= 1'b0;
+            buffer_row[free_entry] <= s3_row;
+            buffer_col[free_entry] <= s3_col;
+            buffer_io[free_entry] <= s3_io;
           end
-          lonely_count <= lonely_count + 4'd1;
         end
 
         // Free a promoted fault's own entry at its commit
-        if (s3_promoted)
+        if (s3_promoted) begin
           buffer_valid[s3_index] <= 1'b0;
+          buffer_issued[s3_index] <= 1'b0;
+        end
       end
       if (abort_now) begin
         aborted <= 1'b1;
@@ -855,13 +854,14 @@ module inlet_ra_model #(
         decide_action = ACTION_INSERT;
 
       // Advance the pipeline, or flush it on an abort
-      queue_count_next = queue_count - (pop ? 4'd1 : 4'd0) + 4'(pushes);
       if (abort_now) begin
         ir_valid <= 1'b0;
         s2_valid <= 1'b0;
         s3_valid <= 1'b0;
-        queue_count <= 4'd0;
-        queue_count_next = 4'd0;
+        for (int entry = 0; entry < 64; entry++) begin
+          buffer_pending[entry] <= 1'b0;
+          buffer_issued[entry] <= 1'b0;
+        end
       end else begin
         ir_valid <= load_ir;
         if (load_ir) begin
@@ -906,20 +906,11 @@ module inlet_ra_model #(
         s3_col_old_tail <= col_word[19:10];
         s3_col_count <= col_count == 4'd15 ? 4'd15 : col_count + 4'd1;
 
-        // Queue pop and pushes
-        if (queue_count_next > 4'd8)
-          $error("inlet_ra_model: insertion queue overflow");
-        for (int push = 0; push < pushes; push++) begin
-          logic [2:0] slot;
-          slot = queue_head + 3'(queue_count) + 3'(push);
-          queue_row[slot] <= buffer_row[push_index[push]];
-          queue_col[slot] <= buffer_col[push_index[push]];
-          queue_io[slot] <= buffer_io[push_index[push]];
-          queue_index[slot] <= push_index[push];
+        // Issue the lowest pending entry in a slot that no arrival takes
+        if (pop) begin
+          buffer_pending[head] <= 1'b0;
+          buffer_issued[head] <= 1'b1;
         end
-        if (pop)
-          queue_head <= queue_head + 3'd1;
-        queue_count <= queue_count_next;
       end
 
       // Region start and beat bookkeeping
@@ -961,7 +952,7 @@ module inlet_ra_model #(
         default: begin
           case (end_step)
             STEP_DRAIN: begin
-              if (!ir_valid && !s2_valid && !s3_valid && queue_count == 4'd0)
+              if (!ir_valid && !s2_valid && !s3_valid && !any_pending)
                 end_step <= STEP_CHECK;
             end
 
@@ -973,16 +964,19 @@ module inlet_ra_model #(
                 result_beat[2] <= 32'd0;
                 result_beat[3] <= {1'b0, entry_count, 20'd0};
               end else begin
-                finish_region(walk_cycles, search_nodes, found, overflow, beat);
+                finish_region(walk_cycles, search_nodes, found, overflow, bound_failed, beat);
                 for (int index = 0; index < 4; index++)
                   result_beat[index] <= beat[index];
                 load_length <= int'(entry_count) + 2;
                 search_length <= search_nodes;
                 search_found <= found;
                 matrix_overflow <= overflow;
+                sparse_over <= bound_failed;
                 if (walk_cycles > 0) begin
                   end_step <= STEP_WALK;
                   step_cycles <= walk_cycles;
+                end else if (bound_failed) begin
+                  end_step <= STEP_RESULT;
                 end else begin
                   end_step <= STEP_LOAD;
                   step_cycles <= int'(entry_count) + 2;
@@ -993,8 +987,12 @@ module inlet_ra_model #(
             STEP_WALK: begin
               step_cycles <= step_cycles - 1;
               if (step_cycles == 1) begin
-                end_step <= STEP_LOAD;
-                step_cycles <= load_length;
+                if (sparse_over) begin
+                  end_step <= STEP_RESULT;
+                end else begin
+                  end_step <= STEP_LOAD;
+                  step_cycles <= load_length;
+                end
               end
             end
 
@@ -1052,12 +1050,12 @@ module inlet_ra_model #(
         aborted <= 1'b0;
         abort_cause <= 3'd0;
         entry_count <= 11'd0;
-        lonely_count <= 4'd0;
         repair_row_count <= 3'd0;
         repair_col_count <= 3'd0;
         for (int entry = 0; entry < 64; entry++) begin
           buffer_valid[entry] <= 1'b0;
           buffer_pending[entry] <= 1'b0;
+          buffer_issued[entry] <= 1'b0;
         end
         end_step <= STEP_DRAIN;
         if (epoch == 8'd255) begin
@@ -1079,7 +1077,7 @@ module inlet_ra_model #(
       end
 
       phase <= phase_next;
-      flt_ready_q <= phase_next == PHASE_INTAKE && !accept && queue_count_next <= 4'd4;
+      flt_ready_q <= phase_next == PHASE_INTAKE && !accept;
 
       // Configuration crossing, core side
       core_alive <= 1'b1;
