@@ -86,9 +86,9 @@ module inlet_ra #(
   logic [5:0]  row_candidate_index;
   logic        col_candidate_valid;
   logic [5:0]  col_candidate_index;
-  logic [3:0]  queue_count;
-  logic [3:0]  queue_count_next;
+  logic        issue_waiting;
   logic [6:0]  deferred_count;
+  logic        buffer_full;
 
   // Commit
   logic        pipeline_busy;
@@ -252,7 +252,6 @@ module inlet_ra #(
     .flt_ready        (flt_ready),
     .flt_data         (flt_data),
     .intake_next      (intake_next),
-    .queue_count_next (queue_count_next),
     .region_open      (region_open),
     .aborted          (aborted),
     .flush            (abort),
@@ -266,7 +265,7 @@ module inlet_ra #(
     .beats_accepted   (beats_accepted)
   );
 
-  // Deferral buffer and insertion queue
+  // Deferral buffer
   ra_defer_buffer u_defer_buffer (
     .clk                        (buffer_clk),
     .rst_n                      (core_rst_n),
@@ -299,9 +298,9 @@ module inlet_ra #(
     .commit_col_candidate_index (commit_col_candidate_index),
     .commit_free                (commit_free),
     .commit_free_index          (commit_free_index),
-    .queue_count                (queue_count),
-    .queue_count_next           (queue_count_next),
+    .issue_waiting              (issue_waiting),
     .entry_count                (deferred_count),
+    .full                       (buffer_full),
     .scan_index                 (scan_index),
     .scan_valid                 (scan_valid),
     .scan_row                   (scan_row),
@@ -333,6 +332,7 @@ module inlet_ra #(
     .col_candidate_valid        (col_candidate_valid),
     .col_candidate_index        (col_candidate_index),
     .entry_count                (entry_count),
+    .buffer_full                (buffer_full),
     .walk_read_enable           (walk_read_enable),
     .walk_read_column           (walk_read_column),
     .walk_read_address          (walk_read_address),
@@ -443,7 +443,8 @@ module inlet_ra #(
     .sweep_write            (sweep_write),
     .sweep_address          (sweep_address),
     .pipeline_busy          (pipeline_busy),
-    .queue_count            (queue_count),
+    .issue_waiting          (issue_waiting),
+    .sparse_count           (deferred_count),
     .abort                  (abort),
     .abort_cause            (abort_cause),
     .must_repair_row_append (must_repair_row_append),

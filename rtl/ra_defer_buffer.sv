@@ -1,4 +1,4 @@
-// Deferral buffer and insertion queue
+// Deferral buffer
 
 module ra_defer_buffer (
   input  logic       clk,
@@ -36,9 +36,9 @@ module ra_defer_buffer (
   input  logic       commit_free,
   input  logic [5:0] commit_free_index,
 
-  output logic [3:0] queue_count,
-  output logic [3:0] queue_count_next,
+  output logic       issue_waiting,
   output logic [6:0] entry_count,
+  output logic       full,
 
   input  logic [5:0] scan_index,
   output logic       scan_valid,
@@ -48,31 +48,25 @@ module ra_defer_buffer (
 
   localparam int ENTRIES = 64;
   localparam int GROUP_SIZE = 8;
-  localparam int QUEUE_DEPTH = 8;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_pending;
+  logic [ENTRIES-1:0] entry_issued;
   logic [9:0]         entry_row [ENTRIES];
   logic [9:0]         entry_col [ENTRIES];
   logic [4:0]         entry_io [ENTRIES];
 
-  logic [5:0]         queue_index [QUEUE_DEPTH];
-  logic [9:0]         queue_row [QUEUE_DEPTH];
-  logic [9:0]         queue_col [QUEUE_DEPTH];
-  logic [4:0]         queue_io [QUEUE_DEPTH];
+  logic               head_valid;
+  logic [5:0]         head_index;
+  logic [9:0]         head_row;
+  logic [9:0]         head_col;
+  logic [4:0]         head_io;
 
-  logic               pop;
+  logic               issue;
   logic               row_ready;
   logic               col_ready;
   logic               row_push;
   logic               col_push;
-  logic [3:0]         queue_count_pushed;
-  logic [3:0]         push_slot;
-  logic               push_load;
-  logic [5:0]         first_push_index;
-  logic [9:0]         first_push_row;
-  logic [9:0]         first_push_col;
-  logic [4:0]         first_push_io;
   logic [9:0]         row_candidate_row;
   logic [9:0]         row_candidate_col;
   logic [4:0]         row_candidate_io;
@@ -80,6 +74,7 @@ module ra_defer_buffer (
   logic [9:0]         col_candidate_col;
   logic [4:0]         col_candidate_io;
 
+  logic [ENTRIES-1:0] entry_deferred;
   logic [ENTRIES-1:0] row_hit;
   logic [ENTRIES-1:0] col_hit;
   logic [ENTRIES-1:0] row_candidates;
@@ -88,17 +83,31 @@ module ra_defer_buffer (
   logic [ENTRIES/GROUP_SIZE-1:0] group_full;
   logic [ENTRIES-1:0]            free_select;
 
-  // Select the lookup source, arrivals first
-  // Place 0 of the queue is always its head. The comparators then see registers through one 2:1 mux and no pointer.
-  assign pop = !ir_valid && (queue_count != 4'd0);
-  assign lookup_valid = ir_valid || pop;
-  assign lookup_promoted = pop;
-  assign lookup_index = queue_index[0];
-  assign lookup_row = ir_valid ? ir_row : queue_row[0];
-  assign lookup_col = ir_valid ? ir_col : queue_col[0];
-  assign lookup_io = ir_valid ? ir_io : queue_io[0];
+  logic [ENTRIES-1:0]            waiting;
+  logic [ENTRIES/GROUP_SIZE-1:0] group_waiting;
+  logic [ENTRIES-1:0]            waiting_select;
+  logic                          waiting_any;
+  logic [5:0]                    waiting_index;
+  logic [9:0]                    waiting_row;
+  logic [9:0]                    waiting_col;
+  logic [4:0]                    waiting_io;
+  logic                          row_before_waiting;
+  logic                          col_before_waiting;
+  logic                          row_before_col;
+  logic                          head_from_row;
+  logic                          head_from_col;
 
-  // Search every valid entry by row and column
+  // Select the lookup source, arrivals first
+  // The issue head is a register, so the comparators see registers through one 2:1 mux and no priority select.
+  assign issue = !ir_valid && head_valid;
+  assign lookup_valid = ir_valid || head_valid;
+  assign lookup_promoted = issue;
+  assign lookup_index = head_index;
+  assign lookup_row = ir_valid ? ir_row : head_row;
+  assign lookup_col = ir_valid ? ir_col : head_col;
+  assign lookup_io = ir_valid ? ir_io : head_io;
+
+  // Search every entry in use by row and column
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       row_hit[e] = entry_valid[e] && (entry_row[e] == lookup_row);
@@ -106,10 +115,11 @@ module ra_defer_buffer (
     end
   end
 
+  assign entry_deferred = entry_valid & ~entry_pending & ~entry_issued;
   assign lookup_repeat = |(row_hit & col_hit);
   assign lookup_defer_hit = |(row_hit | col_hit);
-  assign row_candidates = row_hit & ~entry_pending;
-  assign col_candidates = col_hit & ~entry_pending;
+  assign row_candidates = row_hit & entry_deferred;
+  assign col_candidates = col_hit & entry_deferred;
   assign row_candidate_valid = |row_candidates;
   assign col_candidate_valid = |col_candidates;
 
@@ -144,30 +154,30 @@ module ra_defer_buffer (
     end
   end
 
-  // Promote candidates that are still idle, row first
-  assign row_ready = commit_row_candidate_valid
-                     && entry_valid[commit_row_candidate_index]
-                     && !entry_pending[commit_row_candidate_index];
-  assign col_ready = commit_col_candidate_valid
-                     && entry_valid[commit_col_candidate_index]
-                     && !entry_pending[commit_col_candidate_index];
+  // Promote candidates that are still deferred
+  assign row_ready = commit_row_candidate_valid && entry_deferred[commit_row_candidate_index];
+  assign col_ready = commit_col_candidate_valid && entry_deferred[commit_col_candidate_index];
   assign row_push = commit_promote && row_ready;
   assign col_push = commit_promote && col_ready;
 
-  // Update entry flags
+  // Update entry states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_pending <= '0;
+      entry_issued <= '0;
     end else if (clear) begin
       entry_valid <= '0;
       entry_pending <= '0;
+      entry_issued <= '0;
+    end else if (flush) begin
+      entry_pending <= '0;
+      entry_issued <= '0;
     end else begin
       if (commit_lonely) begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (free_select[e]) begin
             entry_valid[e] <= 1'b1;
-            entry_pending[e] <= 1'b0;
           end
         end
       end
@@ -177,9 +187,13 @@ module ra_defer_buffer (
       if (col_push) begin
         entry_pending[commit_col_candidate_index] <= 1'b1;
       end
+      if (issue) begin
+        entry_pending[head_index] <= 1'b0;
+        entry_issued[head_index] <= 1'b1;
+      end
       if (commit_free) begin
         entry_valid[commit_free_index] <= 1'b0;
-        entry_pending[commit_free_index] <= 1'b0;
+        entry_issued[commit_free_index] <= 1'b0;
       end
     end
   end
@@ -205,7 +219,7 @@ module ra_defer_buffer (
     end
   end
 
-  // Count valid entries
+  // Count entries in use
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= '0;
@@ -218,73 +232,111 @@ module ra_defer_buffer (
     end
   end
 
-  // Count the insertion queue
-  // The count with pushes is formed ahead, and commit_promote, which arrives late, only selects it.
+  assign full = entry_count[6];
+
+  // Find the lowest pending entry that stays pending
+  // This runs from registers beside the lookup. The faults that this cycle's commit promotes join only in the final
+  // select below, because commit_promote arrives late.
   always_comb begin
-    queue_count_pushed = queue_count + 4'(row_ready) + 4'(col_ready) - 4'(pop);
-    if (clear || flush) begin
-      queue_count_next = '0;
-    end else if (commit_promote) begin
-      queue_count_next = queue_count_pushed;
-    end else begin
-      queue_count_next = queue_count - 4'(pop);
+    waiting = entry_pending;
+    if (issue) begin
+      waiting[head_index] = 1'b0;
+    end
+    for (int g = 0; g < ENTRIES / GROUP_SIZE; g++) begin
+      group_waiting[g] = |waiting[g * GROUP_SIZE +: GROUP_SIZE];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      waiting_select[e] = waiting[e];
+      for (int g = 0; g < e / GROUP_SIZE; g++) begin
+        waiting_select[e] = waiting_select[e] && !group_waiting[g];
+      end
+      for (int k = e - e % GROUP_SIZE; k < e; k++) begin
+        waiting_select[e] = waiting_select[e] && !waiting[k];
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count_next;
+  assign waiting_any = |group_waiting;
+
+  always_comb begin
+    waiting_index = '0;
+    waiting_row = '0;
+    waiting_col = '0;
+    waiting_io = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (waiting_select[e]) begin
+        waiting_index = waiting_index | 6'(e);
+        waiting_row = waiting_row | entry_row[e];
+        waiting_col = waiting_col | entry_col[e];
+        waiting_io = waiting_io | entry_io[e];
+      end
     end
   end
 
-  // Read both candidates and take the row candidate first
+  // Order the promoted candidates against the waiting entries
+  // A candidate is deferred, so it comes first exactly when no waiting entry lies below it.
+  always_comb begin
+    row_before_waiting = 1'b1;
+    col_before_waiting = 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (waiting[e] && (6'(e) < commit_row_candidate_index)) begin
+        row_before_waiting = 1'b0;
+      end
+      if (waiting[e] && (6'(e) < commit_col_candidate_index)) begin
+        col_before_waiting = 1'b0;
+      end
+    end
+  end
+
+  assign row_before_col = commit_row_candidate_index < commit_col_candidate_index;
+
+  // Read both candidates
   assign row_candidate_row = entry_row[commit_row_candidate_index];
   assign row_candidate_col = entry_col[commit_row_candidate_index];
   assign row_candidate_io = entry_io[commit_row_candidate_index];
   assign col_candidate_row = entry_row[commit_col_candidate_index];
   assign col_candidate_col = entry_col[commit_col_candidate_index];
   assign col_candidate_io = entry_io[commit_col_candidate_index];
-  assign first_push_index = row_ready ? commit_row_candidate_index : commit_col_candidate_index;
-  assign first_push_row = row_ready ? row_candidate_row : col_candidate_row;
-  assign first_push_col = row_ready ? row_candidate_col : col_candidate_col;
-  assign first_push_io = row_ready ? row_candidate_io : col_candidate_io;
-  assign push_slot = queue_count - 4'(pop);
-  assign push_load = row_ready || col_ready;
 
-  // Shift the queue on a pop and write pushes behind its last fault
-  // The pushed places are written before the commit decides, because places at or past the count are never read.
-  // A pop rotates place 0 to the last place, which is then past the count.
+  // Load the issue head for the next cycle
+  assign head_from_row = row_push && row_before_waiting && !(col_push && !row_before_col);
+  assign head_from_col = col_push && col_before_waiting && !(row_push && row_before_col);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int q = 0; q < QUEUE_DEPTH; q++) begin
-        queue_index[q] <= '0;
-        queue_row[q] <= '0;
-        queue_col[q] <= '0;
-        queue_io[q] <= '0;
-      end
+      head_valid <= 1'b0;
+    end else if (clear || flush) begin
+      head_valid <= 1'b0;
     end else begin
-      for (int q = 0; q < QUEUE_DEPTH; q++) begin
-        if (push_load && (4'(q) == push_slot)) begin
-          queue_index[q] <= first_push_index;
-          queue_row[q] <= first_push_row;
-          queue_col[q] <= first_push_col;
-          queue_io[q] <= first_push_io;
-        end else if (push_load && (4'(q) == push_slot + 4'd1)) begin
-          queue_index[q] <= commit_col_candidate_index;
-          queue_row[q] <= col_candidate_row;
-          queue_col[q] <= col_candidate_col;
-          queue_io[q] <= col_candidate_io;
-        end else if (pop) begin
-          queue_index[q] <= queue_index[(q + 1) % QUEUE_DEPTH];
-          queue_row[q] <= queue_row[(q + 1) % QUEUE_DEPTH];
-          queue_col[q] <= queue_col[(q + 1) % QUEUE_DEPTH];
-          queue_io[q] <= queue_io[(q + 1) % QUEUE_DEPTH];
-        end
-      end
+      head_valid <= waiting_any || row_push || col_push;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= '0;
+      head_row <= '0;
+      head_col <= '0;
+      head_io <= '0;
+    end else if (head_from_row) begin
+      head_index <= commit_row_candidate_index;
+      head_row <= row_candidate_row;
+      head_col <= row_candidate_col;
+      head_io <= row_candidate_io;
+    end else if (head_from_col) begin
+      head_index <= commit_col_candidate_index;
+      head_row <= col_candidate_row;
+      head_col <= col_candidate_col;
+      head_io <= col_candidate_io;
+    end else begin
+      head_index <= waiting_index;
+      head_row <= waiting_row;
+      head_col <= waiting_col;
+      head_io <= waiting_io;
+    end
+  end
+
+  assign issue_waiting = head_valid;
 
   // Read one entry for sparse allocation
   assign scan_valid = entry_valid[scan_index];

@@ -9,7 +9,6 @@ module ra_intake (
   input  logic [31:0] flt_data,
 
   input  logic        intake_next,
-  input  logic [3:0]  queue_count_next,
   input  logic        region_open,
   input  logic        aborted,
   input  logic        flush,
@@ -49,7 +48,7 @@ module ra_intake (
     if (!rst_n) begin
       flt_ready <= 1'b0;
     end else begin
-      flt_ready <= intake_next && !accept && (queue_count_next <= 4'd4);
+      flt_ready <= intake_next && !accept;
     end
   end
 

@@ -24,7 +24,8 @@ module ra_region_control (
   output logic [8:0]  sweep_address,
 
   input  logic        pipeline_busy,
-  input  logic [3:0]  queue_count,
+  input  logic        issue_waiting,
+  input  logic [6:0]  sparse_count,
   input  logic        abort,
   input  logic [2:0]  abort_cause,
   input  logic        must_repair_row_append,
@@ -119,6 +120,10 @@ module ra_region_control (
   logic        load_prefetch;
   logic        load_last;
   logic        pipeline_empty;
+  logic        walk_needed;
+  logic        bound_check;
+  logic        sparse_over;
+  logic        sparse_abort;
   logic        repairable;
   logic [9:0]  row_out [4];
   logic [9:0]  col_out [4];
@@ -128,7 +133,7 @@ module ra_region_control (
 
   assign region_start = accept && !region_open;
   assign handoff = (phase == PHASE_END) && (end_step == END_RESULT) && !output_busy;
-  assign pipeline_empty = !ir_valid && !pipeline_busy && (queue_count == 4'd0);
+  assign pipeline_empty = !ir_valid && !pipeline_busy && !issue_waiting;
 
   // Select the next phase
   always_comb begin
@@ -213,6 +218,8 @@ module ra_region_control (
     end else if (abort && !aborted) begin
       aborted <= 1'b1;
       cause <= abort_cause;
+    end else if (sparse_abort) begin
+      cause <= 3'd2;
     end else if ((end_step == END_LOAD) && load_last && overflow) begin
       cause <= 3'd4;
     end else if ((end_step == END_SEARCH) && search_done && !search_found) begin
@@ -220,11 +227,16 @@ module ra_region_control (
     end
   end
 
+  // Compare the deferred faults with the spares left once the walk is done
+  assign walk_needed = (must_repair_rows != 3'd0) || (must_repair_cols != 3'd0);
+  assign bound_check = ((end_step == END_CHECK) && !aborted && !walk_needed) || ((end_step == END_WALK) && walk_last);
+  assign sparse_over = sparse_count > (7'(search_spare_rows) + 7'(search_spare_cols));
+  assign sparse_abort = bound_check && sparse_over;
+
   // Step through the end of the region
   assign load_last = load_cycle == (entry_count + 11'd1);
-  assign load_prefetch = ((end_step == END_CHECK) && !aborted && (must_repair_rows == 3'd0) && (must_repair_cols == 3'd0))
-                         || ((end_step == END_WALK) && walk_last);
-  assign walk_start = (end_step == END_CHECK) && !aborted && ((must_repair_rows != 3'd0) || (must_repair_cols != 3'd0));
+  assign load_prefetch = bound_check && !sparse_over;
+  assign walk_start = (end_step == END_CHECK) && !aborted && walk_needed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,12 +253,16 @@ module ra_region_control (
             end_step <= END_RESULT;
           end else if (walk_start) begin
             end_step <= END_WALK;
+          end else if (sparse_over) begin
+            end_step <= END_RESULT;
           end else begin
             end_step <= END_LOAD;
           end
         end
         END_WALK: begin
-          if (walk_last) begin
+          if (walk_last && sparse_over) begin
+            end_step <= END_RESULT;
+          end else if (walk_last) begin
             end_step <= END_LOAD;
           end
         end

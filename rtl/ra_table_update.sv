@@ -27,6 +27,7 @@ module ra_table_update (
   input  logic [5:0]  col_candidate_index,
 
   input  logic [10:0] entry_count,
+  input  logic        buffer_full,
 
   input  logic        walk_read_enable,
   input  logic        walk_read_column,
@@ -120,8 +121,6 @@ module ra_table_update (
   logic [9:0]  s4_col_address;
   logic [23:0] s4_col_word;
 
-  logic [3:0]  lonely_count;
-
   logic        inflight_s2;
   logic        inflight_s3;
   logic        kill_s2;
@@ -160,7 +159,6 @@ module ra_table_update (
   logic        insert_action;
   logic        store_full;
   logic        insert_write;
-  logic        lonely_over;
   logic        row_limit_reached;
   logic        col_limit_reached;
   logic        row_list_full;
@@ -171,7 +169,7 @@ module ra_table_update (
   logic [31:0] col_word;
 
   // Compare the lookup with faults in decide and commit
-  // Queue entries need no compare of their own, because each one is still a pending buffer entry that the
+  // Pending and issued faults need no compare of their own, because each one still holds its buffer entry, which the
   // deferral search hits.
   assign inflight_s2 = s2_valid && ((s2_row == lookup_row) || (s2_col == lookup_col));
   assign inflight_s3 = s3_valid && ((s3_row == lookup_row) || (s3_col == lookup_col));
@@ -362,15 +360,14 @@ module ra_table_update (
                         || (row_limit_reached && row_list_full)
                         || (col_limit_reached && col_list_full);
   assign insert_write = insert_action && !store_full;
-  assign lonely_over = {1'b0, lonely_count} >= ({2'b0, spare_rows} + {2'b0, spare_cols});
   assign must_repair_row_append = insert_write && row_limit_reached;
   assign must_repair_col_append = insert_write && col_limit_reached;
 
-  assign abort = (insert_action && insert_abort) || (lonely_action && lonely_over);
+  assign abort = (insert_action && insert_abort) || (lonely_action && buffer_full);
 
   always_comb begin
     if (lonely_action) begin
-      abort_cause = 3'd2;
+      abort_cause = 3'd6;
     end else if (store_full) begin
       abort_cause = 3'd3;
     end else begin
@@ -385,7 +382,7 @@ module ra_table_update (
 
   // Commit side effects
   assign commit_insert = insert_write;
-  assign commit_lonely = lonely_action && !lonely_over;
+  assign commit_lonely = lonely_action && !buffer_full;
   assign commit_row = s3_row;
   assign commit_col = s3_col;
   assign commit_io = s3_io;
@@ -398,17 +395,6 @@ module ra_table_update (
   assign commit_col_candidate_index = s3_col_candidate_index;
   assign commit_free = s3_valid && s3_promoted && (drop || !insert_abort);
   assign commit_free_index = s3_index;
-
-  // Count lonely faults
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lonely_count <= '0;
-    end else if (clear) begin
-      lonely_count <= '0;
-    end else if (commit_lonely) begin
-      lonely_count <= lonely_count + 4'd1;
-    end
-  end
 
   // Hold the writes for the bypass
   always_ff @(posedge clk or negedge rst_n) begin
