@@ -63,7 +63,7 @@
       "+test=dr1",
       "+test=dr2",
       "+test=dr3",
-      "+test=dr4",
+      "+test=dr16_full,dr16_overflow,dr17,dr21",
       "+test=dr6"
     ]
   },

@@ -484,7 +484,7 @@ module inlet_ra_tb;
 
     if (tag != region.tag)
       fail($sformatf("region %s: tag %0d, expected %0d", region.name, tag, region.tag));
-    if (repairable != (cause == 0) || cause > 5)
+    if (repairable != (cause == 0) || cause > 6)
       fail($sformatf("region %s: header %08h has repairable %0d with cause %0d", region.name, result_beats[0],
                      repairable, cause));
     if (region.expect_cause >= 0 && cause != region.expect_cause)
@@ -767,18 +767,20 @@ module inlet_ra_tb;
       region.expect_cause = 0;
       region.expect_rows_used = count < config_rows ? count : config_rows;
       region.expect_cols_used = count - region.expect_rows_used;
-    end else begin
+    end else if (count <= 64) begin
       region.expect_cause = 2;
+    end else begin
+      region.expect_cause = 6;
     end
     region.expect_entries = 0;
 
-    // Drain, check, load, one search node and the sparse scan, or the abort path
+    // Drain, check, load, one search node and the sparse scan, the bound in the check cycle, or the abort on the 65th
     if (source_idle_percent == 0 && sink_ready_percent >= 100 && !sink_hold_low) begin
       if (count <= config_rows + config_cols)
         region.expect_latency = 74;
-      else if (count == config_rows + config_cols + 1)
+      else if (count <= 65)
         region.expect_latency = 7;
-      else if (count == config_rows + config_cols + 2)
+      else if (count == 66)
         region.expect_latency = 5;
       else
         region.expect_latency = 4;
@@ -1295,10 +1297,20 @@ module inlet_ra_tb;
     check_counters();
   endtask
 
-  task automatic test_dr4();
-    Region region;
+  // Check the mean accept interval of the regions sent since the last reset of the sums
+  task automatic check_interval(string what, int intervals);
     real interval;
-    $display("[%t] phase: DR4 64-fault diagonal, then promotions", $realtime);
+    interval = real'(interval_sum) / real'(interval_count);
+    $display("[%t] bench: %s fault interval %0.3f cycles over %0d intervals", $realtime, what, interval, interval_count);
+    if (interval_count != intervals)
+      fail($sformatf("%s: %0d accept intervals measured, expected %0d", what, interval_count, intervals));
+    if (interval_sum != 2 * interval_count)
+      fail($sformatf("%s: fault interval %0.3f cycles, expected 2", what, interval));
+  endtask
+
+  task automatic test_dr16_full();
+    Region region;
+    $display("[%t] phase: DR16 64 diagonal lonely faults, then 32 arrivals that each promote two", $realtime);
     interval_sum = 0;
     interval_count = 0;
     region = new("diagonal 64 and 32 promoting arrivals", config_rows, config_cols);
@@ -1306,16 +1318,33 @@ module inlet_ra_tb;
       region.add(index, index);
     for (int index = 0; index < 32; index++)
       region.add(2 * index, 2 * index + 1);
-    region.expect_cause = 2;
-    region.expect_entries = 0;
+
+    // Every fault is stored once. The 64 rows left after must-repair overflow any matrix of 24 to 36.
+    region.expect_cause = 4;
+    region.expect_entries = 96;
     send_region(region);
     wait_results();
-    interval = real'(interval_sum) / real'(interval_count);
-    $display("[%t] bench: DR4 abort region fault interval %0.3f cycles", $realtime, interval);
-    if (interval > 2.0)
-      fail($sformatf("DR4 fault interval %0.3f cycles", interval));
+    check_interval("DR16 full buffer", 95);
 
-    $display("[%t] phase: DR4 eight deferred faults, each pair promoted", $realtime);
+    // Later pairs take lower entries than the pairs still waiting, so the issue order sets the entry indices, the matrix
+    // slots and the lines that the search reports
+    $display("[%t] phase: DR16 promotions of lower entries while higher ones wait", $realtime);
+    interval_sum = 0;
+    interval_count = 0;
+    region = new("diagonal 8, promoted from the top entries down", config_rows, config_cols);
+    for (int index = 0; index < 8; index++)
+      region.add(300 + index, 400 + index);
+    for (int index = 3; index >= 0; index--)
+      region.add(300 + 2 * index, 401 + 2 * index);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 4;
+    region.expect_entries = 12;
+    send_region(region);
+    wait_results();
+    check_interval("DR16 top-down promotions", 11);
+
+    $display("[%t] phase: DR16 eight deferred faults, each pair promoted", $realtime);
     interval_sum = 0;
     interval_count = 0;
     region = new("diagonal 8 and 4 promoting arrivals", config_rows, config_cols);
@@ -1329,15 +1358,12 @@ module inlet_ra_tb;
     region.expect_entries = 12;
     send_region(region);
     wait_results();
-    interval = real'(interval_sum) / real'(interval_count);
-    $display("[%t] bench: DR4 promotion region fault interval %0.3f cycles", $realtime, interval);
-    if (interval > 2.0)
-      fail($sformatf("DR4 fault interval %0.3f cycles", interval));
+    check_interval("DR16 promotion region", 11);
 
-    // Hold the lookup stage with one more arrival while the last pair is pushed, so that the queue reaches five faults.
-    // The later repeat of (7,7) is stored again only if the last promoted fault freed its own deferral entry.
-    $display("[%t] phase: DR4 promotions that fill the queue to five", $realtime);
-    region = new("queue of five, then a repeat of (7,7)", config_rows, config_cols);
+    // One more arrival holds the lookup stage while the last pair waits. The later repeat of (7,7) is stored again only
+    // if the last promoted fault freed its own deferral entry.
+    $display("[%t] phase: DR16 promotions held behind an arrival, then a repeat of (7,7)", $realtime);
+    region = new("promotions behind an arrival, then a repeat of (7,7)", config_rows, config_cols);
     for (int index = 0; index < 8; index++)
       region.add(index, index);
     for (int index = 0; index < 4; index++)
@@ -1348,6 +1374,152 @@ module inlet_ra_tb;
     region.expect_rows_used = 4;
     region.expect_cols_used = 4;
     region.expect_entries = 14;
+    send_region(region);
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_dr16_overflow();
+    Region region;
+    $display("[%t] phase: DR16 a 65th lonely fault as the last beat", $realtime);
+    region = make_diagonal(65, 100, 200);
+    region.name = "65 lonely faults";
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: DR16 a 65th lonely fault, then beats taken at full rate and not stored", $realtime);
+    interval_sum = 0;
+    interval_count = 0;
+    region = make_diagonal(70, 300, 400, 3);
+    region.name = "65 lonely faults and five more";
+    region.add(300, 403);
+    region.expect_latency = 4;
+    send_region(region);
+    wait_results();
+    check_interval("DR16 beats after the abort", 70);
+
+    // Entries 10 and 11 are freed by their own commits and taken again, lowest first
+    $display("[%t] phase: DR16 two entries freed and refilled, then one lonely fault too many", $realtime);
+    region = new("entries 10 and 11 refilled", config_rows, config_cols);
+    for (int index = 0; index < 64; index++)
+      region.add(500 + index, 600 + index);
+    region.add(510, 611);
+    region.add(900, 901, 0, 8);
+    region.add(902, 903);
+    region.add(904, 905);
+    region.add(906, 907);
+    region.expect_cause = 6;
+    region.expect_entries = 3;
+    send_region(region);
+    wait_results();
+
+    // A lonely fault whose commit meets the frees of entries 62 and 63. Whether it finds one free is left to the
+    // model. The promoting arrival waits until entry 63 is written, or it would turn that fault into an insertion.
+    $display("[%t] phase: DR16 a lonely fault right behind the promoting arrival", $realtime);
+    for (int gap = 0; gap < 4; gap++) begin
+      region = new($sformatf("lonely fault %0d cycles behind the frees", gap), config_rows, config_cols);
+      for (int index = 0; index < 64; index++)
+        region.add(500 + index, 600 + index);
+      region.add(563, 662, 0, 4);
+      region.add(900, 901, 0, gap);
+      region.add(902, 903);
+      region.expect_cause = UNREPAIRABLE;
+      send_region(region);
+    end
+    wait_results();
+
+    $display("[%t] phase: DR16 a region after the overflow", $realtime);
+    region = make_diagonal(config_rows + config_cols, 20, 30);
+    send_region(region);
+    wait_results();
+    check_counters();
+  endtask
+
+  task automatic test_dr17();
+    Region region;
+    $display("[%t] phase: DR17 A = (1,1) deferred, a pause, then B = (1,5) with last, four spares of each kind",
+             $realtime);
+    set_config(4, 4);
+    load_cases("tests/cases/dr17_issue.hex");
+    region = case_regions[0];
+    region.name = "A deferred and promoted by B";
+    region.expect_cause = 0;
+    region.expect_rows_used = 1;
+    region.expect_cols_used = 0;
+    region.expect_entries = 2;
+
+    // A is issued in cycle 4 and drained by 7: check 8, load 9 to 12, two search nodes, 64 sparse cycles, hand-over 79
+    region.expect_latency = 80;
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: DR17 again with one spare row, two spare columns and row 7 already must-repair", $realtime);
+    set_config(1, 2);
+    load_cases("tests/cases/dr17_issue.hex");
+    region = case_regions[1];
+    region.name = "A promoted by B with row 7 must-repair";
+    region.expect_cause = 0;
+    region.expect_rows_used = 1;
+    region.expect_cols_used = 2;
+    region.expect_entries = 5;
+
+    // Check 8, walk of row 7 from 9 to 19, load 20 to 26, three search nodes, 64 sparse cycles, hand-over 94
+    region.expect_latency = 95;
+    send_region(region);
+    wait_results();
+    set_config(4, 4);
+    check_counters();
+  endtask
+
+  task automatic test_dr21();
+    Region region;
+    $display("[%t] phase: DR21 nine lonely faults, two promoted, three spares of each kind", $realtime);
+    set_config(3, 3);
+    region = new("nine lonely, two promoted, three spares of each kind", 3, 3);
+    for (int index = 0; index < 9; index++)
+      region.add(40 + 7 * index, 80 + 7 * index);
+    region.add(40, 87);
+
+    // Seven deferred faults against six spares: drain until 8, check 9, hand-over 10, with no load and no search
+    region.expect_cause = 2;
+    region.expect_entries = 3;
+    region.expect_latency = 11;
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: DR21 the same faults with four spares of each kind, left to the search", $realtime);
+    set_config(4, 4);
+    region = new("nine lonely, two promoted, four spares of each kind", 4, 4);
+    for (int index = 0; index < 9; index++)
+      region.add(40 + 7 * index, 80 + 7 * index);
+    region.add(40, 87);
+    region.expect_cause = 5;
+    region.expect_entries = 3;
+    send_region(region);
+    wait_results();
+
+    $display("[%t] phase: DR21 a must-repair row, then one deferred fault more than the spares left", $realtime);
+    region = new("must-repair row and eight lonely faults", 4, 4);
+    for (int col = 0; col < 5; col++)
+      region.add(10, 100 + col);
+    for (int index = 0; index < 8; index++)
+      region.add(200 + index, 300 + index);
+
+    // Check 5, walk of row 10 from 6 to 22, the bound in its last cycle, hand-over 23
+    region.expect_cause = 2;
+    region.expect_entries = 5;
+    region.expect_latency = 24;
+    send_region(region);
+
+    region = new("must-repair row and seven lonely faults", 4, 4);
+    for (int col = 0; col < 5; col++)
+      region.add(10, 100 + col);
+    for (int index = 0; index < 7; index++)
+      region.add(200 + index, 300 + index);
+    region.expect_cause = 0;
+    region.expect_rows_used = 4;
+    region.expect_cols_used = 4;
+    region.expect_entries = 5;
     send_region(region);
     wait_results();
     check_counters();
@@ -1576,20 +1748,36 @@ module inlet_ra_tb;
     $timeformat(-9, 1, " ns", 12);
     $display("[%t] bench: test %s, seed %0d", $realtime, test_name, seed);
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "backpressure": test_backpressure();
-      "epoch_wrap": test_epoch_wrap();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "dr1": test_dr1();
-      "dr2": test_dr2();
-      "dr3": test_dr3();
-      "dr4": test_dr4();
-      "dr6": test_dr6();
-      default: fail({"unknown test ", test_name});
-    endcase
+
+    // Run the tests of a comma-separated list in order
+    while (test_name.len() > 0) begin
+      string current;
+      int comma;
+      comma = test_name.len();
+      for (int index = test_name.len() - 1; index >= 0; index--)
+        if (test_name[index] == ",")
+          comma = index;
+      current = test_name.substr(0, comma - 1);
+      test_name = comma < test_name.len() ? test_name.substr(comma + 1, test_name.len() - 1) : "";
+      $display("[%t] bench: starting test %s", $realtime, current);
+      case (current)
+        "workload": test_workload();
+        "random": test_random();
+        "backpressure": test_backpressure();
+        "epoch_wrap": test_epoch_wrap();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "dr1": test_dr1();
+        "dr2": test_dr2();
+        "dr3": test_dr3();
+        "dr6": test_dr6();
+        "dr16_full": test_dr16_full();
+        "dr16_overflow": test_dr16_overflow();
+        "dr17": test_dr17();
+        "dr21": test_dr21();
+        default: fail({"unknown test ", current});
+      endcase
+    end
     core_cycles(20);
     #2;
     pass();
