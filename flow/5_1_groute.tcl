@@ -46,16 +46,28 @@ proc count_overflow {report tag} {
     puts "groute: $line"
     return $line
 }
-proc route_again {tag} {
-    global report_dir
+# An incremental route writes its congestion report to the file named by
+# the first global_route, so each pass's report is moved to a name of its
+# own, and the last one is copied back for the congestion picture.
+set congestion_report $report_dir/5_1_groute_congestion.rpt
+proc keep_report {tag} {
+    global report_dir congestion_report
     set report $report_dir/5_1_groute_$tag.rpt
-    file delete $report
-    global_route -start_incremental
-    detailed_placement -max_displacement {1500 300}
-    global_route -end_incremental -congestion_report_file $report -allow_congestion
+    if {[file exists $congestion_report]} {
+        file rename -force $congestion_report $report
+    }
     return [count_overflow $report $tag]
 }
-set overflow_lines [list [count_overflow $report_dir/5_1_groute_congestion.rpt "global route"]]
+proc route_again {tag} {
+    global report_dir congestion_report
+    file delete $congestion_report $report_dir/5_1_groute_$tag.rpt
+    global_route -start_incremental
+    detailed_placement -max_displacement {1500 300}
+    global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+    return [keep_report $tag]
+}
+file delete $report_dir/5_1_groute_first.rpt
+set overflow_lines [list [keep_report first]]
 
 # Repair on global-route parasitics
 # As in the platform's stock flow, the design is
@@ -79,13 +91,21 @@ lappend overflow_lines [route_again repair_timing]
 # Diodes go beside the gates of every net that breaks the ratio, most of
 # them in the strips beside the macro pins, and the changed nets are routed
 # again. Detailed routing then starts from a design that is nearly clean.
+file delete $congestion_report $report_dir/5_1_groute_repair_antennas.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+lappend overflow_lines [keep_report repair_antennas]
 
 # Record the overflow of each routing pass
 set channel [open $report_dir/5_1_groute_overflow.txt w]
 puts $channel [join $overflow_lines \n]
 close $channel
+foreach tag {repair_antennas repair_timing} {
+    if {[file exists $report_dir/5_1_groute_$tag.rpt]} {
+        file copy -force $report_dir/5_1_groute_$tag.rpt $congestion_report
+        break
+    }
+}
 
 # Report timing on routed parasitics
 estimate_parasitics -global_routing
