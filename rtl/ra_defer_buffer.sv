@@ -83,9 +83,15 @@ module ra_defer_buffer (
   logic [ENTRIES/GROUP_SIZE-1:0] group_full;
   logic [ENTRIES-1:0]            free_select;
 
-  logic [ENTRIES-1:0]            waiting;
-  logic [ENTRIES/GROUP_SIZE-1:0] group_waiting;
-  logic [ENTRIES-1:0]            waiting_select;
+  logic [ENTRIES-1:0]            others;
+  logic [ENTRIES/GROUP_SIZE-1:0] group_others;
+  logic [ENTRIES-1:0]            others_select;
+  logic                          others_any;
+  logic [5:0]                    others_index;
+  logic [9:0]                    others_row;
+  logic [9:0]                    others_col;
+  logic [4:0]                    others_io;
+  logic                          advance;
   logic                          waiting_any;
   logic [5:0]                    waiting_index;
   logic [9:0]                    waiting_row;
@@ -234,59 +240,57 @@ module ra_defer_buffer (
 
   assign full = entry_count[6];
 
-  // Find the lowest pending entry that stays pending
-  // This runs from registers beside the lookup. The faults that this cycle's commit promotes join only in the final
-  // select below, because commit_promote arrives late.
+  // Find the lowest pending entry other than the head
+  // The head always holds the lowest pending entry, so this is the next one in line. It runs from registers alone, and
+  // the arrival only chooses between it and the head afterwards.
   always_comb begin
-    waiting = entry_pending;
-    if (issue) begin
-      waiting[head_index] = 1'b0;
+    others = entry_pending;
+    if (head_valid) begin
+      others[head_index] = 1'b0;
     end
     for (int g = 0; g < ENTRIES / GROUP_SIZE; g++) begin
-      group_waiting[g] = |waiting[g * GROUP_SIZE +: GROUP_SIZE];
+      group_others[g] = |others[g * GROUP_SIZE +: GROUP_SIZE];
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      waiting_select[e] = waiting[e];
+      others_select[e] = others[e];
       for (int g = 0; g < e / GROUP_SIZE; g++) begin
-        waiting_select[e] = waiting_select[e] && !group_waiting[g];
+        others_select[e] = others_select[e] && !group_others[g];
       end
       for (int k = e - e % GROUP_SIZE; k < e; k++) begin
-        waiting_select[e] = waiting_select[e] && !waiting[k];
+        others_select[e] = others_select[e] && !others[k];
       end
     end
   end
 
-  assign waiting_any = |group_waiting;
+  assign others_any = |group_others;
 
   always_comb begin
-    waiting_index = '0;
-    waiting_row = '0;
-    waiting_col = '0;
-    waiting_io = '0;
+    others_index = '0;
+    others_row = '0;
+    others_col = '0;
+    others_io = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (waiting_select[e]) begin
-        waiting_index = waiting_index | 6'(e);
-        waiting_row = waiting_row | entry_row[e];
-        waiting_col = waiting_col | entry_col[e];
-        waiting_io = waiting_io | entry_io[e];
+      if (others_select[e]) begin
+        others_index = others_index | 6'(e);
+        others_row = others_row | entry_row[e];
+        others_col = others_col | entry_col[e];
+        others_io = others_io | entry_io[e];
       end
     end
   end
+
+  // Keep the head unless it issues now
+  assign advance = issue || !head_valid;
+  assign waiting_any = advance ? others_any : 1'b1;
+  assign waiting_index = advance ? others_index : head_index;
+  assign waiting_row = advance ? others_row : head_row;
+  assign waiting_col = advance ? others_col : head_col;
+  assign waiting_io = advance ? others_io : head_io;
 
   // Order the promoted candidates against the waiting entries
-  // A candidate is deferred, so it comes first exactly when no waiting entry lies below it.
-  always_comb begin
-    row_before_waiting = 1'b1;
-    col_before_waiting = 1'b1;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (waiting[e] && (6'(e) < commit_row_candidate_index)) begin
-        row_before_waiting = 1'b0;
-      end
-      if (waiting[e] && (6'(e) < commit_col_candidate_index)) begin
-        col_before_waiting = 1'b0;
-      end
-    end
-  end
+  // A candidate is deferred, so it comes first exactly when it lies below the lowest waiting entry.
+  assign row_before_waiting = !waiting_any || (commit_row_candidate_index < waiting_index);
+  assign col_before_waiting = !waiting_any || (commit_col_candidate_index < waiting_index);
 
   assign row_before_col = commit_row_candidate_index < commit_col_candidate_index;
 
