@@ -64,10 +64,9 @@ foreach port {clk_core clk_apb} {
 # A fine gate drives a small, compact group of registers itself. A larger
 # group gets one buffer for each square of 80 um, with the gate moved to the
 # middle of its registers, because the tree builder would put three levels of
-# buffers even on a few dozen registers. Groups that span the die get a tree.
-# Most squares hold four or five registers, which a clkbuf_4 drives within
-# the clock slew limit. A clkbuf_8 on each of them took 0.006 mm2 more of the
-# spine.
+# buffers even on a few dozen registers. Most squares hold four or five
+# registers, which a clkbuf_4 drives within the clock slew limit. A clkbuf_8
+# on each of them took 0.006 mm2 more of the spine.
 set bucket_size [expr {80 * $dbu}]
 proc fine_buffer_cell {sinks} {
     if {$sinks > 16} {
@@ -75,16 +74,51 @@ proc fine_buffer_cell {sinks} {
     }
     return [expr {$sinks > 6 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
 }
+proc buffer_fine_gate {inst sinks} {
+    global bucket_size dbu fine_buffers
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {[llength $sinks] <= 8 && $span <= $bucket_size} {
+        return
+    }
+    set buckets {}
+    foreach sink $sinks {
+        lassign $sink pin x y
+        dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $sink
+    }
+    dict for {key members} $buckets {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members] / double($dbu)}]
+        insert_buffer -buffer_cell [fine_buffer_cell [llength $members]] -load_pins [lmap sink $members {lindex $sink 0}] \
+            -location [list $x $y] -buffer_name fine_clock_buffer -net_name fine_clock_net
+        incr fine_buffers
+    }
+}
+
+# Split the spread fine gates
+# A fine gate whose registers span more than 400 um, such as the intake's
+# port registers by the west pins and their neighbours in the logic, is
+# copied once for each square of 300 um of its registers. Each copy takes the same
+# clock, enable and test enable and stands among its own registers, so the
+# tree reaches them all at one depth. A tree below a single gate put the
+# port registers 2 ns after the median register.
+set cluster_size [expr {300 * $dbu}]
 set fine_gates 0
 set fine_buffers 0
+set gate_copies 0
+set gates {}
 foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-        continue
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+        && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend gates $inst
     }
+}
+set fine_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst $gates {
     set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
     if {[lsearch -exact $unit_gates [$inst getName]] >= 0} {
         lappend tree_nets [$net getName]
         if {![string match u_apb_regs.* [$inst getName]]} {
@@ -92,7 +126,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+    $inst swapMaster $fine_master
     incr fine_gates
     set sinks {}
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
@@ -103,29 +137,40 @@ foreach inst [$block getInsts] {
     set ys [lmap sink $sinks {lindex $sink 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > 400 * $dbu} {
-        lappend tree_nets [$net getName]
-        continue
-    }
-    if {[llength $sinks] <= 8 && $span <= $bucket_size} {
-        continue
-    }
-    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    set buckets {}
+    set clusters {}
     foreach sink $sinks {
         lassign $sink pin x y
-        dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $sink
+        set key [expr {$span > 400 * $dbu ? "[expr {$x / $cluster_size}],[expr {$y / $cluster_size}]" : "all"}]
+        dict lappend clusters $key $sink
     }
-    dict for {key members} $buckets {
-        set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members] / double($dbu)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members] / double($dbu)}]
-        set cell [fine_buffer_cell [llength $members]]
-        insert_buffer -buffer_cell $cell -load_pins [lmap sink $members {lindex $sink 0}] \
-            -location [list $x $y] -buffer_name fine_clock_buffer -net_name fine_clock_net
-        incr fine_buffers
+    set order [lsort -integer -decreasing -index 1 [lmap {key members} $clusters {list $key [llength $members]}]]
+    set first 1
+    foreach item $order {
+        set sinks [dict get $clusters [lindex $item 0]]
+        if {$first} {
+            set first 0
+            buffer_fine_gate $inst $sinks
+            continue
+        }
+        set copy [odb::dbInst_create $block $fine_master [$inst getName]_copy$gate_copies]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [$net getName]_copy$gate_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $sinks {
+            set iterm [sta::sta_to_db_pin [lindex $sink 0]]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+        set sinks [lmap sink $sinks {list [get_pins [get_full_name [lindex $sink 0]]] [lindex $sink 1] [lindex $sink 2]}]
+        buffer_fine_gate $copy $sinks
     }
 }
-puts "cts: $fine_gates fine clock gates, $fine_buffers buffers below them, [llength $tree_nets] nets get a tree"
+puts "cts: $fine_gates fine clock gates with $gate_copies copies, $fine_buffers buffers below them, [llength $tree_nets] nets get a tree"
 
 # Legalize, then fix the root cells
 # The tree builder otherwise moves each unit gate to the middle of its
