@@ -87,25 +87,10 @@ repair_timing -hold -hold_margin 0.05 -max_passes 5
 set_dont_use $hold_cells
 lappend overflow_lines [route_again repair_timing]
 
-# Repair antennas on the global routes
-# Diodes go beside the gates of every net that breaks the ratio, most of
-# them in the strips beside the macro pins, and the changed nets are routed
-# again. Detailed routing then starts from a design that is nearly clean.
-file delete $congestion_report $report_dir/5_1_groute_repair_antennas.rpt
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-lappend overflow_lines [keep_report repair_antennas]
-
 # Record the overflow of each routing pass
 set channel [open $report_dir/5_1_groute_overflow.txt w]
 puts $channel [join $overflow_lines \n]
 close $channel
-foreach tag {repair_antennas repair_timing} {
-    if {[file exists $report_dir/5_1_groute_$tag.rpt]} {
-        file copy -force $report_dir/5_1_groute_$tag.rpt $congestion_report
-        break
-    }
-}
 
 # Report timing on routed parasitics
 estimate_parasitics -global_routing
@@ -116,6 +101,27 @@ report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_c
     -fields {fanout cap slew} -digits 3 > $report_dir/5_1_groute_setup.txt
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Repair antennas on the global routes
+# Diodes go beside the gates of every net that breaks the ratio, most of
+# them in the strips beside the macro pins, and the changed nets are routed
+# again. Detailed routing then starts from a design that is nearly clean.
+# The timing above is reported first, because parasitics can no longer be
+# estimated from the global routes once the diodes are in (EST-0005).
+file delete $congestion_report $report_dir/5_1_groute_repair_antennas.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+lappend overflow_lines [keep_report repair_antennas]
+
+set channel [open $report_dir/5_1_groute_overflow.txt a]
+puts $channel [lindex $overflow_lines end]
+close $channel
+foreach tag {repair_antennas repair_timing} {
+    if {[file exists $report_dir/5_1_groute_$tag.rpt]} {
+        file copy -force $report_dir/5_1_groute_$tag.rpt $congestion_report
+        break
+    }
+}
 
 write_db $flow_dir/5_1_groute.odb
 puts "groute: wrote $flow_dir/5_1_groute.odb"
