@@ -5,8 +5,9 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each finding below was checked against the plan and the macro views, and the plan carries its fix. A second reading of
 the plan added DR11 and DR12, the mutant runs showed DR13, and the global routing trials of the fourth placement showed
-DR14. R and C are the spare rows and spare columns, four each in the examples. The last column names the bench run
-(``+test=NAME``) or the flow check that covers the finding.
+DR14. A second round, after the first full run, reviewed the corrected outline and the deferral buffer as the insertion
+queue (DR15 to DR21). R and C are the spare rows and spare columns, four each in the examples. The last column names the
+bench run (``+test=NAME``) or the flow check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,38 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
      - Soft blockages keep logic out of both channels between the columns and out of the mid channel beside them. The
        buffers of the outer read ports and the port buffers are still legalized there.
      - Global routing of the placed design in run place_fourth (1,749 overflowed routing cells with the blockages)
+   * - DR15
+     - At the 3.36 mm2 die of the first plan the spine was 64% full at the start and 80% after repair. Global routing at
+       the router's reserves overflowed 16,314 routing cells, the route left 15,763 markers, and the tools' own measure
+       read 78%, because the plan counted standard cells over the core less the macros and halos.
+     - serious
+     - Starting utilization is the area of every instance entering placement, the SRAMs included, over the core, as
+       ``initialize_floorplan -utilization`` measures it. The die becomes 2,922.40 x 1,948.27 um (5.694 mm2), under
+       the 5.72 mm2 goal.
+     - Floorplan check (starting utilization 46.00%, die area); placement and global-route trials in
+       runs/floorplan_trials.rst (no overflow at the router's reserves with a 200 um spine)
+   * - DR18
+     - The core was sized from a cell area that included about 0.011 mm2 of taps. At the larger core the taps grow to
+       about 0.049 mm2, so a figure that counts them reads 46.7%, and a cell count with taps rises by about 30,000.
+     - moderate
+     - Starting utilization counts the netlist entering placement without taps, end caps or fill. The sign-off figure,
+       with taps and repair cells, is reported beside it.
+     - Floorplan check: 46.00% starting and 48.03% with taps and repair cells on the placed trial s200_d35
+   * - DR19
+     - The count and epoch bits sit 153 to 290 um from each table bank's port-1 end. With the banks 1,000 um apart the
+       decide register would be about 960 um from one bank, which costs the half-cycle read path 0.1 to 0.3 ns.
+     - moderate
+     - The spine is only as wide as its routing needs (198.94 um between the banks) and the rest of the width goes to
+       strips. The read path is recomputed at placement, and one verdict per table beside its banks stays the fallback.
+     - Read-path slack after placement in every trial of runs/floorplan_trials.rst (+0.01 ns at ss with the 200 um
+       spine), so the fallback is not used
+   * - DR20
+     - Every macro has read data on one long edge and write data and mask on the other. The tables' write pins face the
+       channel to the outer column and the outer stores' write pins face a 20 um gap at the core edge, so commit writes
+       run 1.6 to 2.4 mm partly with no rows for repeaters or antenna diodes (worst antenna ratio 2,962 against 400 on
+       the entry store's ``wmask0[3]`` in run route_third).
+     - moderate
+     - A powered strip of rows beside every macro long edge, the outer columns' core-edge sides included (154.35 um
+       outside the spine, 20 um inside it), held for pin cells by soft blockages. Antenna diodes go in at global route.
+     - Floorplan check (rows and a soft blockage in each of the 12 strips, no other logic in them); the antenna, slew
+       and capacitance checks of the sign-off run

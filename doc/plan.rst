@@ -225,6 +225,11 @@ ungated clock network above the gates counts against the idle power limit. Regis
 synthesis, in the intake and region control too. The APB register bank is gated by ``apb_psel``. The SRAMs are deselected on
 both ports when idle. Every clock gate takes ``scan_en`` as its test enable.
 
+A fine gate whose registers span more than 400 um is copied once for each 300 um square of its registers, with the same
+clock, enable and test enable, so the tree reaches every copy at one depth. The registers on port paths are balanced to the
+median register latency of their clock, because the sign-off limit on port skew is 0.5 ns on ``clk_core`` and 0.75 ns on
+``clk_apb``. A group of them that the tree reaches early gets a clock buffer of its own with delay cells in front of it.
+
 The SRAM clock pins are balanced with the registers that capture their read data. The macro's model keeps its read data for
 only 1 ns after the next rising edge, so a clock lead on the SRAMs would let the capturing register sample as the data
 ends. The read path budget below is computed without a lead.
@@ -242,23 +247,49 @@ and mask pins carry a 0.04 ns slew limit that no cell meets, and they are listed
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle. Its starting utilization is the standard-cell area of the netlist entering placement over
-the core area left after the SRAM footprints and their 20 um halos, and it is set to 46%. The outline is computed from the
-measured cell area by the floorplan script.
+The outline is a 3:2 rectangle at 46% starting utilization. Starting utilization is the area of every instance of the
+netlist entering placement, the eight SRAMs included, over the core area, which is how ``initialize_floorplan
+-utilization`` measures it. Tap, end-cap and fill cells come later and are not counted. The floorplan script measures the
+netlist after scan replacement and sizes the outline from it, so you never set the die by hand:
 
-The macros are turned 90 degrees (683.1 um tall, 416.54 um wide) and stand in four columns of two. From west to east they
-are the entry store, the row and column tables' bank 0 (row table north, column table south), the logic spine, the tables'
-bank 1 and the link store. The table banks turn their read ports toward the spine, so the bank select of the one-cycle loop
-spans only the spine. The entry and link stores turn their read ports toward the channel beside the tables. That channel
-is 55 um wide: two 20 um halos with a powered 15 um strip of cell rows between them, which holds the read data buffers of
-the outer macros and a strap pair. The strip is as narrow as a row that still gets taps, and the spine takes the rest. Every macro keeps 20 um to the core edge, since every macro edge carries pins. A horizontal channel at
-mid-height carries the intake bus from the west edge, the repair bus to the east edge and the outer columns' nets. Its
-height follows from the outline (75.9 um at ``MATRIX_SIZE`` 27, against about 120 um for the 0.40 mm2 first estimated).
-APB enters the spine from the north, and clocks, resets and scan ports from the south.
+=================== ======================================================= =================================
+Item                Derivation                                              Value at the frozen netlist
+=================== ======================================================= =================================
+Standard cells      area of the netlist entering placement, measured (A)    310,588 um2 (32,599 cells)
+SRAMs               8 x 683.10 x 416.54 um (M)                              2,276,308 um2
+Core                (A + M) / 0.46, rounded out to whole rows and sites     2,912.26 x 1,931.20 um
+Die                 3:2, about 5 um of margin round the core                2,922.40 x 1,948.27 um, 5.694 mm2
+Mid channel         core height less both macro rows and their halos        524.40 um
+Spine               chosen from the placement and global-route trials       198.94 um between the macros
+Strips              the width that is left, in six equal strips             154.35 um each, 20 um in the spine
+=================== ======================================================= =================================
 
-The logic lives in the spine. Soft placement blockages cover both channels between the columns and the mid channel
-beside them, because logic placed there is wired to the spine and its nets then cross the macros, which block met1 to
-met4 (DR14). The read data buffers of the outer macros and the port buffers are still legalized in those rows.
+The die stays below the 5,720,000 um2 that the specification allows. The sign-off placement figure, which counts every
+instance of the final database with the taps, the clock tree and the repair cells, is reported beside the starting figure
+by the floorplan check and ends several points higher.
+
+The macros are turned 90 degrees (683.10 um tall, 416.54 um wide) and stand in four columns of two, one halo inside the
+core's north and south edges. From west to east they are the entry store, the row and column tables' bank 0 (row table
+north, column table south), the spine, the tables' bank 1 and the link store. The table banks turn their read ports toward
+the spine, so the bank select and the decide stage of the one-cycle loop sit between them. The entry and link stores turn
+their read ports toward the channel beside the tables. Every macro therefore has read data on one long edge and write
+data and mask on the other. A macro's top edge stands 0.8 um above a multiple of 6.9 um, which gives the router clean
+access to its pins.
+
+The logic forms a cross: the mid channel, which runs the full width between the macro rows, and the spine between the
+inner columns. The fault intake enters the west arm from the west edge, and the repair output leaves the east arm to the
+east edge. APB enters the spine from the north, and clocks, resets and scan ports from the south, the core clock at the
+centre of the spine. The deferral buffer and the intake sit in the west half of the crossing, the table update between the
+four table banks, and the search engine and the repair output in the east half. Every register whose data comes straight
+from an input port, or that drives an output port, is placed by its pin.
+
+The spine is only as wide as its routing needs, because the half-cycle read path runs from the table banks on both sides
+of it to the decide register between them. The spine width was chosen from placement and global-route trials, which are
+listed in the runs table. The rest of the width goes to strips of powered rows beside every macro long edge: one on each
+side of each outer column, one on the write side of each inner column, and a 20 um strip on the read side inside the
+spine. The read data pins need a buffer within 200 um, and the write data and mask nets, which run 1.6 to 2.4 mm from the
+logic, need repeaters and antenna diodes. Soft blockages cover the strips, so global placement leaves them empty while the
+pin buffers, repeaters and diodes are still legalized there, and no net is forced across a macro (DR14, DR20).
 
 Power grid
 ----------

@@ -26,6 +26,9 @@ route_first (27)    66e1e2a global route    +0.007    0          +0.026    8,022
 route_first_g8 (27) 08f9889 global route    -0.379    -0.586     +0.050    4,395      .      0.364
 route_second (27)   a4a4785 sign-off        -8.103    -3,205     -0.459    1          18,383 0.415
 route_third (27)    92c3f5c sign-off        -5.317    -504       +0.049    0          40,303 0.404
+s300_d35 (27)       c490599 global route    -0.685    .          +0.050    33         .      .
+s200_d35 (27)       c490599 global route    -3.458    -612.8     +0.050    0 (9)      .      .
+route_fourth (27)   fd77850 clock tree      -2.070    -34.2      .         .          .      0.311
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -41,4 +44,9 @@ Records:
   sign-off run and its worst paths.
 * route_third.rst: the third routing attempt, the spine's routing capacity at three outlines, the timing ECO with and
   without its route round, and the full sign-off run.
+* floorplan_trials.rst: the spine width and placement density at the corrected outline (trials s300_d55 to s200_d35),
+  and run route_fourth, the first full run at that outline, stopped at the global route. The trial rows give the
+  setup after the clock tree, or after the global-route repair where reached; the overflow in brackets is that after
+  the first repair pass. The route_fourth row gives the placement's setup with ideal clocks and its standard-cell area
+  entering placement.
 * mutants.rst: the mutant runs and their survivors.
