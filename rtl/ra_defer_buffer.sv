@@ -57,6 +57,7 @@ module ra_defer_buffer (
   logic [4:0]         entry_io [ENTRIES];
 
   logic               head_valid;
+  logic [ENTRIES-1:0] head_select;
   logic [5:0]         head_index;
   logic [9:0]         head_row;
   logic [9:0]         head_col;
@@ -84,7 +85,13 @@ module ra_defer_buffer (
   logic [ENTRIES-1:0]            free_select;
 
   logic [ENTRIES-1:0]            waiting;
+  logic [ENTRIES-1:0]            group_pick;
   logic [ENTRIES/GROUP_SIZE-1:0] group_waiting;
+  logic [ENTRIES/GROUP_SIZE-1:0] group_first;
+  logic [2:0]                    group_offset [ENTRIES/GROUP_SIZE];
+  logic [9:0]                    group_row [ENTRIES/GROUP_SIZE];
+  logic [9:0]                    group_col [ENTRIES/GROUP_SIZE];
+  logic [4:0]                    group_io [ENTRIES/GROUP_SIZE];
   logic [ENTRIES-1:0]            waiting_select;
   logic                          waiting_any;
   logic [5:0]                    waiting_index;
@@ -93,7 +100,11 @@ module ra_defer_buffer (
   logic [4:0]                    waiting_io;
   logic                          row_before_waiting;
   logic                          col_before_waiting;
+  logic                          row_before_head;
+  logic                          col_before_head;
   logic                          row_before_col;
+  logic                          row_first;
+  logic                          col_first;
   logic                          head_from_row;
   logic                          head_from_col;
 
@@ -174,6 +185,11 @@ module ra_defer_buffer (
       entry_pending <= '0;
       entry_issued <= '0;
     end else begin
+      // Issue before the pushes, because a later assignment of a bit overrides the whole-vector one
+      if (issue) begin
+        entry_pending <= entry_pending & ~head_select;
+        entry_issued <= entry_issued | head_select;
+      end
       if (commit_lonely) begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (free_select[e]) begin
@@ -186,10 +202,6 @@ module ra_defer_buffer (
       end
       if (col_push) begin
         entry_pending[commit_col_candidate_index] <= 1'b1;
-      end
-      if (issue) begin
-        entry_pending[head_index] <= 1'b0;
-        entry_issued[head_index] <= 1'b1;
       end
       if (commit_free) begin
         entry_valid[commit_free_index] <= 1'b0;
@@ -234,47 +246,61 @@ module ra_defer_buffer (
 
   assign full = entry_count[6];
 
-  // Find the lowest pending entry that stays pending
-  // This runs from registers beside the lookup. The faults that this cycle's commit promotes join only in the final
-  // select below, because commit_promote arrives late.
+  // Find the pending entry that follows the head
+  // The head is always the lowest pending entry, so the next one is the lowest of the others. It is found from registers
+  // alone, beside the lookup, and kept one-hot so that no index decode stands in front of the select. Issue, which
+  // waits for the arrival, and the faults that this cycle's commit promotes, which come late, join only in the final
+  // select of the head.
+  assign waiting = entry_pending & ~head_select;
+
+  // Pick the lowest waiting entry of each group of eight
   always_comb begin
-    waiting = entry_pending;
-    if (issue) begin
-      waiting[head_index] = 1'b0;
-    end
     for (int g = 0; g < ENTRIES / GROUP_SIZE; g++) begin
       group_waiting[g] = |waiting[g * GROUP_SIZE +: GROUP_SIZE];
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      waiting_select[e] = waiting[e];
-      for (int g = 0; g < e / GROUP_SIZE; g++) begin
-        waiting_select[e] = waiting_select[e] && !group_waiting[g];
+      group_offset[g] = '0;
+      group_row[g] = '0;
+      group_col[g] = '0;
+      group_io[g] = '0;
+      for (int k = 0; k < GROUP_SIZE; k++) begin
+        group_pick[g * GROUP_SIZE + k] = waiting[g * GROUP_SIZE + k];
+        for (int j = 0; j < k; j++) begin
+          group_pick[g * GROUP_SIZE + k] = group_pick[g * GROUP_SIZE + k] && !waiting[g * GROUP_SIZE + j];
+        end
+        if (group_pick[g * GROUP_SIZE + k]) begin
+          group_offset[g] = group_offset[g] | 3'(k);
+          group_row[g] = group_row[g] | entry_row[g * GROUP_SIZE + k];
+          group_col[g] = group_col[g] | entry_col[g * GROUP_SIZE + k];
+          group_io[g] = group_io[g] | entry_io[g * GROUP_SIZE + k];
+        end
       end
-      for (int k = e - e % GROUP_SIZE; k < e; k++) begin
-        waiting_select[e] = waiting_select[e] && !waiting[k];
+    end
+  end
+
+  // Pick the lowest group that has one
+  always_comb begin
+    waiting_index = '0;
+    waiting_row = '0;
+    waiting_col = '0;
+    waiting_io = '0;
+    for (int g = 0; g < ENTRIES / GROUP_SIZE; g++) begin
+      group_first[g] = group_waiting[g];
+      for (int h = 0; h < g; h++) begin
+        group_first[g] = group_first[g] && !group_waiting[h];
+      end
+      waiting_select[g * GROUP_SIZE +: GROUP_SIZE] = group_first[g] ? group_pick[g * GROUP_SIZE +: GROUP_SIZE] : '0;
+      if (group_first[g]) begin
+        waiting_index = waiting_index | {3'(g), group_offset[g]};
+        waiting_row = waiting_row | group_row[g];
+        waiting_col = waiting_col | group_col[g];
+        waiting_io = waiting_io | group_io[g];
       end
     end
   end
 
   assign waiting_any = |group_waiting;
 
-  always_comb begin
-    waiting_index = '0;
-    waiting_row = '0;
-    waiting_col = '0;
-    waiting_io = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (waiting_select[e]) begin
-        waiting_index = waiting_index | 6'(e);
-        waiting_row = waiting_row | entry_row[e];
-        waiting_col = waiting_col | entry_col[e];
-        waiting_io = waiting_io | entry_io[e];
-      end
-    end
-  end
-
-  // Order the promoted candidates against the waiting entries
-  // A candidate is deferred, so it comes first exactly when no waiting entry lies below it.
+  // Order the promoted candidates against the entries left pending
+  // A candidate is deferred, so it comes first exactly when no entry left pending lies below it.
   always_comb begin
     row_before_waiting = 1'b1;
     col_before_waiting = 1'b1;
@@ -288,6 +314,10 @@ module ra_defer_buffer (
     end
   end
 
+  assign row_before_head = !head_valid || (commit_row_candidate_index < head_index);
+  assign col_before_head = !head_valid || (commit_col_candidate_index < head_index);
+  assign row_first = issue ? row_before_waiting : row_before_head;
+  assign col_first = issue ? col_before_waiting : col_before_head;
   assign row_before_col = commit_row_candidate_index < commit_col_candidate_index;
 
   // Read both candidates
@@ -299,36 +329,42 @@ module ra_defer_buffer (
   assign col_candidate_io = entry_io[commit_col_candidate_index];
 
   // Load the issue head for the next cycle
-  assign head_from_row = row_push && row_before_waiting && !(col_push && !row_before_col);
-  assign head_from_col = col_push && col_before_waiting && !(row_push && row_before_col);
+  assign head_from_row = row_push && row_first && !(col_push && !row_before_col);
+  assign head_from_col = col_push && col_first && !(row_push && row_before_col);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (clear || flush) begin
       head_valid <= 1'b0;
-    end else begin
+    end else if (issue) begin
       head_valid <= waiting_any || row_push || col_push;
+    end else begin
+      head_valid <= head_valid || row_push || col_push;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_select <= '0;
       head_index <= '0;
       head_row <= '0;
       head_col <= '0;
       head_io <= '0;
     end else if (head_from_row) begin
+      head_select <= ENTRIES'(1) << commit_row_candidate_index;
       head_index <= commit_row_candidate_index;
       head_row <= row_candidate_row;
       head_col <= row_candidate_col;
       head_io <= row_candidate_io;
     end else if (head_from_col) begin
+      head_select <= ENTRIES'(1) << commit_col_candidate_index;
       head_index <= commit_col_candidate_index;
       head_row <= col_candidate_row;
       head_col <= col_candidate_col;
       head_io <= col_candidate_io;
-    end else begin
+    end else if (issue) begin
+      head_select <= waiting_select;
       head_index <= waiting_index;
       head_row <= waiting_row;
       head_col <= waiting_col;
