@@ -98,13 +98,32 @@ proc buffer_fine_gate {inst sinks} {
     }
 }
 
-# Split the spread fine gates
-# A fine gate whose registers span more than 400 um, such as the intake's
-# port registers by the west pins and their neighbours in the logic, is
-# copied once for each square of 300 um of its registers. Each copy takes the same
-# clock, enable and test enable and stands among its own registers, so the
-# tree reaches them all at one depth. A tree below a single gate put the
-# port registers 2 ns after the median register.
+# Split the spread fine gates of port registers
+# A fine gate whose registers span more than 400 um gets a tree of its own.
+# Where those registers include port registers, such as the intake's by the
+# west pins with their neighbours in the logic, the tree put them 2 ns after
+# the median register. Such a gate is copied instead once for each square of
+# 300 um of its registers. Each copy takes the same clock, enable and test
+# enable and stands among its own registers, so the branch tree reaches
+# them all at one depth. Other spread gates keep their tree, because copies
+# far from the logic that computes their enable missed the gating check by
+# up to 2.8 ns (the deferral entries' write enables).
+set port_registers {}
+foreach cell [concat \
+    [get_fanout -from [get_ports {flt_valid flt_data[*] rep_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
+        -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {flt_ready rep_valid rep_data[*] apb_prdata[*] apb_pready apb_pslverr}] \
+        -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+proc drives_port_register {sinks} {
+    foreach sink $sinks {
+        if {[dict exists $::port_registers [get_full_name [get_cells -of_objects [lindex $sink 0]]]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set cluster_size [expr {300 * $dbu}]
 set fine_gates 0
 set fine_buffers 0
@@ -137,10 +156,15 @@ foreach inst $gates {
     set ys [lmap sink $sinks {lindex $sink 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 400 * $dbu && ![drives_port_register $sinks]} {
+        lappend tree_nets [$net getName]
+        continue
+    }
+    set split [expr {$span > 400 * $dbu}]
     set clusters {}
     foreach sink $sinks {
         lassign $sink pin x y
-        set key [expr {$span > 400 * $dbu ? "[expr {$x / $cluster_size}],[expr {$y / $cluster_size}]" : "all"}]
+        set key [expr {$split ? "[expr {$x / $cluster_size}],[expr {$y / $cluster_size}]" : "all"}]
         dict lappend clusters $key $sink
     }
     set order [lsort -integer -decreasing -index 1 [lmap {key members} $clusters {list $key [llength $members]}]]
