@@ -28,7 +28,7 @@ route_second (27)   a4a4785 sign-off        -8.103    -3,205     -0.459    1    
 route_third (27)    92c3f5c sign-off        -5.317    -504       +0.049    0          40,303 0.404
 s300_d35 (27)       c490599 global route    -0.685    .          +0.050    33         .      .
 s200_d35 (27)       c490599 global route    -3.458    -612.8     +0.050    0 (9)      .      .
-route_fourth (27)   fd77850 clock tree      -2.070    -34.2      .         .          .      0.311
+route_fourth (27)   fd77850 global route    -2.070    -34.2      .         .          .      0.311
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:

@@ -38,7 +38,8 @@ store's nets enter the mid channel (doc/images/congestion_trial_spine300.png). T
 setup to repair after placement and after the tree. The read path met in every trial, because placement repair sizes it
 to its slack, so it did not separate the trials; with the banks 199 um apart it needs no fallback (DR19). The flow takes
 the 200 um spine and a density of 0.35 (commit 86354c1). doc/images/placed_trial_spine200.png is the placed picture of
-trial s200_d35.
+trial s200_d35, and doc/images/congestion_trial_spine200.png its congestion map after the first repair pass, with the 9
+overflowed routing cells.
 
 What the last trial showed
 --------------------------
