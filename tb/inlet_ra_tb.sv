@@ -1308,6 +1308,38 @@ module inlet_ra_tb;
       fail($sformatf("%s: fault interval %0.3f cycles, expected 2", what, interval));
   endtask
 
+  // Both must-repair lists are full, and the rows and columns one bit away from the line of entry 8g + 2 hold exactly
+  // the limit. An arrival then promotes entries 8g + 1 and 8g + 2, so the second is issued from the select of the next
+  // pending entry. Its insertion on any of those neighbours would flag a fifth must-repair line (cause 1), while the
+  // intended region ends at the bound (cause 2).
+  function automatic Region make_watched_issue(int group);
+    Region region = new($sformatf("second pending entry of group %0d watched", group), 4, 4);
+    int row = group % 2 == 0 ? 341 : 682;
+    int col = group % 2 == 0 ? 682 : 341;
+    int lonely = 8 * group + 8;
+    for (int line = 0; line < 4; line++)
+      for (int index = 0; index < 5; index++)
+        region.add(10 + line, 30 + 5 * line + index);
+    for (int line = 0; line < 4; line++)
+      for (int index = 0; index < 5; index++)
+        region.add(100 + 5 * line + index, 60 + line);
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      for (int index = 0; index < 4; index++)
+        region.add(row ^ (1 << bit_index), 200 + 4 * bit_index + index);
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      for (int index = 0; index < 4; index++)
+        region.add(500 + 4 * bit_index + index, col ^ (1 << bit_index));
+    for (int entry = 0; entry < lonely; entry++)
+      if (entry == 8 * group + 2)
+        region.add(row, col);
+      else
+        region.add(950 + entry, 950 + entry);
+    region.add(950 + 8 * group + 1, col);
+    region.expect_cause = 2;
+    region.expect_entries = 123;
+    return region;
+  endfunction
+
   task automatic test_dr16_full();
     Region region;
     $display("[%t] phase: DR16 64 diagonal lonely faults, then 32 arrivals that each promote two", $realtime);
@@ -1325,6 +1357,26 @@ module inlet_ra_tb;
     send_region(region);
     wait_results();
     check_interval("DR16 full buffer", 95);
+
+    // The same with the lines swapped, so that every entry is also promoted by its column
+    $display("[%t] phase: DR16 64 diagonal lonely faults, each entry promoted by the other line", $realtime);
+    interval_sum = 0;
+    interval_count = 0;
+    region = new("diagonal 64 and 32 arrivals on swapped lines", config_rows, config_cols);
+    for (int index = 0; index < 64; index++)
+      region.add(index, index);
+    for (int index = 0; index < 32; index++)
+      region.add(2 * index + 1, 2 * index);
+    region.expect_cause = 4;
+    region.expect_entries = 96;
+    send_region(region);
+    wait_results();
+    check_interval("DR16 swapped lines", 95);
+
+    $display("[%t] phase: DR16 second pending entry of each group, every row and column bit watched", $realtime);
+    for (int group = 0; group < 8; group++)
+      send_region(make_watched_issue(group));
+    wait_results();
 
     // Later pairs take lower entries than the pairs still waiting, so the issue order sets the entry indices, the matrix
     // slots and the lines that the search reports
