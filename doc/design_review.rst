@@ -43,9 +43,9 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
      - 64 diagonal faults, then 32 arrivals that each promote two. A short queue would drop the intake rate to one fault
        every three cycles.
      - moderate
-     - More than R + C lonely faults abort the region. Before that at most four arrivals promote two faults, and an
-       eight-place queue with ``flt_ready`` falling above four keeps the rate.
-     - ``dr4``, and the workload's ``fault_interval_cycles``
+     - First an abort on more than R + C lonely faults, with an eight-place queue. Since DR16 and DR17 every promoted
+       fault keeps its buffer entry as its place in the queue, and ``flt_ready`` never falls for queue room.
+     - ``dr16_full``, and the workload's ``fault_interval_cycles``
    * - DR5
      - Spare counts written twice leave a toggle request at its idle level, and a reset of the core alone is never
        followed by a new edge, so later regions run on the reset values.
@@ -113,9 +113,10 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
      - A region aborts as soon as it has more than R + C lonely faults, lowest free entry first, so at most eight of the
        64 deferral entries are ever written. Entries 8 to 63, with their row and column compares, never hold a fault.
      - minor
-     - None. The 64 entries are a requirement, and the abort is what keeps the insertion queue short (DR4). The unused
-       entries cost area and leakage but no function, and their mutants survive.
-     - Mutant run at MATRIX_SIZE 27, survivors 3, 17, 22, 95 and 96 (runs/mutants.rst)
+     - None at first. The 64 entries are a requirement, and the abort kept the insertion queue short (DR4). The fix of
+       DR16 later removed the abort, so every entry can hold a fault.
+     - Mutant run at MATRIX_SIZE 27, survivors 3, 17, 22, 95 and 96 of that draw. The same faults in the new buffer
+       are caught by the DR16 runs (mutant runs' record)
    * - DR14
      - Global placement fills the strips beside the outer columns and the mid channel with logic that is wired to the
        spine. Those nets can only cross an inner column through the mid channel, which they fill, so global routing
@@ -125,3 +126,32 @@ DR14. R and C are the spare rows and spare columns, four each in the examples. T
      - Soft blockages keep logic out of both channels between the columns and out of the mid channel beside them. The
        buffers of the outer read ports and the port buffers are still legalized there.
      - Global routing of the placed design in run place_fourth (1,749 overflowed routing cells with the blockages)
+   * - DR16
+     - A region aborts on its ninth lonely fault (R = C = 4), lowest free entry first, so no entry above 7 is ever
+       written, about 56 of the 64 entries serve nothing, and their mutants survive.
+     - serious
+     - The buffer holds every lonely fault up to its 64 entries, and a lonely fault that finds no free entry aborts the
+       region (cause 6). The analysis compares the faults left deferred with the spares left after must-repair (cause 2,
+       DR21). The eight-place queue and its ``flt_ready`` term are gone (DR17).
+     - ``dr16_full`` (64 diagonal lonely faults and 32 arrivals that each promote two, accepted every 2.000 cycles, 96
+       faults stored), ``dr16_overflow`` (a 65th lonely fault, two freed entries refilled), ``dr21``, and the mutant
+       run at c120210 (27 of 30 and 16 of 20 caught, mutant runs' record)
+   * - DR17
+     - R = C = 4. A = (1,1) is deferred, and after a pause B = (1,5) with last promotes it at its commit in cycle 13. With
+       pending entries served as the queue until their commit, A takes the free lookup slots 14, 15 and 16, and three
+       indices hold it. With R = 1, C = 2 and row 7 must-repair, the second copy makes row 1 must-repair, and a
+       repairable region aborts with cause 1.
+     - serious
+     - Entries are free, deferred, pending or issued. A free lookup slot takes the lowest pending entry through a
+       registered issue head and marks it issued, and its own commit frees it. A fault promoted at the commit of cycle
+       *t* can take the slot of cycle *t* + 1.
+     - ``dr17``: both sequences repaired, with 2 and 5 faults stored and beat 0 at 80 and 95 cycles after the last beat
+   * - DR21
+     - With the abort on lonely faults moved to the analysis, a region with more lonely faults than spares runs the
+       walk, the matrix load and the first search node before it is reported, and keeps ``flt_ready`` low for up to
+       about 1,200 cycles.
+     - minor
+     - The faults left deferred are compared with the spares left in the last walk cycle, or in the check cycle when no
+       line is must-repair, and a region over the bound goes to the result (cause 2). The search keeps the same bound.
+     - ``dr21``: nine lonely faults with two promoted give cause 2 with beat 0 eleven cycles after the last beat and no
+       search node, and a must-repair row with eight lonely faults gives cause 2 after the walk, at 24 cycles
