@@ -17,17 +17,19 @@ not finished, and the block is not signed off (see Status).
 The RTL is frozen at commit 7bc2a8a with MATRIX_SIZE 27. Layout, timing, power and sign-off figures are from run
 route_third: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 92c3f5c, which built every stage
 to the GDS with the detailed route bounded to two rounds, the timing ECO and no antenna repair, the views, the full
-`signoff run` and the project's own scripts (runs/route_third.rst). The bench, coverage and mutant figures are from
-the same run.
+`signoff run` and the project's own scripts (runs/route_third.rst). The deferral buffer was changed after the freeze
+for design review findings DR16, DR17 and DR21 (commits 8a6c6cf to ef54249), so the layout, timing, power and
+gate-level figures predate that change. The bench, coverage and mutant figures are from `signoff run --only` runs of
+bench, coverage and mutants on commit c120210.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -5.317 ns, 508 of 11,075 endpoints (missed) | route_third, sign-off |
 | Hold | ss and ff, 50 ps uncertainty | met at every corner in both modes, +0.049 ns worst | route_third, sign-off |
 | Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
-| Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass on the RTL; each passes on the synthesized and the final netlist from four starting states | bench, gatesim |
-| Coverage | 90% of lines and branches | 99.82% of lines, 97.87% of branches | coverage |
-| Mutants | 26 of 30, 14 of 20 | 23 of 30 (missed), 15 of 20 | mutants |
+| Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass on the RTL; before the deferral change each passed on the synthesized and the final netlist from four starting states | bench, gatesim (route_third) |
+| Coverage | 90% of lines and branches | 99.83% of lines, 97.90% of branches | coverage |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants |
 | Starting utilization | 46% | 46.0% | route_third |
 | Outline | 3:2 | 2244.80 by 1496.54 um die | route_third |
 | Cells | about 36,000 placed | 31,828 entering placement; 35,635 legalized by the detailed placer after placement repair; 0.404 mm2 of cells in the final database | route_third |
@@ -114,5 +116,4 @@ Open:
 * Setup misses by 5.317 ns at ss (508 endpoints) through long routes in the spine, and slew, capacitance, port skew
   and clock pin slew miss with them.
 * The SRAM clock lead is 0.370 ns at ss on the final database (limit 0.30 ns).
-* Mutants: the all-modules draw misses its bar through logic that no input reaches (DR13, runs/mutants.rst).
 
