@@ -12,6 +12,12 @@ views of that run were written from a final database whose detailed route is unf
 off, and this page gives no timing or parasitic figure from them. The IR drop of that run, 12.0 mV or 0.67% of the
 supply from the feed points below, is an estimate on the SRAMs' typical-only views.
 
+Those sizes belong to the first outline, a 2244.80 by 1496.54 um die, which the specification's floorplan section has
+replaced with a 2,927.03 by 1,951.35 um die at 46% of instance area, with a 200 um spine and strips of rows beside every
+macro long edge. The arrangement by array and bank, the pin edges and the grid's construction stay as described here,
+but the die size, macro coordinates, channel widths, strap counts and feed points below are those of the first outline
+until a routed database at the new outline is measured.
+
 Views
 -----
 

@@ -29,6 +29,9 @@ route_third (27)    92c3f5c sign-off        -5.317    -504       +0.049    0    
 s300_d35 (27)       c490599 global route    -0.685    .          +0.050    33         .      .
 s200_d35 (27)       c490599 global route    -3.458    -612.8     +0.050    0 (9)      .      .
 route_fourth (27)   fd77850 global route    -2.070    -34.2      .         .          .      0.311
+route_fifth (27)    1fdf212 global route    -2.765    -118.1     +0.050    .          .      0.311
+route_sixth         833859b global route    -4.732    -979.4     -0.124    17         .      0.316
+route_sixth_d45     833859b global route    -18.214   -21,371    -3.920    6          .      0.316
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -48,5 +51,8 @@ Records:
   and run route_fourth, the first full run at that outline, stopped at the global route. The trial rows give the
   setup after the clock tree, or after the global-route repair where reached; the overflow in brackets is that after
   the first repair pass. The route_fourth row gives the placement's setup with ideal clocks and its standard-cell area
-  entering placement.
+  entering placement, the route_fifth row the setup after the tree's repair, and the route_sixth_d45 row the timing on
+  the global routes before repair. Runs route_fifth and route_sixth_d45 are recorded there too.
+* route_sixth.rst: the second RTL freeze at the corrected outline through global routing, the clock skew and the
+  lookup wires that leave setup 4.732 ns short there, and the changes that follow.
 * mutants.rst: the mutant runs and their survivors.

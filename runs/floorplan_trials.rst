@@ -69,3 +69,24 @@ the entry that the arrival lets issue before the 64-entry priority select, so th
 whole select and field mux. Commit 1fdf212 finds the entry after the head from registers alone, and the arrival only
 chooses between the two. The bench passes all 16 runs cycle for cycle with the change. Its clock tree (the flow before
 commit 5f1eb8b) left the intake's port registers at 7.2 to 7.9 ns against a median of 5.371 ns.
+
+Run route_fifth
+---------------
+
+Run route_fifth took commit 1fdf212 from a clean checkout, with the clock-tree script of commit 5f1eb8b pulled before
+its clock tree ran. Its placement still missed by 1.542 ns with ideal clocks, now from ``head_index[1]`` through the
+index decode and the flat 64-way select into ``head_row[8]``, with 1.7 ns of wire buffers on the way. The tree copied
+183 spread fine gates, and after the tree's repair setup missed by 2.765 ns on the clock-gating checks of the deferral
+entries' write enables: the copies stood among their registers, far from the logic that computes the enables. Global
+routing was still removing overflow after 30 rounds when the run was stopped. Commit 833859b takes the two-level select
+of the issue head, which finds the lowest waiting entry of each group of eight from a one-hot copy of the head, and
+commit acb8e0d copies only the gates of port registers.
+
+Run route_sixth_d45
+-------------------
+
+Beside run route_sixth (runs/route_sixth.rst), the same checkout ran at a placement density of 0.45, to see whether the
+tighter placement shortens the deferral buffer's wires. It did at placement: setup missed by 0.099 ns with ideal
+clocks, on the search engine's ``col_change`` loop, against 0.657 ns at 0.35. Global routing with the tree left 6
+overflowed routing cells after its rounds, and before repair setup read -18.214 ns and hold -3.920 ns on the global
+routes' parasitics, far worse than the -6.946 ns of run route_sixth. The run was stopped there, and the flow keeps 0.35.

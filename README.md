@@ -6,49 +6,48 @@ by 1,024 columns, returns up to four spare rows and four spare columns that repa
 be repaired. The block is implemented on sky130 (sky130_fd_sc_hd) at 80 MHz with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros, two for each of its four 1,024-word arrays.
 
-![Routed layout](doc/images/routed.png)
+![Placed layout](doc/images/placed_trial_spine200.png)
 
-The picture shows the routed block of run route_third: the eight SRAMs turned 90 degrees in four columns, the logic
-spine in the middle and the channels between and across the columns. It is drawn by `flow/place_image.py`. The route is
-not finished, and the block is not signed off (see Status).
+The picture shows the placed block of trial s200_d35 at the corrected outline: the eight SRAMs turned 90 degrees in four
+columns of two, the logic in the cross of the mid channel and the 200 um spine, and the empty strips of rows beside the
+macro long edges. It is drawn by `flow/place_image.py`. No layout at this outline is routed yet, and the block is not
+signed off (see Status).
 
 ## Targets and results
 
-The RTL is frozen at commit 7bc2a8a with MATRIX_SIZE 27. Layout, timing, power and sign-off figures are from run
-route_third: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 92c3f5c, which built every stage
-to the GDS with the detailed route bounded to two rounds, the timing ECO and no antenna repair, the views, the full
-`signoff run` and the project's own scripts (runs/route_third.rst). The deferral buffer was changed after the freeze
-for design review findings DR16, DR17 and DR21 (commits 8a6c6cf to ef54249), so the layout, timing, power and
-gate-level figures predate that change. The bench, coverage and mutant figures are from `signoff run --only` runs of
-bench, coverage and mutants on commit c120210.
+The RTL was frozen again at commit 833859b after the deferral-buffer change of design review DR16, DR17 and DR21
+(below). The bench and mutant figures are from the CI checks of commit f957a64, which run the RTL of that freeze, and
+the coverage figures from the coverage run of commit c120210, whose RTL and bench are the same. The outline is sized at the corrected measure of DR15, and its figures come from the floorplan stage of run
+route_sixth (a clean checkout of commit 833859b, with the flow scripts of commit acb8e0d pulled before the clock tree
+ran). No design at this outline has reached a full sign-off run yet. The timing, route, power and IR figures of the
+last one, run route_third, belong to the withdrawn 3.36 mm2 outline and the RTL before the change, and are given only
+where no newer figure exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | WNS -5.317 ns, 508 of 11,075 endpoints (missed) | route_third, sign-off |
-| Hold | ss and ff, 50 ps uncertainty | met at every corner in both modes, +0.049 ns worst | route_third, sign-off |
-| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload |
-| Cycle match with the reference model | every port, every cycle | 12 runs of 12 pass on the RTL; before the deferral change each passed on the synthesized and the final netlist from four starting states | bench, gatesim (route_third) |
-| Coverage | 90% of lines and branches | 99.83% of lines, 97.90% of branches | coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants |
-| Starting utilization | 46% | 46.0% | route_third |
-| Outline | 3:2 | 2244.80 by 1496.54 um die | route_third |
-| Cells | about 36,000 placed | 31,828 entering placement; 35,635 legalized by the detailed placer after placement repair; 0.404 mm2 of cells in the final database | route_third |
-| Idle power | at most 15% of full load | 11.9% (1.542 of 12.984 mW) on the final netlist with extracted parasitics | idle_power, route_third |
-| SRAM clock lead | none beyond 0.30 ns (plan, DR11) | 0.370 ns at ss (missed), 0.103 ns at ff | clock_report, route_third |
-| Global route | no overflow | no overflow at the flow's reserves; 16,314 overflowed routing cells at reserves near the router's needs (missed) | route_third and its trials |
-| Detailed route, DRC, LVS | clean | 15,763 routing markers; 40,303 DRC markers; 191 LVS shorts (missed) | route_third, sign-off |
-| Antennas | clean | 396 nets over the ratio, no repair run (missed) | route_third, sign-off |
-| IR drop | 3% of the supply per rail | 12.0 mV, 0.67% | route_third, sign-off |
-| Power | not specified | 94.23 mW on the workload (estimate, typical-only SRAM views) | route_third, sign-off |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off run at this outline; -4.732 ns on the global routes (missed). Last sign-off -5.317 ns, at the withdrawn outline | route_sixth, global route; route_third |
+| Hold | ss and ff, 50 ps uncertainty | -0.124 ns at ff on the global routes (missed). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_sixth, global route; route_third |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload, f957a64 |
+| Cycle match with the reference model | every port, every cycle | all 12 bench runs (16 items) pass on the RTL; not yet run on a netlist of the changed RTL | bench, f957a64 |
+| Coverage | 90% of lines and branches | 99.83% of lines, 97.90% of branches | coverage, c120210 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants, f957a64 |
+| Starting utilization | 46% of instance area over the core | 45.82% (2,592,045 um2 over 5,656,842 um2) | route_sixth, floorplan |
+| Outline | 3:2, die at most 5,720,000 um2 | 2,927.03 by 1,951.35 um, 5,711,660 um2 | route_sixth, floorplan |
+| Cells | about 36,000 placed | 33,725 entering placement, 0.316 mm2 | route_sixth, floorplan |
+| Global route | no overflow at the router's reserves | 0 overflowed routing cells after the first pass, 17 after the repair passes (missed) | route_sixth |
+| Detailed route, DRC, LVS, antennas | clean | not reached at this outline. At the withdrawn outline 15,763 routing markers, 40,303 DRC markers, 191 LVS shorts and 396 antenna nets | route_third |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | not yet measured by sign-off. After the clock tree, on placement parasitics at ss, the core port registers lie between 5.399 and 5.967 ns and the APB port registers between 2.062 and 2.323 ns | route_sixth, clock tree |
+| SRAM clock lead | at most 0.30 ns (plan, DR11) | no lead after the clock tree: each SRAM read clock pin is at or up to 0.376 ns after its latest capture register at ss; not measured on a routed database | route_sixth, clock tree |
+| Idle power | at most 15% of full load | not measured at this outline. 11.9% at the withdrawn outline | idle_power, route_third |
+| IR drop | 3% of the supply per rail | not measured at this outline. 0.67% at the withdrawn outline | route_third, sign-off |
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 7bc2a8a, with MATRIX_SIZE 27. With the flow of commit 08f9889 and later its netlist enters
-placement with 31,828 cells and 0.309 mm2 of standard-cell area (run route_third repeats both). At 46% starting
-utilization, counting each SRAM with its 20 um halo as blocked, that gives a 3:2 die of 2244.80 by 1496.54 um (3.359
-mm2) with a core of 2234.68 by 1482.40 um. That die area is the goal to be fixed with the locked limits. Three routing
-attempts show that this outline leaves the spine short of met1 to met4 tracks (see Status), so the die area needs the
-owner's decision before it is fixed.
+The RTL was frozen first at commit 7bc2a8a with MATRIX_SIZE 27, and again at commit 833859b, after the deferral buffer
+became the insertion queue (DR16, DR17, DR21). With the flow of commit acb8e0d the netlist of the second freeze enters
+placement with 33,725 cells and 0.316 mm2 of standard-cell area. At 46% of instance area, the eight SRAMs included,
+that gives the 2,927.03 by 1,951.35 um die above, under the 5.72 mm2 goal of the locked limits by 0.15%. The die is
+derived in the specification's floorplan section.
 
 ## Using the repository
 
@@ -59,7 +58,9 @@ owner's decision before it is fixed.
 | `make place`, `make cts`, `make route`, `make finish` | The flow up to that stage, each stage saving its database under build/flow/ |
 | `make views` | The hand-off views from the final database: GDS, abstract LEF, netlists, SPEF and Liberty at the slow and fast corners, and each mode's SDC, in build/flow/views/ |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
-| `DROUTE_ITERATIONS=1 REPAIR_DROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0 make ...` | The route settings, here at their defaults: the detailed route's last round index (two rounds), that of each route after a repair (one round) and the antenna repair rounds (none). `FINAL_SOURCE=5_route` builds the final database without the timing ECO |
+| `DROUTE_ITERATIONS=N REPAIR_DROUTE_ITERATIONS=N ANTENNA_ROUNDS=N make ...` | Route settings for a quick look: the detailed route's last round index and that of each route after a repair (unset, each route runs until clean), and the rounds of antenna repair after detailed routing (2 unless set). `FINAL_SOURCE=5_route` builds the final database without the timing ECO |
+| `SPINE_WIDTH=um PLACE_DENSITY=x FLOW_THREADS=n make ...` | Floorplan and placement trials in a build folder of their own (defaults 200 um, 0.35 and 8 threads) |
+| `make power-sources` | Copies the feed points that the grid stage wrote into signoff/inlet_ra.power.toml, after a change that moves the die |
 | `make ir-image` | The IR drop picture doc/images/ir_drop.png from the last sign-off run |
 | `make xcheck` | The four-state reset simulation in Icarus |
 
@@ -80,40 +81,42 @@ SRAM views from the installed release by script and writes its run-time copies u
 | doc/design_review.rst | The review findings with their fixes and the test or run that covers each |
 | runs/ | The run table and a record of each run that decided something |
 
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/plan.rst | The specification: function unit by unit, pipeline, analysis sequence, search, clocking, floorplan and grid |
+| doc/interface.rst | Ports, fault word, repair beats, registers, crossings and the outcome wherever requests meet |
+| doc/integration.rst | Integration notes: views, pins by edge, supplies and feed points, macro placement, clocks, port budgets and scan |
+| doc/design_review.rst | The review findings with their fixes and the test or run that covers each |
+| runs/ | The run table and a record of each run that decided something |
+
 ## Status
 
-The figures above are from the commits and runs that they name. The design is not signed off: the full `signoff run`
-of run route_third ended SIGNOFF OPEN, and each of its misses stands in signoff/pending with its figure. The route
-is the third well-founded attempt that misses, so it stays listed with its best figure and cause, and the views of
-run route_third are the ones to hand off, marked as not signed off.
+The figures above are from the commits and runs that they name. The design is not signed off: no full `signoff run`
+has been made at the corrected outline, and the misses of the last one (run route_third, at the withdrawn outline)
+stand in signoff/pending with their figures.
 
 Closed:
 
-* The RTL of every unit at full size (MATRIX_SIZE 27, eight 512x32 SRAMs, the 64-entry deferral buffer), frozen at
-  7bc2a8a, with the specification, interface description, integration notes, reference model and testbench.
-* The testbench passes all twelve runs against the model cycle for cycle, on the RTL and on the synthesized and final
-  netlists. Coverage passes, and runs in CI.
-* The flow from synthesis to the GDS: scan chains (seven on `clk_core`, one on `clk_apb`), the macro grid on the SRAM
-  supply bars, channel keep-outs, met4 straps that leave the spine's vertical tracks to the signals, the clock tree,
-  global routing without overflow at the flow's reserves and repair on its parasitics, a bounded detailed route, the
-  timing ECO on the routed database with per-corner parasitics, fill, the GDS and every hand-off view, run by one `make
-  signoff` from a clean checkout.
-* Sign-off passes lock, design, size, structure, placement, crossings, equivalence of the final and synthesized
-  netlists, the RTL match, grid, macros, parasitics, corners, the constraint checks (sdc, constrained, exceptions),
-  coverage, bench, gate-level simulation, power, IR drop (0.67%), goals and faults. Hold passes at every corner in
-  both modes, and the shift mode's timing passes.
-* The project's scripts on the final database: the four-state reset check, the floorplan and scan check (routing
-  layers included), the scan shift simulation of all eight chains and the idle power script (11.9%) pass.
+* The deferral buffer holds every lonely fault up to its 64 entries and serves as the insertion queue, with the
+  specification, interface description, reference model, RTL and tests changed in that order (DR16, DR17, DR21). The
+  bench passes all its runs cycle for cycle, coverage passes, and the mutant draw meets both bars.
+* The outline is sized from instance area at 46% (DR15, DR18). Placement and global-route trials set a 200 um spine and
+  a placement density of 0.35, and strips of rows beside every macro long edge are held for pin cells (DR19, DR20).
+  The floorplan and scan check passes on the placed database.
+* Placement fixes the port registers at their pins. The clock tree copies spread fine gates onto each cluster of port
+  registers and balances the port registers to the median register latency.
 
 Open:
 
-* The detailed route. The spine's met1 to met4 tracks are too few for the search engine and the deferral buffer at
-  this outline: at reserves near those that the router needs, global routing overflows 16,314 routing cells at 46%,
-  7,780 at 40% and 3,744 at 36% starting utilization. The router left 122,068 violations after two rounds, and the
-  checker finds 15,763 markers on the final database, after the timing ECO's own route round. DRC (40,303 markers), LVS (191 shorts) and antennas (396 nets,
-  repair off because its diodes find no site in the spine) stay open with it. The next step is the owner's: a larger
-  outline than 46% gives, or fewer wires in the spine (DR13).
-* Setup misses by 5.317 ns at ss (508 endpoints) through long routes in the spine, and slew, capacitance, port skew
-  and clock pin slew miss with them.
-* The SRAM clock lead is 0.370 ns at ss on the final database (limit 0.30 ns).
-
+* Setup at the new outline. On the global routes of run route_sixth setup misses by 4.732 ns. The intake's port
+  registers are clocked up to 1.9 ns after the table update's registers that capture the deferral lookup, and the lookup
+  runs about 600 um from the intake registers by the west pins to the deferral comparators (runs/route_sixth.rst). The
+  port registers are now fixed at their pins before global placement (commit 350975b), which has been run through
+  placement only; the clock tree's subtree balance and the slew left after setup repair are still to be fixed.
+* Global routing leaves 17 overflowed routing cells after its repair passes, so the detailed route has not been
+  started at this outline. DRC, LVS, antennas, port skew, clock pin slew, electrical checks, IR drop, idle power and the
+  SRAM clock lead have no sign-off figure at this outline.
+* Gate-level simulation, equivalence and the views have not been run on the second RTL freeze.
+* The misses of the last full sign-off run (route_third, at the withdrawn outline) stand in signoff/pending.
