@@ -261,21 +261,26 @@ proc subtree_medians {subtree_nets} {
 # A subtree whose registers are clocked well before those of the deepest unit
 # gets delay cells in front of its top buffer. Below a unit gate they are
 # gated with the unit, and only the branch of the ungated registers adds cells
-# that run while the block idles.
-set subtree_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+# that run while the block idles. The delay cell is a small clock buffer: a
+# clkdlybuf4s25_1 in front of a subtree's top buffer added about 1.5 ns at
+# ss, so subtrees 0.36 ns early ended 1.2 ns late (run route_seventh).
+set subtree_delay_cell sky130_fd_sc_hd__clkbuf_2
 set subtree_stages 0
 set medians [subtree_medians $subtree_nets]
 set target [tcl::mathfunc::max {*}[dict values $medians]]
+dict for {name median} $medians {
+    puts [format "cts: subtree %-24s median latency %.3f ns before balancing" $name $median]
+}
 set gains {}
-foreach round {measure fill} {
+foreach round {measure fill fill fill} {
     set added {}
     dict for {name median} $medians {
         set gap [expr {$target - $median}]
         if {$round eq "measure"} {
-            set count [expr {$gap > 0.3 ? 1 : 0}]
+            set count [expr {$gap > 0.15 ? 1 : 0}]
         } else {
             set gain [expr {[dict exists $gains $name] ? [dict get $gains $name] : 0}]
-            set count [expr {$gain > 0 ? int(round($gap / $gain)) : 0}]
+            set count [expr {$gain > 0 && $gap > 0.15 ? int(round($gap / $gain)) : 0}]
         }
         if {$count <= 0} {
             continue
@@ -298,7 +303,7 @@ foreach round {measure fill} {
     }
 }
 dict for {name median} $medians {
-    puts [format "cts: subtree %-24s median latency %.3f ns" $name $median]
+    puts [format "cts: subtree %-24s median latency %.3f ns, target %.3f ns" $name $median $target]
 }
 puts "cts: $subtree_stages delay stages at the top of early subtrees"
 
