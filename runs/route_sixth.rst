@@ -52,6 +52,10 @@ and ended at -3.565 ns before its incremental route, and the route then read -4.
     u_intake.ir_valid_reg -> u_table_update.s2_row_candidate_index[1]_reg       -4.705
     u_defer_buffer.entry_valid[51]_reg -> u_defer_buffer.head_select[51]_reg    -4.626
 
+The 17 overflowed routing cells are scattered over the west half of the mid channel, where the deferral buffer's 64
+comparators sit (doc/images/congestion_route_sixth.png). The antenna repair on the global routes then inserted 297 and
+233 diodes in two rounds and left no overflow in its own reroute.
+
 The intake path shows the two causes. Its launch register is clocked at 6.633 ns and its capture register at 4.759 ns,
 so 1.874 ns of the cycle goes to skew: the port registers were balanced to the median register, while the table
 update's unit gate runs its registers about 0.9 ns earlier than that median. The data path then runs from the intake
