@@ -133,7 +133,7 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
        read 78%, because the plan counted standard cells over the core less the macros and halos.
      - serious
      - Starting utilization is the area of every instance entering placement, the SRAMs included, over the core, as
-       ``initialize_floorplan -utilization`` measures it. The die becomes 2,922.40 x 1,948.27 um (5.694 mm2), under
+       ``initialize_floorplan -utilization`` measures it. The die becomes 2,927.03 x 1,951.35 um (5.712 mm2), under
        the 5.72 mm2 goal.
      - Floorplan check (starting utilization 46.00%, die area); placement and global-route trials in
        runs/floorplan_trials.rst (no overflow at the router's reserves with a 200 um spine)
@@ -168,7 +168,7 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
      - The count and epoch bits sit 153 to 290 um from each table bank's port-1 end. With the banks 1,000 um apart the
        decide register would be about 960 um from one bank, which costs the half-cycle read path 0.1 to 0.3 ns.
      - moderate
-     - The spine is only as wide as its routing needs (198.94 um between the banks) and the rest of the width goes to
+     - The spine is only as wide as its routing needs (199.40 um between the banks) and the rest of the width goes to
        strips. The read path is recomputed at placement, and one verdict per table beside its banks stays the fallback.
      - Read-path slack after placement in every trial of runs/floorplan_trials.rst (+0.01 ns at ss with the 200 um
        spine), so the fallback is not used
@@ -178,7 +178,7 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
        run 1.6 to 2.4 mm partly with no rows for repeaters or antenna diodes (worst antenna ratio 2,962 against 400 on
        the entry store's ``wmask0[3]`` in run route_third).
      - moderate
-     - A powered strip of rows beside every macro long edge, the outer columns' core-edge sides included (154.35 um
+     - A powered strip of rows beside every macro long edge, the outer columns' core-edge sides included (155.12 um
        outside the spine, 20 um inside it), held for pin cells by soft blockages. Antenna diodes go in at global route.
      - Floorplan check (rows and a soft blockage in each of the 12 strips, no other logic in them); the antenna, slew
        and capacitance checks of the sign-off run
