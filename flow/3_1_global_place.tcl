@@ -8,17 +8,25 @@ set block [ord::get_db_block]
 # A tie cell beside some cells breaks a poly rule, so it keeps a site clear
 # on both sides.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Routability mode is left off. With the clock tree in, global routing of
+# its placement overflowed 25,792 times against 8,022 without it. The
+# target density of 0.35 spreads the logic over the cross: at 0.55 global
+# routing at the router's reserves had not ended after 20 rounds of overflow
+# repair (trials in runs/floorplan_trials.rst).
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.35}]
+global_placement -density $density
 
 # Place the port registers by their pins
 # A register whose data comes straight from an input port, or whose output
-# is an output port, is fixed at its pin, 10 um inside the core, before
-# global placement, so that the placer draws the logic behind it toward the
-# pins. Moved there only after placement, the intake registers stood 600 um
-# from the deferral search that they drive in the next cycle, and the
-# lookup missed by 2.6 ns on the global routes (run route_sixth).
+# is an output port, is moved to its pin, 10 um inside the core,
+# and detailed placement legalizes it there. The port paths are then short
+# at both ends of the block, and the long wires sit inside a core cycle.
+# Fixed at their pins before global placement instead, they drew the logic
+# behind them only by wire length, and a fresh global route read setup
+# -2.560 ns against -2.299 ns this way (runs route_seventh, route_sixth).
 set core [$block getCoreArea]
 set inset [expr {10 * [$block getDbUnitsPerMicron]}]
-set port_registers {}
+set port_registers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
@@ -33,24 +41,11 @@ foreach bterm [$block getBTerms] {
         if {[[$iterm getMTerm] getName] eq $wanted && [[$inst getMaster] isSequential]
             && ![string match *sync* [$inst getName]]} {
             $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            lappend port_registers $inst
+            incr port_registers
         }
     }
 }
-puts "place: [llength $port_registers] port registers fixed at their pins"
-
-# Spread the logic
-# Routability mode is left off. With the clock tree in, global routing of
-# its placement overflowed 25,792 times against 8,022 without it. The
-# target density of 0.35 spreads the logic over the cross: at 0.55 global
-# routing at the router's reserves had not ended after 20 rounds of overflow
-# repair (trials in runs/floorplan_trials.rst).
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.35}]
-global_placement -density $density
-foreach inst $port_registers {
-    $inst setPlacementStatus PLACED
-}
+puts "place: $port_registers port registers moved to their pins"
 
 # Clock port that drives a register, through gates and buffers
 proc clock_root {net} {
