@@ -32,6 +32,8 @@ route_fourth (27)   fd77850 global route    -2.070    -34.2      .         .    
 route_fifth (27)    1fdf212 global route    -2.765    -118.1     +0.050    .          .      0.311
 route_sixth         833859b global route    -4.732    -979.4     -0.124    17         .      0.316
 route_sixth_d45     833859b global route    -18.214   -21,371    -3.920    6          .      0.316
+route_seventh       350975b global route    -7.603    -1,008     -0.805    36         .      0.316
+route_eighth        7438c42 global route    -4.840    -1,132     -0.194    33         .      0.316
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -54,5 +56,7 @@ Records:
   entering placement, the route_fifth row the setup after the tree's repair, and the route_sixth_d45 row the timing on
   the global routes before repair. Runs route_fifth and route_sixth_d45 are recorded there too.
 * route_sixth.rst: the second RTL freeze at the corrected outline through global routing, the clock skew and the
-  lookup wires that leave setup 4.732 ns short there, and the changes that follow.
+  lookup wires that leave setup short there, runs route_seventh (port registers fixed before placement) and
+  route_eighth (clock subtrees balanced in small steps), and the changes that follow. Their rows give the timing that
+  the global-route stage reports, which a fresh route of the same database reads 2 to 5 ns better.
 * mutants.rst: the mutant runs and their survivors.

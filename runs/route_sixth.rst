@@ -62,17 +62,62 @@ update's unit gate runs its registers about 0.9 ns earlier than that median. The
 register by the west pins, about 600 um, to the 64 deferral comparators and on to the table update in the spine, and one
 of its gates (``_34792_``, nand4_4) drives 0.463 pF with a 4.0 ns slew that repair left.
 
+Runs route_seventh and route_eighth
+-----------------------------------
+
+Two changes were tried on the same netlist, each through the global route:
+
+* Run route_seventh (clean checkout of commit 350975b, ``FLOW_THREADS=4``) fixes the port registers at their pins before
+  global placement. Placement then missed by 1.033 ns with ideal clocks (``u_intake.ir_valid_reg`` to
+  ``u_defer_buffer.head_select``), against 0.657 ns in run route_sixth, and after the tree's repair by 2.685 ns. The
+  tree's subtree balance added one clkdlybuf4s25_1 to each subtree that was 0.3 ns early, and each such cell added about
+  1.5 ns at ss, so the deferral buffer's registers ended 1.45 ns after the table update's (5.891 against 4.440 ns).
+* Run route_eighth took the placement of run route_seventh (its stages through placement copied, with the inputs of
+  commit 7438c42 unchanged up to there) and rebuilt the clock tree and global route with commit 7438c42, which balances
+  the subtrees with clkbuf_2 steps over four rounds. The subtree medians then lie between 4.647 and 4.968 ns, the core
+  port registers between 4.657 and 5.192 ns (median 4.951 ns), and setup after the tree's repair missed by 2.031 ns,
+  all of it on the intake's clock-gate enable from ``flt_valid``.
+
+====================== ============= ================ ================== ========================================
+Run                    Placement WNS After the tree  Overflow after     Timing reported by the stage (setup, hold)
+                       (ns)          (ns)            repair
+====================== ============= ================ ================== ========================================
+route_sixth            -0.657        -1.947           17                 -4.732, -0.124
+route_seventh          -1.033        -2.685           36                 -7.603, -0.805
+route_eighth           -1.033        -2.031           33                 -4.840, -0.194
+====================== ============= ================ ================== ========================================
+
+The stage's own timing report is not a fair reading. It uses the state of the last incremental route, and on run
+route_seventh its worst path runs through a nand2_2 that drives 0.811 pF with a 6.7 ns slew. Each database was also
+routed again from scratch in a session of its own, with the same reserves and five rounds of overflow repair, and read
+at the same corners, before and after a further repair of slew and capacitance:
+
+============= ======================= ===============================
+Run           Fresh route (setup,      After slew and capacitance
+              hold, ns)                repair (setup, TNS, ns)
+============= ======================= ===============================
+route_sixth   -2.299, -0.015          -2.160, -291.3
+route_seventh -2.560, -0.088          -2.560, -362.6
+route_eighth  -2.918, -0.055          -2.662, -532.7
+============= ======================= ===============================
+
 Cause and next step
 -------------------
 
-Three changes follow, and none of them has run through a global route yet:
+Setup at the global route is still short by 2.3 to 2.9 ns on a fresh route. Balancing the subtrees (route_eighth)
+did not recover what the earlier fixing of the port registers cost (route_seventh), so the placement of route_sixth
+stays the better one. The worst paths after the tree and in the stages' reports are three: the intake's clock-gate enable
+from ``flt_valid``, the deferral lookup and issue-head select from the intake registers, and the search engine's
+``col_change`` loop. These changes follow from the runs above and have not been run yet:
 
-* Commit 350975b fixes the port registers at their pins before global placement, so that the placer draws the intake
-  and the deferral buffer toward them. Its placement (run route_seventh) missed by 1.033 ns with ideal clocks on
-  ``u_intake.ir_valid_reg`` to ``u_defer_buffer.head_select``, against 0.657 ns here.
-* The subtree balance of the clock tree has to bring the unit gates' registers to the same latency as the port
-  registers, or the port registers have to be balanced to the subtrees that they talk to, not to the median.
-* Slew repair has to run again after setup repair at the global route.
+* The global-route stage should end with a fresh route of the repaired design, so that its timing report and the guides
+  that the detailed router follows come from one clean route, not from the last incremental one.
+* The intake's fine clock gate takes its enable from ``flt_valid`` through the acceptance logic and has 5 ns of input
+  delay, the gate's early clock and its setup time against it. Copied to the port registers by the west pins, it sits
+  far from that logic.
+* The port registers fixed at their pins drew the intake and the deferral buffer toward the west edge only by wire
+  length, and the lookup grew longer (route_seventh), so commit 08bc0a2 moves them to their pins after placement
+  again, as in route_sixth. Keeping the deferral buffer in a region beside the intake is still untried.
 
-Detailed routing, the timing ECO, the views and the sign-off run were not reached. DRC, LVS, antennas, IR drop, idle
-power and the SRAM clock lead have no figure at this outline yet.
+Detailed routing, the timing ECO, the views and the sign-off run were not reached at this outline. DRC, LVS, antennas,
+IR drop, idle power and the SRAM clock lead have no figure at this outline yet.

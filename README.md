@@ -25,8 +25,8 @@ where no newer figure exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off run at this outline; -4.732 ns on the global routes (missed). Last sign-off -5.317 ns, at the withdrawn outline | route_sixth, global route; route_third |
-| Hold | ss and ff, 50 ps uncertainty | -0.124 ns at ff on the global routes (missed). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_sixth, global route; route_third |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off run at this outline; on the global routes -2.299 ns on a fresh route, -4.732 ns by the stage's own report (missed). Last sign-off -5.317 ns, at the withdrawn outline | route_sixth, global route; route_third |
+| Hold | ss and ff, 50 ps uncertainty | on the global routes -0.015 ns at ff on a fresh route, -0.124 ns by the stage's report (missed). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_sixth, global route; route_third |
 | Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload, f957a64 |
 | Cycle match with the reference model | every port, every cycle | all 12 bench runs (16 items) pass on the RTL; not yet run on a netlist of the changed RTL | bench, f957a64 |
 | Coverage | 90% of lines and branches | 99.83% of lines, 97.90% of branches | coverage, c120210 |
@@ -105,18 +105,20 @@ Closed:
 * The outline is sized from instance area at 46% (DR15, DR18). Placement and global-route trials set a 200 um spine and
   a placement density of 0.35, and strips of rows beside every macro long edge are held for pin cells (DR19, DR20).
   The floorplan and scan check passes on the placed database.
-* Placement fixes the port registers at their pins. The clock tree copies spread fine gates onto each cluster of port
-  registers and balances the port registers to the median register latency.
+* Placement moves the port registers to their pins. The clock tree copies spread fine gates onto each cluster of port
+  registers, balances its unit subtrees in small steps and balances the port registers to the median register latency.
 
 Open:
 
-* Setup at the new outline. On the global routes of run route_sixth setup misses by 4.732 ns. The intake's port
-  registers are clocked up to 1.9 ns after the table update's registers that capture the deferral lookup, and the lookup
-  runs about 600 um from the intake registers by the west pins to the deferral comparators (runs/route_sixth.rst). The
-  port registers are now fixed at their pins before global placement (commit 350975b), which has been run through
-  placement only; the clock tree's subtree balance and the slew left after setup repair are still to be fixed.
-* Global routing leaves 17 overflowed routing cells after its repair passes, so the detailed route has not been
-  started at this outline. DRC, LVS, antennas, port skew, clock pin slew, electrical checks, IR drop, idle power and the
-  SRAM clock lead have no sign-off figure at this outline.
+* Setup at the new outline. On a fresh global route of run route_sixth setup misses by 2.299 ns. The worst paths after
+  the tree and in the stage's report are the intake's clock-gate enable from `flt_valid`, the deferral lookup and
+  issue-head select from the intake registers, and the search engine's `col_change` loop. The global-route stage's own
+  report reads 2 to 5 ns worse, because it comes from the last incremental route. Fixing the port registers at their pins before placement (run route_seventh) made the
+  lookup longer and was taken back (commit 08bc0a2), and balancing the clock subtrees in small steps (run route_eighth, commit 7438c42) brought them within
+  0.32 ns of one another, but on the placement of route_seventh a fresh route still reads -2.918 ns. None of them has
+  reached the detailed route (runs/route_sixth.rst).
+* Global routing leaves 17 to 36 overflowed routing cells after its repair passes, in the deferral buffer's part of
+  the mid channel, so the detailed route has not been started at this outline. DRC, LVS, antennas, port skew, clock
+  pin slew, electrical checks, IR drop, idle power and the SRAM clock lead have no sign-off figure at this outline.
 * Gate-level simulation, equivalence and the views have not been run on the second RTL freeze.
 * The misses of the last full sign-off run (route_third, at the withdrawn outline) stand in signoff/pending.
