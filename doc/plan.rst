@@ -226,9 +226,12 @@ synthesis, in the intake and region control too. The APB register bank is gated 
 both ports when idle. Every clock gate takes ``scan_en`` as its test enable.
 
 A fine gate whose registers span more than 400 um is copied once for each 300 um square of its registers, with the same
-clock, enable and test enable, so the tree reaches every copy at one depth. The registers on port paths are balanced to the
-median register latency of their clock, because the sign-off limit on port skew is 0.5 ns on ``clk_core`` and 0.75 ns on
-``clk_apb``. A group of them that the tree reaches early gets a clock buffer of its own with delay cells in front of it.
+clock, enable and test enable, so the tree reaches every copy at one depth. Inside each unit the tree is split in two, one
+for the registers on the unit gate and one for its fine gates, and the earlier of the two gets delay cells in front of its
+root, so that a register behind a fine gate and its neighbour on the unit gate are clocked together. The registers on
+port paths are taken off the unit trees and clocked from trunks of their own, chains of clock buffers from the root to a
+tap among them, each delayed to 0.1 ns ahead of the registers that they feed or that feed them. The sign-off limit on port
+skew is 0.5 ns on ``clk_core`` and 0.75 ns on ``clk_apb``.
 
 The SRAM clock pins are balanced with the registers that capture their read data. The macro's model keeps its read data for
 only 1 ns after the next rising edge, so a clock lead on the SRAMs would let the capturing register sample as the data

@@ -196,6 +196,228 @@ foreach inst $gates {
 }
 puts "cts: $fine_gates fine clock gates with $gate_copies copies, $fine_buffers buffers below them, [llength $tree_nets] nets get a tree"
 
+# Give the port registers trunks of their own
+# On the unit trees the port registers by the west and east pins are the
+# farthest leaves, so they launched well after the logic they feed. Each
+# group of them, by driving net and by side, is taken off its tree at the
+# pin that sits on the unit or branch net and gets a chain of clkbuf_16 from
+# the clock root up the spine and along the mid channel to a tap among its
+# registers. A stage drives about 1 mm, because at ss a clkbuf_16 takes
+# about 0.4 ns, while 1 mm of met3 adds under 20 ps. The tree builder
+# leaves the chains alone, and a step below delays each chain to the median
+# of the logic.
+proc trunk_sink {iterm} {
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+        if {[lsearch -exact $::subtree_nets [$net getName]] >= 0} {
+            return $iterm
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set next NULL
+        foreach name {A CLK} {
+            set term [$driver findITerm $name]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                set next $term
+            }
+        }
+        if {$next eq "NULL"} {
+            return NULL
+        }
+        set iterm $next
+    }
+    return NULL
+}
+set core_box [$block getCoreArea]
+set third [expr {([$core_box xMax] - [$core_box xMin]) / 3}]
+set trunk_groups {}
+set trunk_registers {}
+foreach name [dict keys $port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {![llength $pin]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match *sdlclkp* [$master getName]]} {
+        continue
+    }
+    set sink [trunk_sink $iterm]
+    if {$sink eq "NULL"} {
+        continue
+    }
+    set x [lindex [[$sink getInst] getLocation] 0]
+    set side [expr {$x < [$core_box xMin] + $third ? "west" : ($x > [$core_box xMax] - $third ? "east" : "centre")}]
+    set key [list [[$sink getNet] getName] $side]
+    dict set trunk_groups $key [[$sink getInst] getName]/[[$sink getMTerm] getName] $sink
+    dict lappend trunk_registers $key [get_full_name $pin]
+}
+set trunk_step [expr {1000 * $dbu}]
+set trunk_cells {}
+set trunk_gates {}
+set trunks {}
+dict for {key sinks} $trunk_groups {
+    lassign $key net_name side
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach sink [dict values $sinks] {
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            if {[sta::sta_to_db_pin $pin] eq $sink} {
+                lappend pins $pin
+            }
+        }
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {[string match *sdlclkp* [[[$sink getInst] getMaster] getName]]} {
+            dict set trunk_gates [[$sink getInst] getName] 1
+        }
+    }
+    set tap_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set tap_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach term [[$block findNet $net_name] getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] root_x root_y
+        }
+    }
+
+    # Place the tap, then the chain back to the root
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+        -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+        -buffer_name port_trunk_tap -net_name port_trunk_net
+    foreach term [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set head [[$term getInst] getName]
+        }
+    }
+    set tap $head
+    dict set trunk_cells $head 1
+    set rise [expr {abs($tap_y - $root_y)}]
+    set length [expr {$rise + abs($tap_x - $root_x)}]
+    set segments [expr {max(1, round($length / double($trunk_step)))}]
+    set stages 0
+    for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
+        set distance [expr {$segment * $length / $segments}]
+        if {$distance <= $rise} {
+            set x $root_x
+            set y [expr {$root_y + ($tap_y > $root_y ? $distance : -$distance)}]
+        } else {
+            set x [expr {$root_x + ($tap_x > $root_x ? 1 : -1) * ($distance - $rise)}]
+            set y $tap_y
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $head/A] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_trunk_buffer -net_name port_trunk_net
+        foreach term [[[[$block findInst $head] findITerm A] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set head [[$term getInst] getName]
+            }
+        }
+        dict set trunk_cells $head 1
+        incr stages
+    }
+    dict set trunks $key [list $head $tap [dict get $trunk_registers $key]]
+    puts [format "cts: port trunk %-24s %-6s %2d sinks, %3d port registers, %d stages over %.0f um to %.0f %.0f" \
+        $net_name $side [llength $pins] [llength [dict get $trunk_registers $key]] [expr {$stages + 1}] \
+        [expr {$length / double($dbu)}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+}
+lappend root_cells {*}[dict keys $trunk_cells]
+
+# Split each unit tree into registers and fine gates
+# The tree builder takes the clock pin of a fine gate for one more sink, so
+# the registers behind the gate arrive later than the registers on the same
+# tree by the delay of the gate and its buffers. Each unit net therefore
+# drives two trees from buf_16 roots of its own, one for the registers and
+# one for the fine gates, and the earlier tree is delayed after the build.
+set split_pairs {}
+foreach name $subtree_nets {
+    set gate_pins {}
+    set register_pins {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[dict exists $trunk_cells [$inst getName]]} {
+            continue
+        }
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend gate_pins $pin
+        } else {
+            lappend register_pins $pin
+        }
+    }
+    if {![llength $gate_pins] || ![llength $register_pins]} {
+        continue
+    }
+    foreach term [[$block findNet $name] getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] x y
+        }
+    }
+    set pair {}
+    foreach {kind pins} [list register $register_pins gate $gate_pins] {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${kind}_tree_root -net_name ${kind}_tree_net
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set root [[$term getInst] getName]
+            }
+        }
+        lappend pair [$net getName] $root
+        lappend root_cells $root
+    }
+    set index [lsearch -exact $tree_nets $name]
+    set tree_nets [lreplace $tree_nets $index $index [lindex $pair 0] [lindex $pair 2]]
+    dict set split_pairs $name $pair
+}
+puts "cts: [dict size $split_pairs] unit trees split into registers and fine gates"
+
+# Give a unit net with trunks a root of its own for the rest
+# A unit net that was not split still gets a tree, and the tree builder would
+# take the trunks' first buffers for sinks at its leaves.
+foreach name $tree_nets {
+    set loads {}
+    set trunk_loads 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        if {[dict exists $trunk_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+            incr trunk_loads
+        } else {
+            lappend loads $pin
+        }
+    }
+    if {!$trunk_loads || ![llength $loads]} {
+        continue
+    }
+    foreach term [[$block findNet $name] getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] x y
+        }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name unit_tree_root -net_name unit_tree_net
+    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend root_cells [[$term getInst] getName]
+        }
+    }
+    set index [lsearch -exact $tree_nets $name]
+    set tree_nets [lreplace $tree_nets $index $index [$net getName]]
+    puts "cts: unit net $name keeps $trunk_loads trunks, its tree starts at [$net getName]"
+}
+
 # Legalize, then fix the root cells
 # The tree builder otherwise moves each unit gate to the middle of its
 # registers.
@@ -222,8 +444,41 @@ set_propagated_clock [all_clocks]
 set_layers
 estimate_parasitics -placement
 
+# Split slow leaf nets
+# A leaf net whose register clock pins see more than 0.18 ns of slew at the
+# slow corner, about 125 ps at the typical one, gets one buffer for each
+# square of 60 um of its registers, sized as below the fine gates. The
+# margin to the 150 ps limit covers the routed wires (at 0.2 ns, 44 pins
+# ended at up to 199 ps in run route_third). The split comes ahead of the
+# balancing steps, so that they see the stage it adds.
+set split_size [expr {60 * $dbu}]
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max_rise] > 0.18} {
+        dict set leaf_nets [[$iterm getNet] getName] 1
+    }
+}
+set split_buffers 0
+foreach name [dict keys $leaf_nets] {
+    set buckets {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        dict lappend buckets [expr {$x / $split_size}],[expr {$y / $split_size}] [list $pin $x $y]
+    }
+    dict for {key members} $buckets {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($dbu)}]
+        insert_buffer -buffer_cell [fine_buffer_cell [llength $members]] -load_pins [lmap member $members {lindex $member 0}] \
+            -location [list $x $y] -buffer_name leaf_clock_buffer -net_name leaf_clock_net
+        incr split_buffers
+    }
+}
+estimate_parasitics -placement
+puts "cts: [dict size $leaf_nets] slow leaf nets split by $split_buffers buffers"
+
 # Median clock latency of the registers below each unit gate and below the
-# branch of the ungated registers
+# branch of the ungated registers, the port trunks left out
 proc subtree_medians {subtree_nets} {
     set latencies {}
     foreach pin [all_registers -clock_pins -clock clk_core] {
@@ -239,7 +494,7 @@ proc subtree_medians {subtree_nets} {
                     set driver [$term getInst]
                 }
             }
-            if {$driver eq "NULL"} {
+            if {$driver eq "NULL" || [dict exists $::trunk_cells [$driver getName]]} {
                 set net NULL
                 break
             }
@@ -263,6 +518,186 @@ proc subtree_medians {subtree_nets} {
     }
     return $medians
 }
+
+# Delay the early fine-gated groups
+# The fine gates of one unit stand at different depths of its gate tree and
+# drive groups of different size, so their groups spread widely. A group
+# more than 0.2 ns before the median fine-gated register of its unit gets a
+# driver below its gate, then clkbuf_2 stages in front of that driver while
+# it is more than 0.15 ns early. The stages sit behind the fine gate and
+# run only while it is open.
+proc gated_registers {name} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match *sdlclkp* [$master getName]]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            lappend pins $pin
+        } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend pins {*}[gated_registers [[[$inst findITerm X] getNet] getName]]
+        }
+    }
+    return $pins
+}
+proc median_latency {pins} {
+    set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+set core_pins {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+    dict set core_pins [get_full_name $pin] 1
+}
+set fine_groups {}
+set unit_pins {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+        || [lsearch -exact $unit_gates [$inst getName]] >= 0 || [dict exists $trunk_gates [$inst getName]]
+        || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+        continue
+    }
+    set pins [gated_registers [[[$inst findITerm GCLK] getNet] getName]]
+    if {![llength $pins] || ![dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
+        continue
+    }
+    set unit [lindex [split [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getName] .] 0]
+    dict set fine_groups [$inst getName] [list $unit $pins]
+    dict lappend unit_pins $unit {*}$pins
+}
+set unit_targets {}
+dict for {unit pins} $unit_pins {
+    dict set unit_targets $unit [median_latency $pins]
+}
+set group_state {}
+set group_stages 0
+foreach round {driver measure fill fill} {
+    set before {}
+    dict for {name group} $fine_groups {
+        lassign $group unit pins
+        set latency [median_latency $pins]
+        set gap [expr {[dict get $unit_targets $unit] - $latency}]
+        if {$round eq "driver"} {
+            set count [expr {$gap > 0.2 ? 1 : 0}]
+        } elseif {![dict exists $group_state $name]} {
+            set count 0
+        } elseif {$round eq "measure"} {
+            set count [expr {$gap > 0.15 ? 1 : 0}]
+        } else {
+            set gain [lindex [dict get $group_state $name] 1]
+            set count [expr {$gain > 0 && $gap > 0.1 ? int(round($gap / $gain)) : 0}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        set gate [$block findInst $name]
+        lassign [$gate getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$round eq "driver"} {
+            set loads [get_pins -of_objects [get_nets [[[$gate findITerm GCLK] getNet] getName]] -filter "direction == input"]
+            insert_buffer -buffer_cell [fine_buffer_cell [llength $loads]] -load_pins $loads -location $location \
+                -buffer_name group_clock_driver -net_name group_clock_net
+            foreach term [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [[$term getInst] getName]
+                }
+            }
+            dict set group_state $name [list $driver 0.0]
+        } else {
+            set driver [lindex [dict get $group_state $name] 0]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $driver/A] -location $location \
+                    -buffer_name group_clock_delay -net_name group_clock_delay_net
+            }
+        }
+        incr group_stages $count
+        dict set before $name [list $latency $count]
+    }
+    if {![dict size $before]} {
+        break
+    }
+    estimate_parasitics -placement
+    if {$round eq "measure"} {
+        dict for {name change} $before {
+            lassign $change latency count
+            set gain [expr {([median_latency [lindex [dict get $fine_groups $name] 1]] - $latency) / $count}]
+            dict set group_state $name [list [lindex [dict get $group_state $name] 0] $gain]
+        }
+    }
+}
+dict for {unit target} $unit_targets {
+    set latencies {}
+    dict for {name group} $fine_groups {
+        if {[lindex $group 0] eq $unit} {
+            lappend latencies [median_latency [lindex $group 1]]
+        }
+    }
+    puts [format "cts: unit %-20s %3d fine-gated groups, medians %.3f to %.3f ns, target %.3f ns" $unit \
+        [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
+}
+puts "cts: $group_stages cells below early fine gates"
+
+# Delay each register tree to the fine-gated registers of its unit
+# The early tree of each pair gets clkbuf_2 stages in front of its root
+# until the medians of both come within half a stage. Both trees sit behind
+# the unit gate, except on the branch of the ungated registers.
+set split_nets {}
+dict for {name pair} $split_pairs {
+    lappend split_nets [lindex $pair 0] [lindex $pair 2]
+}
+set split_stages 0
+set split_gains {}
+foreach round {measure fill fill fill} {
+    set medians [subtree_medians $split_nets]
+    set added {}
+    dict for {name pair} $split_pairs {
+        lassign $pair register_net register_root gate_net gate_root
+        if {![dict exists $medians $register_net] || ![dict exists $medians $gate_net]} {
+            continue
+        }
+        set gap [expr {[dict get $medians $gate_net] - [dict get $medians $register_net]}]
+        set root [expr {$gap > 0 ? $register_root : $gate_root}]
+        set gap [expr {abs($gap)}]
+        if {$round eq "measure"} {
+            set count [expr {$gap > 0.15 ? 1 : 0}]
+        } else {
+            set gain [expr {[dict exists $split_gains $root] ? [dict get $split_gains $root] : 0}]
+            set count [expr {$gain > 0 && $gap > 0.1 ? int(round($gap / $gain)) : 0}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        lassign [[$block findInst $root] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $root/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name unit_tree_delay -net_name unit_tree_delay_net
+        }
+        incr split_stages $count
+        dict set added $root [list [expr {$root eq $register_root ? $register_net : $gate_net}] $count]
+    }
+    if {![dict size $added]} {
+        break
+    }
+    estimate_parasitics -placement
+    set after [subtree_medians $split_nets]
+    dict for {root change} $added {
+        lassign $change net count
+        dict set split_gains $root [expr {([dict get $after $net] - [dict get $medians $net]) / $count}]
+    }
+}
+set medians [subtree_medians $split_nets]
+dict for {name pair} $split_pairs {
+    lassign $pair register_net register_root gate_net gate_root
+    if {![dict exists $medians $register_net] || ![dict exists $medians $gate_net]} {
+        puts "cts: unit $name has no registers on one of its trees"
+        continue
+    }
+    puts [format "cts: unit %-24s registers %.3f ns, fine-gated registers %.3f ns" $name \
+        [dict get $medians $register_net] [dict get $medians $gate_net]]
+}
+puts "cts: $split_stages delay stages in front of early register and gate trees"
 
 # Delay the early subtrees
 # A subtree whose registers are clocked well before those of the deepest unit
@@ -292,7 +727,14 @@ foreach round {measure fill fill fill} {
         if {$count <= 0} {
             continue
         }
-        set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        # Keep the port trunks off the delay stages, since the trunks get
+        # their own delay below.
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            if {![dict exists $trunk_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+                lappend loads $pin
+            }
+        }
         lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $subtree_delay_cell -load_pins $loads \
@@ -314,37 +756,90 @@ dict for {name median} $medians {
 }
 puts "cts: $subtree_stages delay stages at the top of early subtrees"
 
-# Split slow leaf nets
-# A leaf net whose register clock pins see more than 0.18 ns of slew at the
-# slow corner, about 125 ps at the typical one, gets one buffer for each
-# square of 60 um of its registers, sized as below the fine gates. The
-# margin to the 150 ps limit covers the routed wires (at 0.2 ns, 44 pins
-# ended at up to 199 ps in run route_third).
-set split_size [expr {60 * $dbu}]
-set leaf_nets {}
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max_rise] > 0.18} {
-        dict set leaf_nets [[$iterm getNet] getName] 1
+# Delay each port trunk to the median of its logic
+# Input port registers launch into long paths, and output port registers
+# capture from the logic and launch to their pins. Both are aimed 0.1 ns
+# ahead of the median register that they feed or that feeds them, so that
+# no path through a port register loses time to the clock. The clkbuf_2
+# stages go in front of the first trunk buffer, where one stage moves every
+# register on the trunk.
+set port_logic {}
+set port_names {}
+foreach trunk [dict values $trunks] {
+    foreach name [lindex $trunk 2] {
+        dict set port_names [get_full_name [get_cells -of_objects [get_pins $name]]] 1
     }
 }
-set split_buffers 0
-foreach name [dict keys $leaf_nets] {
-    set buckets {}
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        dict lappend buckets [expr {$x / $split_size}],[expr {$y / $split_size}] [list $pin $x $y]
+foreach cell [dict keys $port_names] {
+    set near [get_fanout -from [get_pins -of_objects [get_cells $cell] -filter "direction == output"] \
+        -endpoints_only -only_cells -flat]
+    set data_pin [get_pins -quiet $cell/D]
+    if {[llength $data_pin]} {
+        lappend near {*}[get_fanin -to $data_pin -startpoints_only -only_cells -flat]
     }
-    dict for {key members} $buckets {
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($dbu)}]
-        insert_buffer -buffer_cell [fine_buffer_cell [llength $members]] -load_pins [lmap member $members {lindex $member 0}] \
-            -location [list $x $y] -buffer_name leaf_clock_buffer -net_name leaf_clock_net
-        incr split_buffers
+    foreach other $near {
+        set name [get_full_name $other]
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {![llength $clock_pin] || [dict exists $port_names $name] || ![dict exists $core_pins [get_full_name $clock_pin]]} {
+            continue
+        }
+        set master [[[sta::sta_to_db_pin $clock_pin] getInst] getMaster]
+        if {![$master isBlock] && ![string match *sdlclkp* [$master getName]]} {
+            dict set port_logic [get_full_name $clock_pin] 1
+        }
     }
 }
-estimate_parasitics -placement
-puts "cts: [dict size $leaf_nets] slow leaf nets split by $split_buffers buffers"
+set logic_median [median_latency [get_pins [dict keys $port_logic]]]
+set port_target [expr {$logic_median - 0.1}]
+puts [format "cts: %d registers feed or are fed by the port registers, median %.3f ns, port target %.3f ns" \
+    [dict size $port_logic] $logic_median $port_target]
+proc trunk_latency {pins} {
+    set latency 0.0
+    foreach pin $pins {
+        set latency [expr {max($latency, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    return $latency
+}
+set trunk_stages 0
+set trunk_gains {}
+foreach round {measure fill fill} {
+    set added {}
+    dict for {key trunk} $trunks {
+        lassign $trunk head tap pins
+        set latency [trunk_latency $pins]
+        set gap [expr {$port_target - $latency}]
+        if {$round eq "measure"} {
+            set count [expr {$gap > 0.15 ? 1 : 0}]
+        } else {
+            set gain [expr {[dict exists $trunk_gains $key] ? [dict get $trunk_gains $key] : 0}]
+            set count [expr {$gain > 0 && $gap > 0.5 * $gain ? int(round($gap / $gain)) : 0}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        lassign [[$block findInst $head] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $head/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name port_trunk_delay -net_name port_trunk_delay_net
+        }
+        incr trunk_stages $count
+        dict set added $key [list $latency $count]
+    }
+    if {![dict size $added]} {
+        break
+    }
+    estimate_parasitics -placement
+    dict for {key change} $added {
+        lassign $change before count
+        dict set trunk_gains $key [expr {([trunk_latency [lindex [dict get $trunks $key] 2]] - $before) / $count}]
+    }
+}
+dict for {key trunk} $trunks {
+    puts [format "cts: port trunk %-24s %-6s latest port register %.3f ns, target %.3f ns" \
+        {*}$key [trunk_latency [lindex $trunk 2]] $port_target]
+}
+puts "cts: $trunk_stages delay stages in front of the port trunks"
 
 # Delay early leaf nets
 # Registers that hang straight off a unit's tree run well ahead of those
@@ -416,9 +911,8 @@ puts [format "cts: median register latency %.3f ns, %d cells on early leaf nets"
 # different gates, so the tree reaches some groups of them far earlier than
 # others. The port registers of each leaf net that runs early are split onto
 # a clock buffer of their own, with delay cells in front of it, until they
-# come within 0.15 ns of the median register of their clock. The median,
-# not the latest group, is the target, so that the paths between the port
-# registers and the logic keep their cycle.
+# come within 0.15 ns of their target. On clk_core that is the trunks'
+# target, and on clk_apb the median register of the clock.
 set port_groups {}
 foreach {clock inputs outputs} [list \
     clk_core {flt_valid flt_data[*] rep_ready} {flt_ready rep_valid rep_data[*]} \
@@ -431,6 +925,9 @@ foreach {clock inputs outputs} [list \
         }
     }
     set target [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+    if {$clock eq "clk_core"} {
+        set target $port_target
+    }
     set cells [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
         [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -flat]]
     set groups {}
@@ -448,11 +945,24 @@ foreach {clock inputs outputs} [list \
             dict set groups [[$iterm getNet] getName] [get_full_name $pin] 1
         }
     }
+
+    # Raise the target to 0.3 ns before the latest port register
+    # Sign-off measures the spread around the mean of the port registers
+    # themselves. A trunk whose chain alone is longer than the target
+    # reaches its registers after it, and no delay cell makes them earlier.
+    set median $target
+    set latest 0.0
+    dict for {name pins} $groups {
+        foreach pin [dict keys $pins] {
+            set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+        }
+    }
+    set target [expr {max($median, $latest - 0.3)}]
     dict for {name pins} $groups {
         dict set port_groups $clock/$name [list [dict keys $pins] $target]
     }
-    puts [format "cts: %d port registers of %s on %d leaf nets, median register at %.3f ns" \
-        [llength [join [lmap value [dict values $groups] {dict keys $value}]]] $clock [dict size $groups] $target]
+    puts [format "cts: %d port registers of %s on %d leaf nets, aimed at %.3f ns, target %.3f ns" \
+        [llength [join [lmap value [dict values $groups] {dict keys $value}]]] $clock [dict size $groups] $median $target]
 }
 proc group_latency {pins} {
     set latency 0.0
