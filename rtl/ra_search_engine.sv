@@ -76,6 +76,33 @@ module ra_search_engine #(
     return lowest_in_group(bits, lowest_group(occupied_groups(bits)));
   endfunction
 
+  // Find the second lowest set bit, with the groups counted side by side as above
+  function automatic logic [M-1:0] second_one(input logic [M-1:0] bits);
+    logic [PADDED-1:0] padded;
+    logic [PADDED-1:0] result;
+    logic              below_one;
+    logic              below_many;
+    logic              local_one;
+    logic              local_many;
+    logic              one_below;
+    padded = PADDED'(bits);
+    below_one = 1'b0;
+    below_many = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      local_one = 1'b0;
+      local_many = 1'b0;
+      for (int index = 0; index < GROUP; index++) begin
+        one_below = (below_one && !below_many && !local_one) || (!below_one && local_one && !local_many);
+        result[group*GROUP+index] = padded[group*GROUP+index] && one_below;
+        local_many = local_many | (local_one & padded[group*GROUP+index]);
+        local_one = local_one | padded[group*GROUP+index];
+      end
+      below_many = below_many | local_many | (below_one & local_one);
+      below_one = below_one | local_one;
+    end
+    return result[M-1:0];
+  endfunction
+
   function automatic logic [SLOT_W-1:0] encode(input logic [M-1:0] select);
     logic [SLOT_W-1:0] slot;
     slot = '0;
@@ -118,13 +145,17 @@ module ra_search_engine #(
   logic [GROUPS-1:0]  staged_groups;
 
   // Covers and the lines of the node in progress. A forward node changes the lines of the first live cell and a
-  // backward node those of the top level, and both are zero between searches.
+  // backward node those of the top level, and both are zero between searches. The open columns (neither covered nor
+  // changed) and the first open row after the changed row are loaded from next-state values, so that the searches of
+  // the next node start at a register and not behind an OR of two registers or a lowest-one search.
   logic [M-1:0]       row_covered;
   logic [M-1:0]       col_covered;
   logic [M-1:0]       row_change;
   logic [M-1:0]       col_change;
   logic [M-1:0]       scan_row_covered;
+  logic [M-1:0]       col_open;
   logic [M-1:0]       row_open;
+  logic [M-1:0]       skip_row;
   logic               first_valid;
 
   // Search state. The top level of the stack is held as one-hot slots, the levels below it as slot numbers.
@@ -214,12 +245,10 @@ module ra_search_engine #(
 
   // Find the first live cell after a row push, which lies in the next open row
   logic [M-1:0] skip_open;
-  logic [M-1:0] skip_row;
   logic [M-1:0] skip_bits;
   logic [M-1:0] skip_col;
 
   assign skip_open = row_open & ~row_change;
-  assign skip_row = lowest_one(skip_open);
 
   always_comb begin
     for (int col = 0; col < M; col++) begin
@@ -231,18 +260,15 @@ module ra_search_engine #(
 
   // Find the first live cell after a column push or a switch, and for the first node. The last load may still be
   // staged when the search starts, so its cell is added here, where no line is covered yet.
-  logic [M-1:0]      scan_col_covered;
   logic [PADDED-1:0] live_cells [M];
   logic [GROUPS-1:0] live_groups [M];
   logic [GROUPS-1:0] first_live_group [M];
   logic [M-1:0]      scan_live;
   logic [M-1:0]      scan_open;
 
-  assign scan_col_covered = col_covered | col_change;
-
   always_comb begin
     for (int slot = 0; slot < M; slot++) begin
-      live_cells[slot] = PADDED'(matrix[slot] & ~scan_col_covered);
+      live_cells[slot] = PADDED'(matrix[slot] & col_open);
       for (int group = 0; group < GROUPS; group++) begin
         live_groups[slot][group] = |live_cells[slot][group*GROUP +: GROUP] || (staged_row_select[slot] && staged_groups[group]);
       end
@@ -252,6 +278,26 @@ module ra_search_engine #(
   end
 
   assign scan_open = scan_live & ~scan_row_covered;
+
+  // Find the groups of rows that hold a live cell. Each group's cells in uncovered rows come from registers alone, so
+  // the open columns pass through a single AND-OR before the first group is chosen.
+  logic [PADDED-1:0] uncovered_padded;
+  logic [M-1:0]      group_cells [GROUPS];
+  logic [GROUPS-1:0] group_staged;
+  logic [GROUPS-1:0] open_groups;
+
+  assign uncovered_padded = PADDED'(staged_row_select & ~scan_row_covered);
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_cells[group] = '0;
+      for (int slot = group * GROUP; slot < group * GROUP + GROUP && slot < M; slot++) begin
+        group_cells[group] = group_cells[group] | (scan_row_covered[slot] ? '0 : matrix[slot]);
+      end
+      group_staged[group] = |uncovered_padded[group*GROUP +: GROUP] && |staged_groups;
+      open_groups[group] = |(group_cells[group] & col_open) || group_staged[group];
+    end
+  end
 
   // Read the first open row of every group of rows while the first group is found. Each row's first group of live
   // columns is read with it, so that only a search within that group follows.
@@ -263,13 +309,15 @@ module ra_search_engine #(
   logic [GROUPS-1:0] group_live_group [GROUPS];
   logic [M-1:0]      scan_row;
   logic [GROUPS-1:0] scan_group;
+  logic [PADDED-1:0] staged_padded;
+  logic [GROUPS-1:0] staged_first;
   logic              scan_staged;
   logic [M-1:0]      scan_bits;
   logic [M-1:0]      scan_col;
 
   assign group_first_row = lowest_in_group(scan_open, '1);
   assign group_first_padded = PADDED'(group_first_row);
-  assign first_open_group = lowest_group(occupied_groups(scan_open));
+  assign first_open_group = lowest_group(open_groups);
   assign scan_row = lowest_in_group(scan_open, first_open_group);
 
   always_comb begin
@@ -290,11 +338,19 @@ module ra_search_engine #(
     end
   end
 
-  assign scan_staged = |(staged_row_select & scan_row);
+  assign staged_padded = PADDED'(staged_row_select);
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      staged_first[group] = |(staged_padded[group*GROUP +: GROUP] & group_first_padded[group*GROUP +: GROUP]);
+    end
+  end
+
+  assign scan_staged = |(staged_first & first_open_group);
 
   always_comb begin
     for (int col = 0; col < M; col++) begin
-      scan_bits[col] = (|(group_column[col] & first_open_group) && !scan_col_covered[col]) || (scan_staged && staged_col_select[col]);
+      scan_bits[col] = (|(group_column[col] & first_open_group) && col_open[col]) || (scan_staged && staged_col_select[col]);
     end
   end
 
@@ -463,6 +519,52 @@ module ra_search_engine #(
   assign next_scan = push_col || back_switch || (start && !busy && !overflow_flag);
   assign next_back = forward_back || back_row_pop || back_col_pop;
 
+  // Choose the changed lines and the skip row of the next node
+  logic [M-1:0] row_change_next;
+  logic [M-1:0] col_change_next;
+  logic [M-1:0] scan_second;
+  logic [M-1:0] popped_row;
+  logic [M-1:0] pop_first;
+  logic [M-1:0] hold_first;
+  logic [M-1:0] skip_row_next;
+
+  always_comb begin
+    if (next_skip) begin
+      row_change_next = skip_row;
+      col_change_next = skip_col;
+    end else if (next_scan) begin
+      row_change_next = scan_row;
+      col_change_next = scan_col;
+    end else if (next_back) begin
+      row_change_next = top_row_next;
+      col_change_next = top_col_next;
+    end else begin
+      row_change_next = '0;
+      col_change_next = '0;
+    end
+  end
+
+  // Find the next open row below the changed row of every kind of node ahead of the decision. A popped row is
+  // decoded from a slot number, so it is one-hot or zero and can only move the first open row to the second.
+  assign scan_second = second_one(scan_open);
+  assign popped_row = decode(stack_row[0]);
+  assign pop_first = |(scan_row & popped_row) ? scan_second : scan_row;
+  assign hold_first = lowest_one(scan_open & ~top_row);
+
+  always_comb begin
+    if (next_skip) begin
+      skip_row_next = second_one(skip_open);
+    end else if (next_scan) begin
+      skip_row_next = scan_second;
+    end else if (back_row_pop || back_col_pop) begin
+      skip_row_next = pop_first;
+    end else if (forward_back) begin
+      skip_row_next = hold_first;
+    end else begin
+      skip_row_next = scan_row;
+    end
+  end
+
   // Store the matrix, line tables and live counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -561,7 +663,9 @@ module ra_search_engine #(
       row_change <= '0;
       col_change <= '0;
       scan_row_covered <= '0;
+      col_open <= '1;
       row_open <= '0;
+      skip_row <= '0;
       first_valid <= 1'b0;
     end else if (clear) begin
       row_covered <= '0;
@@ -569,25 +673,17 @@ module ra_search_engine #(
       row_change <= '0;
       col_change <= '0;
       scan_row_covered <= '0;
+      col_open <= '1;
       row_open <= '0;
+      skip_row <= '0;
       first_valid <= 1'b0;
     end else begin
       row_covered <= row_covered_next;
       col_covered <= col_covered_next;
-
-      if (next_skip) begin
-        row_change <= skip_row;
-        col_change <= skip_col;
-      end else if (next_scan) begin
-        row_change <= scan_row;
-        col_change <= scan_col;
-      end else if (next_back) begin
-        row_change <= top_row_next;
-        col_change <= top_col_next;
-      end else begin
-        row_change <= '0;
-        col_change <= '0;
-      end
+      row_change <= row_change_next;
+      col_change <= col_change_next;
+      col_open <= ~(col_covered_next | col_change_next);
+      skip_row <= skip_row_next;
 
       // Leave the top row open for a switch in the next node
       if (next_back) begin
