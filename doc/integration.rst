@@ -15,6 +15,12 @@ these figures were taken. At this outline there is therefore no global or detail
 view, no sign-off run and no IR drop or idle power figure, and the block is not signed off. Each section below says
 what is missing.
 
+Two later changes move some of these figures, and this page is measured again on the next full run. The met4 grid now
+has 9 strap pairs on a 345.69 um pitch in place of 21 on 138.18 um (commit 6966e79). The search engine gained registers
+(commit b5133ef), so the netlist entering placement has 33,331 cells and 316,695 um2, and the die derived from it is
+2,927.02 by 1,951.35 um (5,711,640 um2) at 45.84% starting utilization, with the feed points in
+``signoff/inlet_ra.power.toml`` written again for it (floorplan and power grid stages at commit 4f38970).
+
 Outline and pins
 ----------------
 
