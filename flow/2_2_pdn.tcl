@@ -37,18 +37,17 @@ foreach inst [$block getInsts] {
 # Standard-cell rails and met4 straps
 # The met4 pitch is stretched so that a strap pair stands in the middle of
 # each channel between an outer and an inner macro column, and the pairs
-# stand about 345 um apart. At each rail a pair's via stacks take a met3
-# track and a met2 track, so the global-routing cells under a pair lose about
-# a quarter of their horizontal capacity. At a pitch of 138 um one pair stood
-# at x 909.5 um, in the deferral buffer beside the west table banks, and 42
-# of the 58 cells that the placement's global route overflowed lay in that
-# column (run route_tenth). At 27 um the straps took about a fifth of the
-# vertical tracks (run route_first_g8). The rails carry little current: at
-# about 35 mW/mm2 of standard-cell power a rail 170 um from its strap drops
-# under 1 mV.
+# stand about 690 um apart, all of them full height. At each rail a pair's
+# via stacks take a met3 track and a met2 track, so the global-routing
+# cells under a pair lose about a quarter of their horizontal capacity, and
+# a pair in the mid channel drew a column of overflow wherever the logic
+# was dense (x 909.5 um at a pitch of 138 um, 1,117 um at 345 um; trials in
+# runs/route_eleventh.rst). The rails carry little current: at about
+# 35 mW/mm2 of standard-cell power a rail 345 um from its strap drops about
+# 1 mV.
 set strap_width 1.6
 set strap_spacing 1.8
-set strap_target 345.0
+set strap_target 690.0
 set macro_edges {}
 foreach inst $macros {
     set box [$inst getBBox]

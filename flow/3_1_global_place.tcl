@@ -14,7 +14,44 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # routing at the router's reserves had not ended after 20 rounds of overflow
 # repair (trials in runs/floorplan_trials.rst).
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.35}]
+
+# Thin the logic in front of the west inner column's outer edge
+# Across the mid channel, from 86 um west of that edge to 14 um east of it,
+# global placement may fill only a tenth of the rows. Global routes after
+# the clock tree overflowed in the routing cells just west of the edge, in
+# the deferral buffer's logic, where the table banks' write nets turn round
+# the macro corners (68 cells in trial cts_v5, 0 with this blockage and the
+# wider strap pitch in trial pdn_691_band, runs/route_eleventh.rst). The
+# blockage is taken out again after global placement, because the
+# placement check counts every cell under it as off its rows.
+set dbu [$block getDbUnitsPerMicron]
+set column_edges {}
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend column_edges [$box xMin]
+    if {[$box yMin] < [[$block getCoreArea] yCenter]} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set inner_edge [lindex [lsort -unique -integer $column_edges] 1]
+set thin_box [list [expr {($inner_edge - 86 * $dbu) / double($dbu)}] [expr {$south_top / double($dbu)}] \
+    [expr {($inner_edge + 14 * $dbu) / double($dbu)}] [expr {$north_bottom / double($dbu)}]]
+create_blockage -region $thin_box -max_density 10
+puts [format "place: logic held to 10%% from %.2f %.2f to %.2f %.2f um" {*}$thin_box]
+
 global_placement -density $density
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # Place the port registers by their pins
 # A register whose data comes straight from an input port, or whose output
@@ -25,7 +62,7 @@ global_placement -density $density
 # behind them only by wire length, and a fresh global route read setup
 # -2.560 ns against -2.299 ns this way (runs route_seventh, route_sixth).
 set core [$block getCoreArea]
-set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+set inset [expr {10 * $dbu}]
 set port_registers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
