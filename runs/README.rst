@@ -36,6 +36,9 @@ route_seventh       350975b global route    -7.603    -1,008     -0.805    36   
 route_eighth        7438c42 global route    -4.840    -1,132     -0.194    33         .      0.316
 route_ninth         1b5ab4c global route    -2.803    -361.4     -0.108    18         .      0.457
 route_tenth         e2c5748 clock tree      -1.303    -20.1      +0.050    833        .      .
+pdn_691_band        0c4c79a clock tree      -0.476    -1.4       +0.044    0          .      .
+route_eleventh      56412bc clock tree      -0.140    -0.1       +0.038    162        .      .
+route_twelfth       d072a50 detailed route  -1.451    -156.5     +0.044    6          .      .
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -66,4 +69,10 @@ Records:
   restructure, and run route_tenth with its congested placement. The route_ninth row gives the standard-cell area on
   the global routes, with 0.010 mm2 of antenna diodes, taps excluded. The route_tenth row gives the timing after the
   tree's repair and the overflow of the first global route after the tree.
+* route_eleventh.rst: the met4 strap columns and the corner of the west inner column that caused route_tenth's
+  overflow, the trials pdn_345 to pdn_691_band, the unit-tree balance and port trunks, the search engine's registered
+  open columns, run route_eleventh (stopped at its first global route) and run route_twelfth, the first detailed route
+  at this outline. The trial row ran the stage scripts of 0c4c79a with the changes that the record names, on route_tenth's
+  netlist. The route_eleventh row gives the timing after the tree's repair and the overflow of the first global route,
+  the route_twelfth row the timing and overflow at the end of the global-route stage.
 * mutants.rst: the mutant runs and their survivors.

@@ -6,9 +6,9 @@ by 1,024 columns, returns up to four spare rows and four spare columns that repa
 be repaired. The block is implemented on sky130 (sky130_fd_sc_hd) at 80 MHz with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros, two for each of its four 1,024-word arrays.
 
-![Placed layout](doc/images/placed_route_tenth.png)
+![Placed layout](doc/images/placed_route_twelfth.png)
 
-The picture shows the placed block of run route_tenth: the eight SRAMs turned 90 degrees in four columns of two, the
+The picture shows the placed block of run route_twelfth: the eight SRAMs turned 90 degrees in four columns of two, the
 logic in the cross of the mid channel and the 200 um spine, and the strips of rows beside the macro long edges, which
 hold only pin cells. It is drawn by `flow/place_image.py`. No layout at this outline is routed yet, and the block is not
 signed off (see Status).
@@ -16,40 +16,40 @@ signed off (see Status).
 ## Targets and results
 
 The RTL was frozen again at commit 833859b after the deferral-buffer change of design review DR16, DR17 and DR21.
-Commit 0772a9d then restructured the chain from the intake to the issue head for timing, without a change of function,
-interface or model, and the figures below come from that RTL unless a row says otherwise. Bench, coverage and mutants
-are from the CI checks of commit e2c5748, the outline from the floorplan stage of run route_tenth (a clean checkout of
-e2c5748), and the timing from runs route_ninth (commit 1b5ab4c, the RTL before the restructure) and route_tenth. No
-design at this outline has reached the detailed route or a sign-off run. The route, power and IR figures of the last
-sign-off run, route_third, belong to the withdrawn 3.36 mm2 outline and are given only where no newer figure exists.
+Commits 0772a9d and b5133ef then restructured the intake-to-issue-head chain and the search engine's node path for
+timing, each without a change of function, interface or model. The figures below come from commit d072a50 and its run
+route_twelfth (a clean checkout, stopped in the detailed route when these figures were taken) unless a row says
+otherwise. Bench, coverage and mutants are from the CI checks of d072a50. No run at this outline has reached the final
+database or a sign-off run. The route, power and IR figures of the last sign-off run, route_third, belong to the
+withdrawn 3.36 mm2 outline and are given only where no newer figure exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off figure at this outline. On the global routes -2.803 ns (missed); after the clock tree, on placement parasitics, -1.303 ns. Last sign-off -5.317 ns, at the withdrawn outline | route_ninth, global route; route_tenth, clock tree; route_third |
-| Hold | ss and ff, 50 ps uncertainty | on the global routes -0.108 ns at ff (missed). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_ninth, global route; route_third |
-| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, workload, e2c5748 |
-| Cycle match with the reference model | every port, every cycle | all bench runs (16 items) pass on the RTL, and all 12 bench runs pass on the synthesized netlist; the final netlist's item has no database yet (error) | bench, e2c5748; gatesim on route_tenth's synthesis |
-| Coverage | 90% of lines and branches | 99.82% of lines, 97.97% of branches | coverage, 0772a9d |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants, 0772a9d |
-| Starting utilization | 46% of instance area over the core | 45.99% (2,588,866 um2 over 5,628,598 um2) | route_tenth, floorplan |
-| Outline | 3:2, die at most 5,720,000 um2 | 2,924.70 by 1,949.80 um, 5,702,580 um2 | route_tenth, floorplan |
-| Cells | about 36,000 placed | 32,726 entering placement, 0.313 mm2 | route_tenth, floorplan |
-| Global route | no overflow at the router's reserves | 18 overflowed routing cells, each over by one track, after the repair passes (missed). The placement of the restructured netlist overflows 58 cells before the tree and 833 on the first route after it (missed) | route_ninth; route_tenth |
-| Detailed route, DRC, LVS, antennas | clean | not reached at this outline. At the withdrawn outline 15,763 routing markers, 40,303 DRC markers, 191 LVS shorts and 396 antenna nets | route_third |
-| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | not yet measured by sign-off. After the clock tree, on placement parasitics at ss, the core port registers lie within -0.257 and +0.261 ns of their mean and the APB port registers within -0.240 and +0.266 ns | route_tenth, clock tree |
-| SRAM clock lead | at most 0.30 ns (plan, DR11) | after the clock tree, at most 0.180 ns at ss (link store bank 0); not measured on a routed database | route_tenth, clock tree |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off figure at this outline. On the global routes -1.451 ns (missed); after the clock tree, on placement parasitics, -0.121 ns. Last sign-off -5.317 ns, at the withdrawn outline | route_twelfth, global route and clock tree; route_third |
+| Hold | ss and ff, 50 ps uncertainty | on the global routes +0.044 ns at ff (flow figure, not sign-off). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_twelfth, global route; route_third |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, d072a50 |
+| Cycle match with the reference model | every port, every cycle | all bench runs (16 items) pass on the RTL; the gate-level runs were last made on the synthesized netlist of e2c5748 (all 12 pass), and the final netlist's item has no database yet (error) | bench, d072a50; gatesim on route_tenth's synthesis |
+| Coverage | 90% of lines and branches | 99.83% of lines, 98.0% of branches | coverage, b5133ef |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants, b5133ef |
+| Starting utilization | 46% of instance area over the core | 45.84% (2,593,003 um2 over 5,656,842 um2) | route_twelfth, floorplan |
+| Outline | 3:2, die at most 5,720,000 um2 | 2,927.02 by 1,951.35 um, 5,711,640 um2 | route_twelfth, floorplan |
+| Cells | about 36,000 placed | 33,331 entering placement, 0.317 mm2 | route_twelfth, floorplan |
+| Global route | no overflow at the router's reserves | none on the first route after the tree, 6 overflowed cells after the repair passes (missed) | route_twelfth |
+| Detailed route, DRC, LVS, antennas | clean | the detailed route left 746 router violations after its 64 rounds, all on met4, and 136 antenna nets. Each antenna round made it worse (1,492 violations after the first, about 2,250 during the second); no DRC, LVS or sign-off antenna figure. At the withdrawn outline 15,763 routing markers, 40,303 DRC markers, 191 LVS shorts and 396 antenna nets | route_twelfth; route_third |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | not yet measured by sign-off. After the clock tree the four core port trunks end within 0.05 ns of their target of 3.926 ns at ss (flow log) | route_twelfth, clock tree |
+| SRAM clock lead | at most 0.30 ns (plan, DR11) | not measured on a routed database at this outline | . |
 | Idle power | at most 15% of full load | not measured at this outline. 11.9% at the withdrawn outline | idle_power, route_third |
 | IR drop | 3% of the supply per rail | not measured at this outline. 0.67% at the withdrawn outline | route_third, sign-off |
 
 ## RTL freeze and outline
 
 The RTL was frozen first at commit 7bc2a8a with MATRIX_SIZE 27, and again at commit 833859b, after the deferral buffer
-became the insertion queue (DR16, DR17, DR21). Commit 0772a9d restructured the issue head's load and the in-flight
-compare for timing. The bench, the mutant draw and a Yosys equivalence check of the two units show no change of
-function. Its netlist enters placement with 32,726 cells and 0.313 mm2 of standard-cell area. At 46% of instance area,
-the eight SRAMs included, that gives the 2,924.70 by 1,949.80 um die above, under the 5.72 mm2 goal of the locked limits
-by 0.3%. The die is derived in the specification's floorplan section. The freeze is declared again once a run with this
-RTL reaches the detailed route.
+became the insertion queue (DR16, DR17, DR21). Commits 0772a9d and b5133ef restructured the issue head's load, the
+in-flight compare and the search engine's node path for timing. The bench, the mutant draw and a Yosys equivalence
+check of each changed unit show no change of function. The netlist of b5133ef enters placement with 33,331 cells and
+0.317 mm2 of standard-cell area. At 46% of instance area, the eight SRAMs included, that gives the 2,927.02 by
+1,951.35 um die above, under the 5.72 mm2 goal of the locked limits by 0.15%. The die is derived in the specification's
+floorplan section. The freeze is declared again once a run with this RTL reaches sign-off.
 
 ## Using the repository
 
@@ -86,7 +86,7 @@ SRAM views from the installed release by script and writes its run-time copies u
 ## Status
 
 The figures above are from the commits and runs that they name. The design is not signed off: no run at the corrected
-outline has reached the detailed route, so no full `signoff run` has been made there, and the misses of the last one
+outline has reached the final database, so no full `signoff run` has been made there, and the misses of the last one
 (run route_third, at the withdrawn outline) stand in signoff/pending with their figures.
 
 Closed:
@@ -97,28 +97,33 @@ Closed:
 * The outline is sized from instance area at 46% (DR15, DR18). Placement and global-route trials set a 200 um spine and
   a placement density of 0.35, and strips of rows beside every macro long edge are held for pin cells (DR19, DR20).
   The floorplan and scan check passes on the placed database.
-* The intake clock gate's enable met after the tree once slew repair ran there (run route_ninth), and the chain from
-  the intake to the issue head was restructured (commit 0772a9d), which cut its synthesized arrival from 9.38 to
-  5.28 ns.
+* The congestion of route_tenth's placement had two causes: met4 strap pairs in the mid channel, whose via stacks take
+  a quarter of the horizontal tracks under them, and the traffic at the outer edge of the west inner column. With the
+  straps about 690 um apart, all full height, and a partial blockage in front of that edge during global placement, the
+  first global route after the tree has no overflow (run route_twelfth, runs/route_eleventh.rst).
+* The clock tree balances each unit's registers against those behind its fine gates and clocks the port registers from
+  trunks of their own. With the search engine's registered open columns (b5133ef), setup after the tree reads
+  -0.121 ns where route_tenth read -1.303 ns, with 153 hold buffers in place of 401.
 * The hand-off views can be read back in fresh sessions (`make views-check`), and the integration notes give the
-  outline, pins, macros, strips, grid, feed points, clocks and scan chains of run route_tenth.
+  outline, pins, macros, strips, grid, feed points, clocks and scan chains of run route_tenth, with the figures that
+  later commits moved listed at their head.
 
 Open:
 
-* Setup at the new outline. Run route_ninth missed by 2.803 ns on its global routes. The worst paths ran from the
-  intake's port registers by the west pins, 1.4 mm from the deferral buffer, into the issue head, and inside the
-  search engine, where registers behind fine clock gates run up to 1.2 ns after those on the unit's own tree
-  (runs/route_ninth.rst). Clock-tree trials that balance each unit (v3, v4) took the search engine's skew away and cut
-  the hold buffers from 461 to under 200, but held the intake late, and v3 read -4.986 ns on the global routes.
-* Routing capacity in the deferral buffer. Run route_ninth left 18 overflowed routing cells there after repair, and on
-  the placement of the restructured netlist (run route_tenth) the first global route overflowed 833 cells, on the
-  deferral entries' row and column nets and the entry store's read nets, in a band across the mid channel at x = 800
-  to 1,000 um. A global route of that placement before the tree overflows 58 cells where route_ninth's overflowed
-  none. A placement density of 0.30 in place of 0.35 made it 112, and routability-driven placement 99. The band holds
-  the deferral buffer's logic, with 7 to 11% more cell pins there than in route_ninth, so that unit sits at the edge of
-  the routing capacity.
+* Setup on the global routes. Run route_twelfth missed by 1.451 ns there, on the search engine's matrix load
+  (``staged_row_select`` to the ``row_live`` and ``col_live`` counters, 12.9 ns of data, with small cells left on the
+  path by repair) and on the intake's ``ir_valid`` to ``s2_repeat`` (-1.374 ns). Its global route ended with 6
+  overflowed cells in the deferral buffer after the repair passes, and it went on into the detailed route without
+  meeting the flow's bar for it (no overflow, timing nearly met).
+* The detailed route of route_twelfth left 746 violations after 64 rounds, all on met4 (mostly spacing and minimum
+  step), and 136 nets over the antenna ratio. Its antenna rounds raised the router's count to 1,492 and then about 2,250,
+  and the run was stopped there, before the timing ECO, the final database and the sign-off run. The met4 violations
+  have not been located yet. Antenna repair on the global
+  routes did not converge in five rounds (3,049 to 189 diodes a round).
 * DRC, LVS, antennas, port skew, clock pin slew, electrical checks, IR drop, idle power and the SRAM clock lead have no
-  sign-off figure at this outline. Antenna repair on the global routes did not converge in five rounds.
+  sign-off figure at this outline. The integration notes' figures are those of run route_tenth and must be measured
+  again on the final database.
 * Gate-level simulation of the final netlist, equivalence by the sign-off command and the views need a final database,
-  which no run at this outline has built. The synthesized netlist of commit e2c5748 passes all 12 gate-level bench runs.
+  which no run at this outline has built. The gate-level runs were last made on the synthesized netlist of commit
+  e2c5748, where all 12 pass.
 * The misses of the last full sign-off run (route_third, at the withdrawn outline) stand in signoff/pending.
