@@ -77,7 +77,13 @@ set overflow_lines [list [keep_report first]]
 # are left free, so shift paths get hold repair too.
 estimate_parasitics -global_routing
 report_stage_timing "groute, before repair"
-repair_design -slew_margin 10 -cap_margin 10
+
+# Placement estimates wires as straight trees, while the global routes of
+# nets that cross a macro column go round it through the mid channel. Wires
+# longer than this get repeaters, because placement repair buffers had
+# driven up to 1.3 mm and 0.27 pF with 0.8 ns of slew at the slow corner.
+set max_wire_length 600
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 lappend overflow_lines [route_again repair_design]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "unbuffer,sizeup,swap,clone,split"
@@ -100,8 +106,19 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 lappend overflow_lines [keep_report fresh]
 estimate_parasitics -global_routing
 report_stage_timing "groute, fresh route"
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 lappend overflow_lines [route_again fresh_repair_design]
+
+# Repair setup once more on the fresh routes
+# Rebuffering is allowed here, because the paths left are those whose long
+# wires the routes made longer.
+estimate_parasitics -global_routing
+report_stage_timing "groute, fresh route repaired for slew"
+repair_timing -setup -setup_margin 0.0 -max_passes 10 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0.05 -max_passes 5
+set_dont_use $hold_cells
+lappend overflow_lines [route_again fresh_repair_timing]
 
 # Record the overflow of each routing pass
 set channel [open $report_dir/5_1_groute_overflow.txt w]
@@ -132,7 +149,7 @@ lappend overflow_lines [keep_report repair_antennas]
 set channel [open $report_dir/5_1_groute_overflow.txt a]
 puts $channel [lindex $overflow_lines end]
 close $channel
-foreach tag {repair_antennas fresh_repair_design fresh} {
+foreach tag {repair_antennas fresh_repair_timing fresh_repair_design fresh} {
     if {[file exists $report_dir/5_1_groute_$tag.rpt]} {
         file copy -force $report_dir/5_1_groute_$tag.rpt $congestion_report
         break
