@@ -39,6 +39,8 @@ route_tenth         e2c5748 clock tree      -1.303    -20.1      +0.050    833  
 pdn_691_band        0c4c79a clock tree      -0.476    -1.4       +0.044    0          .      .
 route_eleventh      56412bc clock tree      -0.140    -0.1       +0.038    162        .      .
 route_twelfth       d072a50 detailed route  -1.451    -156.5     +0.044    6          .      .
+place_fifth_a       e121027 placement       -0.003    -0.003     .         .          .      0.317
+place_fifth_b       7c5a3a2 placement       -0.010    -0.010     .         .          .      0.320
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -75,4 +77,7 @@ Records:
   at this outline. The trial row ran the stage scripts of 0c4c79a with the changes that the record names, on route_tenth's
   netlist. The route_eleventh row gives the timing after the tree's repair and the overflow of the first global route,
   the route_twelfth row the timing and overflow at the end of the global-route stage.
+* place_fifth.rst: the scan select of the sparse allocation and the search engine's staged column, which shorten two of
+  the four longest path families at placement, and the two families left as they were. Both rows give the setup after
+  placement repair with ideal clocks and the standard-cell area entering placement.
 * mutants.rst: the mutant runs and their survivors.

@@ -33,6 +33,7 @@ MATRIX_SIZE 27 (7bc2a8a)                     21 of 30      14 of 20
 Row slot 16 and five-fault queue added       23 of 30      15 of 20
 Deferral buffer as the queue (d606920)       25 of 30      16 of 20
 Swapped lines and watched issue (c120210)    27 of 30      16 of 20
+Scan select and staged column (7c5a3a2)      28 of 30      16 of 20
 ============================================ ============= ==============
 
 The added tests check each port at the asynchronous assertion of its reset, send two CONFIG writes back to back before a
@@ -129,3 +130,6 @@ Survivors at MATRIX_SIZE 25
 At 25 the revisit region caught the column match of column slot 17, and two search survivors had no test: the group term
 of column slot 14 for row slots 16 to 19, which is mutant 18 at 27, and bit 2 of the live count of row slot 14, which the
 draw at 27 does not hold.
+
+At 7c5a3a2 the draw took three mutants in the deferral buffer's new scan read, all caught, in place of three others,
+among them the survivor in the sparse column count of beat 2. The extra catch in that row therefore comes from the draw.
