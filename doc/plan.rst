@@ -278,8 +278,15 @@ core's north and south edges. From west to east they are the entry store, the ro
 north, column table south), the spine, the tables' bank 1 and the link store. The table banks turn their read ports toward
 the spine, so the bank select and the decide stage of the one-cycle loop sit between them. The entry and link stores turn
 their read ports toward the channel beside the tables. Every macro therefore has read data on one long edge and write
-data and mask on the other. A macro's top edge stands 0.8 um above a multiple of 6.9 um, which gives the router clean
-access to its pins.
+data and mask on the other.
+
+The macro signal pins are met4 stubs, 0.38 um wide and 1.06 um deep, on the long edges, so met4, the vertical layer, meets
+them side-on. The router reaches a pin cleanly only along its centre line or with a via3 at most 0.13 um inside the edge,
+where the via's met3 stays 0.3 um from the macro's met3 obstruction. Each macro therefore stands 0.12 um west of a site
+boundary, which puts a met4 track or half track 0.12 um inside both long edges, and at a height that puts every pin
+centre on a met3 track. Before global routing, met4 is blocked across each long edge, from 0.6 um outside to 0.62 um
+inside, except within 0.5 um of each pin's centre line. This keeps the router from running met4 along the edge into a
+pin, which it otherwise does because it drops the spacing cost round the pin of the net that it is routing.
 
 The logic forms a cross: the mid channel, which runs the full width between the macro rows, and the spine between the
 inner columns. The fault intake enters the west arm from the west edge, and the repair output leaves the east arm to the

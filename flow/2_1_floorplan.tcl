@@ -79,9 +79,9 @@ set core_needed [expr {$instance_area / $utilization}]
 
 # Size a 3:2 die
 # Each macro row stands one halo inside the core edge, and the core is
-# rounded out to whole rows. A macro top edge 0.8 um above a multiple of
-# 6.9 um gives the router clean access to the pins. The die grows from an
-# estimate until starting utilization is at its target.
+# rounded out to whole rows. Each row starts from a top edge 0.8 um above a
+# multiple of 6.9 um and is then moved onto the pin tracks below. The die
+# grows from an estimate until starting utilization is at its target.
 set site_width 0.46
 set row_height 2.72
 set pitch 6.9
@@ -106,6 +106,23 @@ set die_height [format %.2f $die_height]
 set die_width [format %.2f $die_width]
 set row_y(south) [expr {$south_top - $macro_height}]
 set row_y(north) [expr {$north_top - $macro_height}]
+
+# Put the macro pin centres on met3 tracks
+# The turned macros' signal pins are met4 stubs on their long edges, which
+# the router can only reach cleanly along their centre lines. Every pin
+# centre lies 0.19 um above a 0.68 um step from the macro's lower edge in
+# each turned orientation, so the rows move up to the next position at which
+# the centres meet the met3 tracks (offset 0.34 um).
+set met3_pitch 0.68
+set pin_track_offset 0.15
+foreach row {south north} {
+    set row_y($row) [expr {$met3_pitch * ceil(($row_y($row) - $pin_track_offset) / $met3_pitch - 1e-6) + $pin_track_offset}]
+}
+set south_top [expr {$row_y(south) + $macro_height}]
+set north_top [expr {$row_y(north) + $macro_height}]
+if {$core_y1 - $north_top < $halo} {
+    error [format "the north macro row leaves %.2f um to the core edge" [expr {$core_y1 - $north_top}]]
+}
 set mid_channel [expr {$row_y(north) - $south_top}]
 
 initialize_floorplan -site unithd \
@@ -138,6 +155,16 @@ set column_x(0) [on_site [expr {$core_x0 + $strip + $halo}] up]
 set column_x(1) [on_site [expr {$column_x(0) + $macro_width + $outer_channel}] up]
 set column_x(3) [on_site [expr {$core_x1 - $strip - $halo - $macro_width}] down]
 set column_x(2) [on_site [expr {$column_x(3) - $outer_channel - $macro_width}] down]
+
+# Keep a met4 track just inside each macro long edge
+# A via3 that the router drops on a pin keeps its met3 enclosure clear of the
+# macro's met3 obstruction, which starts 0.62 um inside the edge, only when
+# it sits at most 0.13 um inside the edge. A macro x of 0.12 um less than a
+# site boundary puts a met4 track or half track 0.12 um inside both edges.
+set track_inset [expr {fmod($macro_width, $site_width) / 2.0}]
+foreach column {0 1 2 3} {
+    set column_x($column) [expr {$column_x($column) - $track_inset}]
+}
 set spine [expr {$column_x(2) - $column_x(1) - $macro_width}]
 
 # Report the derivation

@@ -16,6 +16,63 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "groute: non-default rules taken off $ndr_nets clock nets"
 
+# Open a met4 channel in front of each macro pin
+# While it routes a net, the detailed router drops the spacing cost round
+# that net's own macro pin, the macro's obstruction included, and so runs
+# met4 along the macro edge into the pin, which leaves spacing and overlap
+# violations that no later round removes. Met4 is therefore blocked across
+# each long edge, from 0.6 um outside to 0.62 um inside, except within
+# 0.5 um of each pin's centre line, which leaves only straight entries and
+# vias on the pin. The obstructions stay in the database for later routes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set met4 [[[ord::get_db] getTech] findLayer met4]
+set opening [expr {round(0.5 * $dbu)}]
+set outside [expr {round(0.6 * $dbu)}]
+set inside [expr {round(0.62 * $dbu)}]
+set pin_channels 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set openings(west) {}
+    set openings(east) {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getName] ne "met4"} {
+                continue
+            }
+            set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            set span [list [expr {$centre - $opening}] [expr {$centre + $opening}]]
+            if {[$rect xMin] == [$box xMin]} {
+                lappend openings(west) $span
+            } elseif {[$rect xMax] == [$box xMax]} {
+                lappend openings(east) $span
+            }
+        }
+    }
+    set band(west) [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}]]
+    set band(east) [list [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]]
+    foreach side {west east} {
+        lassign $band($side) x0 x1
+        set y [$box yMin]
+        foreach span [concat [lsort -integer -index 0 $openings($side)] [list [list [$box yMax] [$box yMax]]]] {
+            lassign $span low high
+            if {$low > $y} {
+                odb::dbObstruction_create $block $met4 $x0 $y $x1 $low
+                incr pin_channels
+            }
+            set y [expr {max($y, $high)}]
+        }
+    }
+}
+puts "groute: $pin_channels met4 obstructions along the macro long edges"
+
 # Global routing
 # The reserves are those that the detailed router needs for pin access and
 # vias: half of met1, a third of met2 and a tenth of met3 and met4. At the

@@ -141,14 +141,14 @@ sources.VDD = [
     ["met5", 2926.230, 42.160],
     ["met5", 0.800, 14.960],
     ["met5", 2926.230, 14.960],
-    ["met5", 0.800, 1920.270],
-    ["met5", 2926.230, 1920.270],
-    ["met5", 0.800, 1248.430],
-    ["met5", 2926.230, 1248.430],
-    ["met5", 0.800, 705.870],
-    ["met5", 2926.230, 705.870],
-    ["met5", 0.800, 34.030],
-    ["met5", 2926.230, 34.030],
+    ["met5", 0.800, 1920.660],
+    ["met5", 2926.230, 1920.660],
+    ["met5", 0.800, 1248.820],
+    ["met5", 2926.230, 1248.820],
+    ["met5", 0.800, 706.180],
+    ["met5", 2926.230, 706.180],
+    ["met5", 0.800, 34.340],
+    ["met5", 2926.230, 34.340],
 ]
 sources.VSS = [
     ["met5", 0.800, 1932.560],
@@ -287,12 +287,12 @@ sources.VSS = [
     ["met5", 2926.230, 82.960],
     ["met5", 0.800, 55.760],
     ["met5", 2926.230, 55.760],
-    ["met5", 0.800, 1923.670],
-    ["met5", 2926.230, 1923.670],
-    ["met5", 0.800, 1245.030],
-    ["met5", 2926.230, 1245.030],
-    ["met5", 0.800, 709.270],
-    ["met5", 2926.230, 709.270],
-    ["met5", 0.800, 30.630],
-    ["met5", 2926.230, 30.630],
+    ["met5", 0.800, 1924.060],
+    ["met5", 2926.230, 1924.060],
+    ["met5", 0.800, 1245.420],
+    ["met5", 2926.230, 1245.420],
+    ["met5", 0.800, 709.580],
+    ["met5", 2926.230, 709.580],
+    ["met5", 0.800, 30.940],
+    ["met5", 2926.230, 30.940],
 ]
