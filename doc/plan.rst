@@ -256,19 +256,19 @@ netlist entering placement, the eight SRAMs included, over the core area, which 
 netlist after scan replacement and sizes the outline from it, so you never set the die by hand:
 
 =================== ======================================================= =================================
-Item                Derivation                                              Value at commit e06ebf5
+Item                Derivation                                              Value at commit 4f38970
 =================== ======================================================= =================================
-Standard cells      area of the netlist entering placement, measured (A)    320,192 um2 (32,890 cells)
+Standard cells      area of the netlist entering placement, measured (A)    316,695 um2 (33,331 cells)
 SRAMs               8 x 683.10 x 416.54 um (M)                              2,276,308 um2
 Core                (A + M) / 0.46, rounded out to whole rows and sites     2,916.86 x 1,939.36 um
-Die                 3:2, about 5 um of margin round the core                2,927.03 x 1,951.36 um, 5.712 mm2
+Die                 3:2, about 5 um of margin round the core                2,927.02 x 1,951.35 um, 5.712 mm2
 Mid channel         core height less both macro rows and their halos        531.30 um
 Spine               chosen from the placement and global-route trials       199.40 um between the macros
 Strips              the width that is left, in six equal strips             155.12 um each, 20 um in the spine
 =================== ======================================================= =================================
 
 The die stays below the 5,720,000 um2 that the specification allows. Because each macro row keeps its top edge on the
-6.9 um routing grid, the core grows in steps, and starting utilization lands just under 46% (45.90% at commit e06ebf5,
+6.9 um routing grid, the core grows in steps, and starting utilization lands just under 46% (45.84% at commit 4f38970,
 from its floorplan stage). The sign-off placement figure, which counts every instance of the final database with the
 taps, the clock tree and the repair cells, is reported beside the starting figure
 by the floorplan check and ends several points higher.

@@ -150,7 +150,7 @@ module inlet_ra #(
   logic [2:0]  search_cols_used;
   logic [3:0][9:0] search_row_lines;
   logic [3:0][9:0] search_col_lines;
-  logic [63:0] scan_select;
+  logic [5:0]  scan_index;
   logic        scan_valid;
   logic [9:0]  scan_row;
   logic [9:0]  scan_col;
@@ -305,7 +305,7 @@ module inlet_ra #(
     .issue_col                  (issue_col),
     .entry_count                (deferred_count),
     .full                       (buffer_full),
-    .scan_select                (scan_select),
+    .scan_index                 (scan_index),
     .scan_valid                 (scan_valid),
     .scan_row                   (scan_row),
     .scan_col                   (scan_col)
@@ -487,7 +487,7 @@ module inlet_ra #(
     .search_cols_used       (search_cols_used),
     .search_row_lines       (search_row_lines),
     .search_col_lines       (search_col_lines),
-    .scan_select            (scan_select),
+    .scan_index             (scan_index),
     .scan_valid             (scan_valid),
     .scan_row               (scan_row),
     .scan_col               (scan_col),

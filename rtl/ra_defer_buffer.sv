@@ -42,7 +42,7 @@ module ra_defer_buffer (
   output logic [6:0] entry_count,
   output logic       full,
 
-  input  logic [63:0] scan_select,
+  input  logic [5:0] scan_index,
   output logic       scan_valid,
   output logic [9:0] scan_row,
   output logic [9:0] scan_col
@@ -373,17 +373,8 @@ module ra_defer_buffer (
   assign issue_col = head_col;
 
   // Read one entry for sparse allocation
-  always_comb begin
-    scan_valid = 1'b0;
-    scan_row = '0;
-    scan_col = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (scan_select[e]) begin
-        scan_valid = scan_valid | entry_valid[e];
-        scan_row = scan_row | entry_row[e];
-        scan_col = scan_col | entry_col[e];
-      end
-    end
-  end
+  assign scan_valid = entry_valid[scan_index];
+  assign scan_row = entry_row[scan_index];
+  assign scan_col = entry_col[scan_index];
 
 endmodule

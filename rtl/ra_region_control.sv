@@ -63,7 +63,7 @@ module ra_region_control (
   input  logic [39:0] search_row_lines,
   input  logic [39:0] search_col_lines,
 
-  output logic [63:0] scan_select,
+  output logic [5:0]  scan_index,
   input  logic        scan_valid,
   input  logic [9:0]  scan_row,
   input  logic [9:0]  scan_col,
@@ -130,8 +130,6 @@ module ra_region_control (
   logic [2:0]  rows_reported;
   logic [2:0]  cols_reported;
   logic [15:0] nodes_reported;
-  logic [5:0]  scan_index;
-  logic [5:0]  scan_index_next;
 
   assign region_start = accept && !region_open;
   assign handoff = (phase == PHASE_END) && (end_step == END_RESULT) && !output_busy;
@@ -353,24 +351,11 @@ module ra_region_control (
   end
 
   // Scan the deferral buffer for sparse faults
-  assign scan_index_next = (end_step == END_SPARSE) ? scan_index + 6'd1 : scan_index;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_index <= '0;
-    end else begin
-      scan_index <= scan_index_next;
-    end
-  end
-
-  // Decode the scan index for the buffer read
-  // The buffer reads its entry through a one-hot select loaded from the next index, so that no buffer tree of the
-  // index, which reaches every entry, stands in front of the read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_select <= 64'd1;
-    end else begin
-      scan_select <= 64'd1 << scan_index_next;
+    end else if (end_step == END_SPARSE) begin
+      scan_index <= scan_index + 6'd1;
     end
   end
 

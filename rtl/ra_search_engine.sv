@@ -143,7 +143,6 @@ module ra_search_engine #(
   logic [M-1:0]       staged_row_select;
   logic [M-1:0]       staged_col_select;
   logic [GROUPS-1:0]  staged_groups;
-  logic [M-1:0]       staged_column;
 
   // Covers and the lines of the node in progress. A forward node changes the lines of the first live cell and a
   // backward node those of the top level, and both are zero between searches. The open columns (neither covered nor
@@ -228,7 +227,7 @@ module ra_search_engine #(
   logic [M-1:0] row_read;
   logic [M-1:0] row_bits;
   logic [M-1:0] col_bits;
-  logic         staged_present;
+  logic         cell_present;
   logic         load_new;
 
   assign row_read = row_change | staged_row_select;
@@ -241,23 +240,8 @@ module ra_search_engine #(
   end
 
   // Count a loaded cell unless it is already set
-  // The matrix column under the staged load is registered beside the load, so that a single AND-OR over the read rows
-  // stands in front of the 54 counters in place of the column read. The column is loaded on every cycle, because
-  // staged_write masks it when no load is staged.
-  assign staged_present = |(staged_row_select & staged_column) || |(row_change & staged_column);
-  assign load_new = staged_write && !staged_present;
-
-  // Read the next staged column
-  logic [M-1:0] load_column;
-  logic         load_column_staged;
-
-  assign load_column_staged = |(staged_col_select & load_col_select);
-
-  always_comb begin
-    for (int slot = 0; slot < M; slot++) begin
-      load_column[slot] = |(matrix[slot] & load_col_select) || (staged_row_select[slot] && load_column_staged);
-    end
-  end
+  assign cell_present = |(row_bits & staged_col_select);
+  assign load_new = staged_write && !cell_present;
 
   // Find the first live cell after a row push, which lies in the next open row
   logic [M-1:0] skip_open;
@@ -597,7 +581,6 @@ module ra_search_engine #(
       staged_row_select <= '0;
       staged_col_select <= '0;
       staged_groups <= '0;
-      staged_column <= '0;
       live_total <= '0;
       overflow_flag <= 1'b0;
     end else if (clear) begin
@@ -614,7 +597,6 @@ module ra_search_engine #(
       staged_row_select <= '0;
       staged_col_select <= '0;
       staged_groups <= '0;
-      staged_column <= '0;
       live_total <= '0;
       overflow_flag <= 1'b0;
     end else begin
@@ -641,7 +623,6 @@ module ra_search_engine #(
       staged_row_select <= load_write ? load_row_select : '0;
       staged_col_select <= load_write ? load_col_select : '0;
       staged_groups <= load_write ? occupied_groups(load_col_select) : '0;
-      staged_column <= load_column;
       for (int slot = 0; slot < M; slot++) begin
         if (staged_row_select[slot]) begin
           matrix[slot] <= matrix[slot] | staged_col_select;
