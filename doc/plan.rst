@@ -267,8 +267,8 @@ Spine               chosen from the placement and global-route trials       199.
 Strips              the width that is left, in six equal strips             155.12 um each, 20 um in the spine
 =================== ======================================================= =================================
 
-The die stays below the 5,720,000 um2 that the specification allows. Because each macro row keeps its top edge on the
-6.9 um routing grid, the core grows in steps, and starting utilization lands just under 46% (45.84% at commit 4f38970,
+The die stays below the 5,720,000 um2 that the specification allows. Because each macro row is derived with its top edge
+on the 6.9 um routing grid, the core grows in steps, and starting utilization lands just under 46% (45.84% at commit 4f38970,
 from its floorplan stage). The sign-off placement figure, which counts every instance of the final database with the
 taps, the clock tree and the repair cells, is reported beside the starting figure
 by the floorplan check and ends several points higher.
