@@ -7,65 +7,64 @@ four instances use the same views. You place the block as a hard macro, feed its
 ends and time it from its Liberty models. The ports and registers are specified in the interface description, and the
 function, floorplan and clocking in the specification.
 
-The sizes, places and clock figures on this page were measured in run route_tenth, a clean checkout of commit e2c5748,
-on its floorplan, power grid, placement and clock tree databases. Pins, macros, the grid and the placement blockages are
-set at the floorplan, and they read the same from the placement and clock tree databases of that run. The run's clock
-tree stage ended with setup short by 1.303 ns at ss (placement parasitics), and its global route had not finished when
-these figures were taken. At this outline there is therefore no global or detailed route, no extracted parasitics, no
-view, no sign-off run and no IR drop or idle power figure, and the block is not signed off. Each section below says
-what is missing.
-
-Two later changes move some of these figures, and this page is measured again on the next full run. The met4 grid now
-has 9 strap pairs on a 345.69 um pitch in place of 21 on 138.18 um (commit 6966e79). The search engine gained registers
-(commit b5133ef), so the netlist entering placement has 33,331 cells and 316,695 um2, and the die derived from it is
-2,927.02 by 1,951.35 um (5,711,640 um2) at 45.84% starting utilization, with the feed points in
-``signoff/inlet_ra.power.toml`` written again for it (floorplan and power grid stages at commit 4f38970).
+Every measured figure on this page comes from run route_fourteenth, a clean checkout of commit 1a8f2ac built with
+``make build/flow/5_route.odb`` (``FLOW_THREADS=8``, ``ANTENNA_ROUNDS=0``). Each table names the database, log or report
+that it was read from. Pins, macros, the grid and the placement blockages are set at the floorplan and power grid
+stages, and they read the same from the placement and clock tree databases. The clock tree stage of the run ended with
+setup short by 0.184 ns at ss (TNS -0.289 ns, placement parasitics) and hold met at ff by 43 ps (clock tree repair log).
+Its global-route stage ended with setup short by 5.683 ns and 26 overflowed routing cells, so the detailed router
+refused its guides, and the run has no routed or final database. The routed and extracted figures, the views, the power
+and IR figures and the DRC and LVS results are therefore not on this page. Each of them has a marked place below, and the
+block is not signed off until they exist.
 
 Outline and pins
 ----------------
 
-The die is 2,924.70 by 1,949.80 um (5,702,580 um2, 3:2). The core runs from (5.06, 8.16) to (2,919.62, 1,939.36) um,
-which is 2,914.56 by 1,931.20 um, and starting utilization is 45.99% of instance area with the SRAMs included (run
-route_tenth, floorplan log and database). The specification's Floorplan section derives these sizes.
+The die is 2,927.02 by 1,951.35 um (5,711,640 um2, 3:2). The core runs from (5.06, 8.16) to (2,921.92, 1,947.52) um,
+which is 2,916.86 by 1,939.36 um (5,656,842 um2). The netlist entering placement has 33,331 standard cells of 316,695
+um2, and with the SRAMs (2,276,308 um2) starting utilization is 45.84% (floorplan log and floorplan database of run
+route_fourteenth). On the clock tree database, with taps, the tree and the repair cells, the floorplan check counts
+48.54%. The specification's Floorplan section derives these sizes.
 
 The signal pins sit on the die edge. West and east pins are met3 rectangles of 0.80 by 0.30 um, and north and south pins
 are met2 rectangles of 0.14 by 0.485 um. The table gives the span of the pin centres along each edge, measured from the
-die's lower left corner (run route_tenth, floorplan database).
+die's lower left corner (floorplan database of run route_fourteenth).
 
-===== ===== ========================================================================= ======================
-Edge  Layer Ports                                                                     Span (um)
-===== ===== ========================================================================= ======================
-West  met3  ``flt_valid``, ``flt_ready``, ``flt_data[31:0]``                          y 952.34 to 997.22
-East  met3  ``rep_valid``, ``rep_ready``, ``rep_data[31:0]``                          y 952.34 to 997.22
-North met2  ``clk_apb`` (x 1,450.15), ``rst_apb_n`` and the ``apb_*`` ports           x 1,437.27 to 1,542.15
-South met2  ``clk_core`` (x 1,463.03), ``rst_core_n``, ``scan_en``, ``test_mode``     x 1,461.19 to 1,463.95
-South met2  ``scan_out[7:0]``                                                         x 1,382.99 to 1,389.43
-South met2  ``scan_in[7:0]``                                                          x 1,390.35 to 1,396.79
-===== ===== ========================================================================= ======================
+===== ===== ============================================================================ ======================
+Edge  Layer Ports                                                                        Span (um)
+===== ===== ============================================================================ ======================
+West  met3  ``flt_valid``, ``flt_ready``, ``flt_data[31:0]``                             y 953.70 to 998.58
+East  met3  ``rep_valid``, ``rep_ready``, ``rep_data[31:0]``                             y 953.70 to 998.58
+North met2  ``clk_apb`` (x 1,466.71), ``rst_apb_n`` (x 1,478.67) and the ``apb_*`` ports x 1,439.11 to 1,543.07
+South met2  ``clk_core`` (x 1,463.03), ``rst_core_n``, ``scan_en``, ``test_mode``        x 1,462.11 to 1,464.87
+South met2  ``scan_out[7:0]``                                                            x 1,383.91 to 1,390.35
+South met2  ``scan_in[7:0]``                                                             x 1,391.27 to 1,397.71
+===== ===== ============================================================================ ======================
 
-The intake and repair buses enter the block at the centre height of its mid channel, and APB, clocks, resets and scan
-enter its spine from the north and the south. You should bring each bus to the block at that place. Inside the block
-signals use met1 to met4, and the grid uses met4 and met5.
+The intake and repair buses enter the block at the centre height of its mid channel (y 977.50 um), and APB, clocks,
+resets and scan enter its spine, whose centre is at x 1,463.26 um, from the north and the south. You should bring each
+bus to the block at that place. Inside the block signals use met1 to met4, and the grid uses met4 and met5.
 
 Macro placement
 ---------------
 
 The eight SRAMs are turned 90 degrees, so each stands 683.10 um tall and 416.54 um wide, and they stand in four columns
-of two. The south row spans y 28.40 to 711.50 um and the north row y 1,235.90 to 1,919.00 um. The mid channel between
-them is 524.40 um tall and runs the full core width. The table gives each macro's lower left corner and the long edge
-that its read data and its write data face (run route_tenth, floorplan log and database).
+of two. The south row spans y 28.71 to 711.81 um and the north row y 1,243.19 to 1,926.29 um. The mid channel between
+them is 531.38 um tall and runs the full core width. The table gives each macro's lower left corner and the long edge
+that its read data and its write data face (floorplan log and floorplan database of run route_fourteenth). All eight are
+placed FIRM.
 
 ================================= ==================== ================== =========== =================== ===== =====
 Instance                          Array and bank       Place              Orientation Lower left (um)     Read  Write
 ================================= ==================== ================== =========== =================== ===== =====
-``u_entry_store.u_bank0.u_macro`` Entry store, bank 0  West outer, north  R270        179.86, 1,235.90    East  West
-``u_entry_store.u_bank1.u_macro`` Entry store, bank 1  West outer, south  MXR90       179.86, 28.40       East  West
-``u_row_table.u_bank0.u_macro``   Row table, bank 0    West inner, north  R270        946.22, 1,235.90    East  West
-``u_col_table.u_bank0.u_macro``   Column table, bank 0 West inner, south  MXR90       946.22, 28.40       East  West
-``u_row_table.u_bank1.u_macro``   Row table, bank 1    East inner, north  MYR90       1,561.70, 1,235.90  West  East
-``u_col_table.u_bank1.u_macro``   Column table, bank 1 East inner, south  R90         1,561.70, 28.40     West  East
-``u_link_store.u_bank0.u_macro``  Link store, bank 0   East outer, north  MYR90       2,328.06, 1,235.90  West  East
-``u_link_store.u_bank1.u_macro``  Link store, bank 1   East outer, south  R90         2,328.06, 28.40     West  East
+``u_entry_store.u_bank0.u_macro`` Entry store, bank 0  West outer, north  R270        180.20, 1,243.19    East  West
+``u_entry_store.u_bank1.u_macro`` Entry store, bank 1  West outer, south  MXR90       180.20, 28.71       East  West
+``u_row_table.u_bank0.u_macro``   Row table, bank 0    West inner, north  R270        947.02, 1,243.19    East  West
+``u_col_table.u_bank0.u_macro``   Column table, bank 0 West inner, south  MXR90       947.02, 28.71       East  West
+``u_row_table.u_bank1.u_macro``   Row table, bank 1    East inner, north  MYR90       1,562.96, 1,243.19  West  East
+``u_col_table.u_bank1.u_macro``   Column table, bank 1 East inner, south  R90         1,562.96, 28.71     West  East
+``u_link_store.u_bank0.u_macro``  Link store, bank 0   East outer, north  MYR90       2,329.78, 1,243.19  West  East
+``u_link_store.u_bank1.u_macro``  Link store, bank 1   East outer, south  R90         2,329.78, 28.71     West  East
 ================================= ==================== ================== =========== =================== ===== =====
 
 Each macro turns its read address and read clock toward the mid channel, and its write address, write clock and port
@@ -73,60 +72,74 @@ controls toward the core edge at its other short edge. The write data and mask f
 data.
 
 The places follow the data flow. The row and column tables sit in the inner columns with their read ports facing each
-other across a spine of 198.94 um, because the one-cycle table loop and the half-cycle read path run from the banks on
+other across a spine of 199.40 um, because the one-cycle table loop and the half-cycle read path run from the banks on
 both sides to the decide register between them. The spine is as narrow as the placement and global route trials allowed.
 The entry and link stores are read only by the list walks and the matrix load, so they take the outer columns, with
 their read ports toward the channel beside the tables, on the side nearer the logic. The read addresses come from the
 lookup in the mid channel, which is why each macro's read address end faces it.
 
+The macro signal pins are met4 rectangles on the long edges, which met4, the vertical layer, meets side-on. Three rules
+give the router clean access to them:
+
+* Every macro stands 0.12 um west of a site boundary (each lower left x is 0.34 um past a multiple of the 0.46 um site),
+  which puts a met4 track or half track 0.12 um inside both long edges.
+* The macro rows are moved up so that every pin centre sits on a met3 track. All 107 met4 pin centres of each macro lie
+  on the 0.68 um met3 grid, 0.34 um from its origin (floorplan database of run route_fourteenth).
+* The global-route stage blocks met4 across each long edge, from 0.6 um outside to 0.62 um inside, except within 0.5 um
+  of each pin's centre line, so the router can only enter a pin straight or with a via on it. The stage created 840
+  such obstructions (global-route log of run route_fourteenth), and they stay in the routed database.
+
 Each macro has a halo of 20 um on all sides. The floorplan cuts the rows there, and the grid keeps its core straps out
-of it. Beside each macro long edge, beyond the halo, a strip of powered rows holds the buffers that the read data pins
-need within 200 um, and the repeaters and antenna diodes of the write data and mask nets, which run 1.6 to 2.4 mm from the
-logic. In the macro rows the rows stand at these places (run route_tenth, floorplan database):
+of it. The floorplan check finds no row and no cell inside a halo on the clock tree database. Beside each macro long
+edge, beyond the halo, a strip of powered rows holds the buffers that the read data pins need within 200 um, and the
+repeaters and antenna diodes of the write data and mask nets, which run 1.6 to 2.4 mm from the logic. In the macro rows
+the rows stand at these places (floorplan database of run route_fourteenth):
 
 ======================= =================================================================================
 Rows, x (um)            Purpose
 ======================= =================================================================================
-5.06 to 159.62          Strip on the write side of the entry store
-616.40 to 925.98        Two strips, on the read side of the entry store and the write side of table bank 0
-1,382.76 to 1,541.46    Spine, with a 20 um strip on each side for the table read pins
-1,998.24 to 2,307.82    Two strips, on the write side of table bank 1 and the read side of the link store
-2,764.60 to 2,919.62    Strip on the write side of the link store
+5.06 to 160.08          Strip on the write side of the entry store
+616.86 to 926.90        Two strips, on the read side of the entry store and the write side of table bank 0
+1,383.68 to 1,542.84    Spine, with a 20 um strip on each side for the table read pins
+1,999.62 to 2,309.66    Two strips, on the write side of table bank 1 and the read side of the link store
+2,766.44 to 2,921.92    Strip on the write side of the link store
 ======================= =================================================================================
 
-Soft placement blockages cover the macro rows (y 8.16 to 711.50 um and 1,235.90 to 1,939.36 um) from x 5.06 to 946.22 um
-and from 1,978.24 to 2,919.62 um, and the two 20 um strips inside the spine (x 1,382.76 to 1,402.76 um and 1,521.70 to
-1,541.70 um). Global placement leaves them empty, and legalization still places the pin buffers, repeaters and diodes
-there. In the placement of run route_tenth they also hold, besides taps and buffers, 70 tie cells and 6 inverters on
-SRAM inputs and 19 small logic cells wired to SRAM pins directly or through buffers (the floorplan check counts these as pin cells). The mid channel and the centre of the spine are open to
-logic, so the logic forms a cross. The macros are placed FIRM, and none of these keep-outs is seen at the block
+Soft placement blockages cover the macro rows (y 8.16 to 711.81 um and 1,243.19 to 1,947.52 um) from x 5.06 to 947.02 um
+and from 1,979.50 to 2,921.92 um, and the two 20 um strips inside the spine (x 1,383.56 to 1,403.56 um and 1,522.96 to
+1,542.96 um). Global placement leaves them empty, and legalization still places the pin buffers, repeaters and diodes
+there. On the clock tree database of run route_fourteenth the floorplan check finds, besides those cells, 24 logic cells
+wired to SRAM pins in the strips outside the spine and 2 logic cells in the strips inside it. The mid channel and the
+centre of the spine are open to logic, so the logic forms a cross. None of these keep-outs is seen at the block
 boundary.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The SRAM pins ``vccd1`` and ``vssd1`` and the standard
-cells' ``VPWR`` and ``VGND`` are joined to them inside the block. The grid was measured on the power grid database of run
-route_tenth.
+cells' ``VPWR`` and ``VGND`` are joined to them inside the block. The grid was measured on the power grid database of
+run route_fourteenth, and the grid stage log reports all four supply bars of every SRAM connected.
 
 ===== ================================================================================================================
 Layer Straps
 ===== ================================================================================================================
-met1  Rails 0.48 um wide on each standard-cell row
-met4  21 pairs of ``VSS`` and ``VDD``, 1.6 um wide and 1.8 um apart, on a 138.18 um pitch from x 77.91 um. Nine pairs
-      run the full core height (one in each outer strip, three in each channel beside an inner column and one in the
-      centre of the spine). The other 12 cross only the mid channel and stop 20 um short of the macro rows
-met5  146 straps 1.6 um wide across the full die width, 73 of ``VDD`` and 73 of ``VSS``. 138 of them alternate between
+met1  Rails 0.48 um wide on each standard-cell row (1,425 on each net)
+met4  5 pairs of ``VSS`` and ``VDD``, 1.6 um wide and 1.8 um apart, on a 691.38 um pitch, centred at x 80.50, 771.88,
+      1,463.26, 2,154.64 and 2,846.02 um. There is one in each outer strip, one in each channel between an outer and an
+      inner column and one in the centre of the spine, and all five run the full core height
+met5  146 straps 1.6 um wide across the full die width, 74 of ``VDD`` and 72 of ``VSS``. 138 of them alternate between
       the nets on a 13.6 um pitch. The other eight lie on the SRAMs' met4 supply bars in pairs 3.4 um apart, centred at
-      y 30.63 and 34.03, 705.87 and 709.27, 1,238.13 and 1,241.53, and 1,913.37 and 1,916.77 um
+      y 30.94 and 34.34, 706.18 and 709.58, 1,245.42 and 1,248.82, and 1,920.66 and 1,924.06 um
 ===== ================================================================================================================
 
 You must feed each met5 strap at both of its ends, on the west and the east edge of the block. The static IR analysis
-takes those 292 points (146 on ``VDD`` and 146 on ``VSS``, at x 0.80 and 2,923.90 um) as its only sources, with each SRAM
-taken as 6 mW, and the specification's limit is 3% of the supply on each rail. The points are listed in
-``signoff/inlet_ra.power.toml``, which is identical to the file that the grid stage of run route_tenth wrote. No IR drop
-has been analysed at this outline. The drop in your grid up to the feed points adds to the block's, so your share of the
-3% is what the block's figure leaves, and it is not known until that figure exists.
+takes those 292 points (148 on ``VDD`` and 144 on ``VSS``, at x 0.80 and 2,926.22 um) as its only sources, with each
+SRAM taken as 6 mW, and the specification's limit is 3% of the supply on each rail. The points are listed in
+``signoff/inlet_ra.power.toml``, which is identical to the file that the grid stage of run route_fourteenth wrote.
+
+The IR drop of each rail comes from the final database and is not yet measured. The drop in your grid up to the feed
+points adds to the block's, so your share of the 3% is what the block's figure leaves, and it is not known until that
+figure exists.
 
 Clocks
 ------
@@ -134,38 +147,38 @@ Clocks
 ========== ============== ============== ======================= ============================================
 Port       Functional     Scan shift     Pin                     Reaches
 ========== ============== ============== ======================= ============================================
-clk_core   12.5 ns        40 ns          South, x 1,463.03 um    The SRAMs, the core registers, chains 0 to 6
-clk_apb    25 ns          40 ns          North, x 1,450.15 um    The APB registers and chain 7
+clk_core   12.5 ns        40 ns          South, x 1,463.03 um    The SRAMs, 5,037 registers, chains 0 to 6
+clk_apb    25 ns          40 ns          North, x 1,466.71 um    164 APB registers and chain 7
 ========== ============== ============== ======================= ============================================
 
-The two clocks are asynchronous. Each has a tree inside the block that starts at its port. The Liberty models carry
-the tree's insertion delay as the minimum and maximum clock tree arcs of each clock pin, so your tree can balance
-against them. The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells, held open during scan shift by ``scan_en``.
+The two clocks are asynchronous. Each has a tree inside the block that starts at its port. The unit clock gates stand
+next to the clock root, and the registers on port paths are clocked from trunks of their own, chains of clock buffers
+from the root to a tap among them. The Liberty models carry the tree's insertion delay as the minimum and maximum clock
+tree arcs of each clock pin, so your tree can balance against them. The clock gates are ``sky130_fd_sc_hd__sdlclkp``
+cells, held open during scan shift by ``scan_en``.
 
-The figures below are the clock tree stage's, read from the clock tree database of run route_tenth in a separate
-session, with placement parasitics and the functional constraints. No routed or signed-off clock figure exists at this
-outline. The latency table leaves out the 5% on-chip variation derates, as the models do. It gives the rising-edge
-latency from the port, in ns, to the 4,983 registers of ``clk_core`` and the 164 of ``clk_apb``, to the 16 SRAM clock
-pins, and to the port registers (91 and 41).
+The figures below are flow figures on placement parasitics. They were read from the clock tree database of run
+route_fourteenth in separate sessions, one for each corner, with the functional constraints and the project's clock
+report. The latency table leaves out the 5% on-chip variation derates, as the models do. It gives the rising-edge
+latency from the port, in ns, to the registers of each clock, to the 16 SRAM clock pins, and to the port registers,
+which are the registers that capture an input port or launch an output port.
 
 ========== ====== ======================== ================= =================
 Clock      Corner Registers (min, median,  SRAM clock pins   Port registers
                   max)
 ========== ====== ======================== ================= =================
-clk_core   ss     4.172, 5.169, 5.951      5.554 to 6.104    4.866 to 5.359
-clk_core   ff     1.570, 1.938, 2.249      2.075 to 2.277    1.799 to 2.017
-clk_apb    ss     1.536, 2.219, 2.412      .                 1.929 to 2.412
-clk_apb    ff     0.620, 0.861, 0.872      .                 0.706 to 0.872
+clk_core   ss     3.398, 3.759, 4.721      4.323 to 4.699    3.398 to 3.948
+clk_core   ff     1.312, 1.459, 1.829      1.667 to 1.804    1.418 to 1.512
+clk_apb    ss     1.511, 2.264, 2.606      .                 2.199 to 2.606
+clk_apb    ff     0.611, 0.883, 0.946      .                 0.804 to 0.946
 ========== ====== ======================== ================= =================
 
-With the block's derates at ss, the core port registers lie from 0.257 ns before to 0.261 ns after the mean register
-arrival (5.366 ns), and the APB port registers from 0.240 ns before to 0.266 ns after theirs (2.266 ns). The
-specification holds port skew to 0.5 ns on ``clk_core`` and 0.75 ns on ``clk_apb``. The stage log printed a median
-register latency of 5.374 ns on ``clk_core``, before the stage's last legalization. Read back from the database with the
-same derates, the median is 5.427 ns and the port registers lie 0.318 ns before to 0.200 ns after it. The difference has
-not been traced, and this page gives the read-back figures.
+With the block's derates at ss, the late arrival at the core port registers lies from 0.416 ns before to 0.161 ns after
+the mean register arrival (3.984 ns), and at the APB port registers from 0.061 ns before to 0.366 ns after theirs
+(2.370 ns). The specification holds port skew to 0.5 ns on ``clk_core`` and 0.75 ns on ``clk_apb``.
 
-The specification lets an SRAM clock pin lead the registers that capture its read data by no more than 0.30 ns at any
+The specification balances each SRAM clock pin with the registers that capture its read data, because the macro holds
+its read data for only 1 ns after the next rising edge, and the clock report fails a lead of more than 0.30 ns at either
 corner. The table gives each read clock (``clk1``) against the latest of those registers, with the block's derates, in
 ns. A positive lead means that the SRAM is clocked first.
 
@@ -173,18 +186,22 @@ ns. A positive lead means that the SRAM is clocked first.
 Macro                             Read clock, Latest       Lead, ss  Read clock, Latest       Lead, ff
                                   ss          capture, ss            ff          capture, ff
 ================================= =========== ============ ========= =========== ============ =========
-``u_row_table.u_bank0.u_macro``   6.382       6.150        -0.232    2.128       2.125        -0.004
-``u_row_table.u_bank1.u_macro``   6.401       6.150        -0.251    2.134       2.125        -0.010
-``u_col_table.u_bank0.u_macro``   6.384       6.150        -0.234    2.145       2.125        -0.020
-``u_col_table.u_bank1.u_macro``   6.388       6.150        -0.238    2.146       2.125        -0.022
-``u_entry_store.u_bank0.u_macro`` 5.878       5.957        +0.079    1.999       2.033        +0.034
-``u_entry_store.u_bank1.u_macro`` 5.860       5.957        +0.097    1.983       2.033        +0.050
-``u_link_store.u_bank0.u_macro``  5.834       6.014        +0.180    1.976       2.054        +0.078
-``u_link_store.u_bank1.u_macro``  5.858       6.014        +0.156    1.971       2.054        +0.083
+``u_row_table.u_bank0.u_macro``   4.886       4.599        -0.287    1.853       1.784        -0.069
+``u_row_table.u_bank1.u_macro``   4.886       4.599        -0.287    1.853       1.784        -0.069
+``u_col_table.u_bank0.u_macro``   4.886       4.599        -0.287    1.853       1.784        -0.069
+``u_col_table.u_bank1.u_macro``   4.885       4.599        -0.287    1.853       1.784        -0.069
+``u_entry_store.u_bank0.u_macro`` 4.549       4.476        -0.073    1.755       1.740        -0.015
+``u_entry_store.u_bank1.u_macro`` 4.548       4.476        -0.072    1.754       1.740        -0.014
+``u_link_store.u_bank0.u_macro``  4.540       3.993        -0.546    1.750       1.514        -0.236
+``u_link_store.u_bank1.u_macro``  4.539       3.993        -0.546    1.750       1.514        -0.236
 ================================= =========== ============ ========= =========== ============ =========
 
-The largest lead is 0.180 ns (link store, bank 0, at ss), within the limit. The read clocks of all four table banks
-arrive 0.232 to 0.251 ns after their latest capture register at ss, and the half-cycle read path pays for that lag.
+No SRAM leads its capture registers at either corner. Every read clock arrives 0.072 to 0.546 ns after the latest
+capture register at ss, and the half-cycle read path pays for that lag. At ss the write clocks (``clk0``) arrive 0.036
+to 0.048 ns after the read clocks.
+
+The routed and extracted clock figures, at both corners and with the same derates, come from the final database and are
+not yet measured. Until they exist, the figures above are the only clock figures of this outline.
 
 Resets
 ------
@@ -253,23 +270,24 @@ Scan
 Full scan has eight chains, stitched in placement order and each on one clock. Chain *i* runs from ``scan_in[i]`` to
 ``scan_out[i]``. You shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz (40 ns), with both resets
 deasserted, and you hold both controls at 0 in functional operation. No chain crosses from one clock to the other, so
-the chains carry no lockup latches. The table gives the chains that the placement of run route_tenth stitched.
+the chains carry no lockup latches. No chain ends on the first stage of a synchronizer. The table gives the chains of
+the clock tree database of run route_fourteenth, which hold all 5,201 scan flops.
 
-======= ========= ====== ================================================ ================================================
-Chain   Clock     Flops  First flop                                       Last flop
-======= ========= ====== ================================================ ================================================
-0       clk_core  712    ``u_intake.ir_row[0]_reg``                       ``u_defer_buffer.entry_row[220]_reg``
-1       clk_core  712    ``u_defer_buffer.entry_row[226]_reg``            ``u_defer_buffer.entry_col[126]_reg``
-2       clk_core  712    ``u_defer_buffer.entry_col[136]_reg``            ``u_defer_buffer.head_valid_reg``
-3       clk_core  712    ``u_list_manager.decrement_address[7]_reg``      ``u_region_control.sparse_row_list[24]_reg``
-4       clk_core  712    ``u_search_engine.rows_used[0]_reg``             ``u_search_engine.row_open[9]_reg``
-5       clk_core  712    ``u_search_engine.scan_row_covered[9]_reg``      ``u_search_engine.matrix[417]_reg``
-6       clk_core  711    ``u_search_engine.matrix[444]_reg``              ``u_repair_output.rep_data[2]_reg``
-7       clk_apb   164    ``u_apb_regs.u_ack_sync.meta_reg``               ``u_apb_regs.apb_prdata[0]_reg``
-======= ========= ====== ================================================ ================================================
+======= ========= ====== ====================================================== ================================================
+Chain   Clock     Flops  First flop                                             Last flop
+======= ========= ====== ====================================================== ================================================
+0       clk_core  720    ``u_intake.ir_row[2]_reg``                             ``u_defer_buffer.entry_col[384]_reg``
+1       clk_core  720    ``u_defer_buffer.entry_col[388]_reg``                  ``u_defer_buffer.entry_issued[58]_reg``
+2       clk_core  720    ``u_defer_buffer.entry_pending[57]_reg``               ``u_region_control.must_repair_rows[2]_reg``
+3       clk_core  720    ``u_region_control.must_repair_row_list[28]_reg``      ``u_repair_output.held[27]_reg``
+4       clk_core  720    ``u_repair_output.held[94]_reg``                       ``u_search_engine.stack_row[26]_reg``
+5       clk_core  720    ``u_search_engine.stack_row[20]_reg``                  ``u_search_engine.top_col[8]_reg``
+6       clk_core  717    ``u_search_engine.top_col[25]_reg``                    ``u_repair_output.rep_data[0]_reg``
+7       clk_apb   164    ``u_apb_regs.shadow_status[0]_reg``                    ``u_apb_regs.shadow_status[5]_reg``
+======= ========= ====== ====================================================== ================================================
 
 The order changes with each placement, so you read it from the netlist view of the build that you receive. The shift
-simulation and the shift-mode timing have not been run at this outline.
+simulation and the shift-mode timing come from the final database and are not yet measured.
 
 Idle power
 ----------
@@ -284,15 +302,14 @@ of 400 core cycles after the last result. The standard-cell power of each window
 1.80 V, 25 C from the typical-RC parasitics that ``make signoff`` extracts, and the idle window must be at most 15% of
 the busy one.
 
-There is no idle power figure at this outline, because no final database has been built. The last figure, 11.9% (1.542
-mW idle against 12.984 mW busy), comes from run route_third at the withdrawn 3.36 mm2 outline and the RTL before the
-second freeze, so it does not describe the block as you receive it.
+The idle and busy power come from the final database and are not yet measured.
 
 Views
 -----
 
 You build the views with ``make views`` from the routed and filled database ``build/flow/6_final.odb``, and ``make
-signoff`` builds them too. They are written to ``build/flow/views/``. None has been built at this outline.
+signoff`` builds them too. They are written to ``build/flow/views/``. Run route_fourteenth stops at the routed database,
+so it wrote no views.
 
 =============================== ====================================================================================
 File                            Contents
@@ -341,7 +358,24 @@ nearest the mean clock arrival (``-reference_pin``), which is only meaningful wi
 
 ``make views-check`` reads each view back in a fresh session. It checks the abstract against the netlist's ports and
 supplies, links both netlists, annotates each corner's SPEF on the flat netlist, times each corner's functional model in
-a one-instance wrapper with propagated clocks, and reads the GDS's top cell, extent and SRAMs. It then compares, for each
-port group and corner, the model's setup and hold requirements and clock-to-output with those of the flat block, and
-writes the table to ``build/flow/views/readback.txt``. That table will be given here from the final database, which has
-not been built at this outline.
+a one-instance wrapper with propagated clocks, and reads the GDS's top cell, extent and SRAMs. It then compares, for
+each port group and corner, the model's setup and hold requirements and clock-to-output with those of the flat block,
+and writes the table to ``build/flow/views/readback.txt``. The read-back port timing against the sign-off timing comes
+from the final database and is not yet measured.
+
+Sign-off status
+---------------
+
+The table lists what this page still lacks. Each figure comes from the final database, which run route_fourteenth does
+not build, and is not yet measured.
+
+============================================ ========================================================================
+Figure                                       Where it comes from
+============================================ ========================================================================
+Routed and extracted clock figures           Clock report on ``build/flow/6_final.odb`` with the extracted SPEF
+Liberty read-back port timing                ``build/flow/views/readback.txt``
+Scan shift simulation and shift-mode timing  The shift simulation and the sign-off run in the shift mode
+Idle power                                   ``make idle-power`` on the final database
+IR drop on each rail                         The sign-off run's power grid check
+DRC and LVS                                  The sign-off run on the GDS
+============================================ ========================================================================

@@ -41,6 +41,10 @@ route_eleventh      56412bc clock tree      -0.140    -0.1       +0.038    162  
 route_twelfth       d072a50 detailed route  -1.451    -156.5     +0.044    6          .      .
 place_fifth_a       e121027 placement       -0.003    -0.003     .         .          .      0.317
 place_fifth_b       7c5a3a2 placement       -0.010    -0.010     .         .          .      0.320
+q                   d072a50 detailed route  -2.758    -543.0     -0.037    0          808    .
+t1                  087b078 global route    -1.053    -2.9       +0.054    0 (3)      .      .
+route_thirteenth    be3d2c0 global route    -0.419    -8.5       +0.029    4,876      .      .
+route_fourteenth    1a8f2ac global route    -5.683    -35.1      +0.051    26         .      .
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -80,4 +84,11 @@ Records:
 * place_fifth.rst: the scan select of the sparse allocation and the search engine's staged column, which shorten two of
   the four longest path families at placement, and the two families left as they were. Both rows give the setup after
   placement repair with ideal clocks and the standard-cell area entering placement.
+* route_thirteenth.rst: the met4 violations at the turned macros' pins and their fix, the repair on the fresh global
+  routes, and runs route_thirteenth and route_fourteenth. Trial q routed route_twelfth's clock-tree database with one
+  global route and no repair, for nine detailed-route rounds: its row gives the timing of that global route and the
+  router's count after the last round. Trial t1 ran the global-route stage of 087b078 on the same database. The
+  route_thirteenth row gives the timing after the tree's repair and the first global route's overflow, after which the
+  run was stopped. The route_fourteenth row gives the end of its global-route stage, after which the detailed router
+  refused the congested guides.
 * mutants.rst: the mutant runs and their survivors.

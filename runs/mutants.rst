@@ -133,3 +133,4 @@ draw at 27 does not hold.
 
 At 7c5a3a2 the draw took three mutants in the deferral buffer's new scan read, all caught, in place of three others,
 among them the survivor in the sparse column count of beat 2. The extra catch in that row therefore comes from the draw.
+That RTL was withdrawn at commit 1a8f2ac, so the draw of b5133ef (27 of 30, 16 of 20) is the current one.

@@ -83,5 +83,25 @@ The check scripts are not in the repository.
 ``signoff run signoff/inlet_ra.toml --only lock,design,bench,coverage,mutants`` passes with the bench at 16 of 16 runs,
 coverage at 99.83% of lines and 98.0% of branches, and the mutant draw at 28 of 30 and 16 of 20 (27 and 16 at e121027).
 The draw now takes three mutants in the new scan read, all caught, in place of three others, one of them the survivor
-in the sparse column count of beat 2, so the extra catch comes from the draw and not from a better test. Timing after the clock tree and on the global
-routes was not run at this commit.
+in the sparse column count of beat 2, so the extra catch comes from the draw and not from a better test.
+Timing after the clock tree and on the global routes was not run at this commit.
+
+Withdrawn
+---------
+
+The change was merged (commit e06ebf5) and withdrawn again (commit 1a8f2ac), because it costs routing. Detailed
+placement of its netlist ends at 3.33 m of HPWL against 3.02 m for that of e121027, and the first global route after the
+clock tree overflows about a hundred times as many routing cells. Each row below is one global route with the flow's
+reserves and five congestion rounds (``global_route -congestion_iterations 5``), without repair, on a clock-tree
+database.
+
+=============================== ====================== ================= =================== ===============
+Netlist                         Macro places           Wire length (m)   Demand (tracks)     Overflowed cells
+=============================== ====================== ================= =================== ===============
+d072a50 (trial t1 database)     before be3d2c0         4.92              562,327             43
+e06ebf5                         before be3d2c0         5.71              662,030             4,755
+be3d2c0                         be3d2c0                5.70              660,953             4,990
+=============================== ====================== ================= =================== ===============
+
+On the global routes of trial t1 the two families that the change shortened were not among the worst paths after
+repair, which were the intake's ``ir_valid`` into ``s2_repeat`` and the search engine's open columns.

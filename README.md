@@ -6,38 +6,40 @@ by 1,024 columns, returns up to four spare rows and four spare columns that repa
 be repaired. The block is implemented on sky130 (sky130_fd_sc_hd) at 80 MHz with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros, two for each of its four 1,024-word arrays.
 
-![Placed layout](doc/images/placed_route_twelfth.png)
+![Placed layout](doc/images/placed_route_fourteenth.png)
 
-The picture shows the placed block of run route_twelfth: the eight SRAMs turned 90 degrees in four columns of two, the
+The picture shows the placed block of run route_fourteenth: the eight SRAMs turned 90 degrees in four columns of two, the
 logic in the cross of the mid channel and the 200 um spine, and the strips of rows beside the macro long edges, which
-hold only pin cells. It is drawn by `flow/place_image.py`. No layout at this outline is routed yet, and the block is not
-signed off (see Status).
+hold only pin cells. It is drawn by `flow/place_image.py`. No layout at this outline has a final database yet, and the
+block is not signed off (see Status).
 
 ## Targets and results
 
 The RTL was frozen again at commit 833859b after the deferral-buffer change of design review DR16, DR17 and DR21.
 Commits 0772a9d and b5133ef then restructured the intake-to-issue-head chain and the search engine's node path for
-timing, each without a change of function, interface or model. The figures below come from commit d072a50 and its run
-route_twelfth (a clean checkout, stopped in the detailed route when these figures were taken) unless a row says
-otherwise. Bench, coverage and mutants are from the CI checks of d072a50. No run at this outline has reached the final
-database or a sign-off run. The route, power and IR figures of the last sign-off run, route_third, belong to the
-withdrawn 3.36 mm2 outline and are given only where no newer figure exists.
+timing, each without a change of function, interface or model. A third such change (commit 7c5a3a2) was merged and
+withdrawn again at commit 1a8f2ac, because its netlist overflowed the global route (runs/place_fifth.rst), so the RTL
+is that of b5133ef. The figures below come from commit 1a8f2ac and its run route_fourteenth (a clean checkout, built up
+to the detailed route) unless a row says otherwise. Bench, coverage and mutants are from the CI checks of 71841d2, whose
+RTL is the same. No run at this outline has reached the final database or a sign-off run. The route, power and IR
+figures of the last sign-off run, route_third, belong to the withdrawn 3.36 mm2 outline and are given only where no newer
+figure exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off figure at this outline. On the global routes -1.451 ns (missed); after the clock tree, on placement parasitics, -0.121 ns. Last sign-off -5.317 ns, at the withdrawn outline | route_twelfth, global route and clock tree; route_third |
-| Hold | ss and ff, 50 ps uncertainty | on the global routes +0.044 ns at ff (flow figure, not sign-off). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_twelfth, global route; route_third |
-| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, d072a50 |
-| Cycle match with the reference model | every port, every cycle | all bench runs (16 items) pass on the RTL; the gate-level runs were last made on the synthesized netlist of e2c5748 (all 12 pass), and the final netlist's item has no database yet (error) | bench, d072a50; gatesim on route_tenth's synthesis |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | no sign-off figure at this outline. On the global routes -5.683 ns (missed, through one gate that repair left with 7.5 ns of output slew; the next worst path reads -1.261 ns); after the clock tree, on placement parasitics, -0.184 ns. Trial t1 reached -1.053 ns on the global routes of route_twelfth's tree. Last sign-off -5.317 ns, at the withdrawn outline | route_fourteenth, global route and clock tree; t1; route_third |
+| Hold | ss and ff, 50 ps uncertainty | on the global routes +0.051 ns at ff (flow figure, not sign-off). Last sign-off +0.049 ns at every corner, at the withdrawn outline | route_fourteenth, global route; route_third |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | bench, 71841d2 |
+| Cycle match with the reference model | every port, every cycle | all bench runs (16 items) pass on the RTL; the gate-level runs were last made on the synthesized netlist of e2c5748 (all 12 pass), and the final netlist's item has no database yet (error) | bench, 71841d2; gatesim on route_tenth's synthesis |
 | Coverage | 90% of lines and branches | 99.83% of lines, 98.0% of branches | coverage, b5133ef |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants, b5133ef |
-| Starting utilization | 46% of instance area over the core | 45.84% (2,593,003 um2 over 5,656,842 um2) | route_twelfth, floorplan |
-| Outline | 3:2, die at most 5,720,000 um2 | 2,927.02 by 1,951.35 um, 5,711,640 um2 | route_twelfth, floorplan |
-| Cells | about 36,000 placed | 33,331 entering placement, 0.317 mm2 | route_twelfth, floorplan |
-| Global route | no overflow at the router's reserves | none on the first route after the tree, 6 overflowed cells after the repair passes (missed) | route_twelfth |
-| Detailed route, DRC, LVS, antennas | clean | the detailed route left 746 router violations after its 64 rounds, all on met4, and 136 antenna nets. Each antenna round made it worse (1,492 violations after the first, about 2,250 during the second); no DRC, LVS or sign-off antenna figure. At the withdrawn outline 15,763 routing markers, 40,303 DRC markers, 191 LVS shorts and 396 antenna nets | route_twelfth; route_third |
-| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | not yet measured by sign-off. After the clock tree the four core port trunks end within 0.05 ns of their target of 3.926 ns at ss (flow log) | route_twelfth, clock tree |
-| SRAM clock lead | at most 0.30 ns (plan, DR11) | not measured on a routed database at this outline | . |
+| Starting utilization | 46% of instance area over the core | 45.84% (2,593,003 um2 over 5,656,842 um2) | route_fourteenth, floorplan |
+| Outline | 3:2, die at most 5,720,000 um2 | 2,927.02 by 1,951.35 um, 5,711,640 um2 | route_fourteenth, floorplan |
+| Cells | about 36,000 placed | 33,331 entering placement, 0.317 mm2 | route_fourteenth, floorplan |
+| Global route | no overflow at the router's reserves | none on the first route after the tree, 26 overflowed cells after the last setup repair (missed), so the detailed router refused the guides (DRT-0352) | route_fourteenth |
+| Detailed route, DRC, LVS, antennas | clean | not reached at this outline with the macro pin fix: in route_fourteenth the detailed router stopped on the congested guides after pin access, which generated 2,184 access points on the macro pins, all planar and valid, and left no macro pin without one. Run route_twelfth, before the macro pin fix, left 746 router violations after 64 rounds, all on met4 at the macro pins. No DRC, LVS or sign-off antenna figure at this outline. At the withdrawn outline 15,763 routing markers, 40,303 DRC markers, 191 LVS shorts and 396 antenna nets | route_fourteenth; route_twelfth; route_third |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | not yet measured by sign-off. On the clock tree database at ss, with derates, the core port registers lie 0.416 ns before to 0.161 ns after their mean and the APB port registers 0.061 ns before to 0.366 ns after (flow figures, placement parasitics); the fault-intake capture registers span 0.511 ns | route_fourteenth, clock tree (integration notes) |
+| SRAM clock lead | at most 0.30 ns (plan, DR11) | no SRAM clock leads its capture registers on the clock tree database (flow figure, placement parasitics); not measured on a routed database at this outline | route_fourteenth, clock tree |
 | Idle power | at most 15% of full load | not measured at this outline. 11.9% at the withdrawn outline | idle_power, route_third |
 | IR drop | 3% of the supply per rail | not measured at this outline. 0.67% at the withdrawn outline | route_third, sign-off |
 
@@ -46,10 +48,12 @@ withdrawn 3.36 mm2 outline and are given only where no newer figure exists.
 The RTL was frozen first at commit 7bc2a8a with MATRIX_SIZE 27, and again at commit 833859b, after the deferral buffer
 became the insertion queue (DR16, DR17, DR21). Commits 0772a9d and b5133ef restructured the issue head's load, the
 in-flight compare and the search engine's node path for timing. The bench, the mutant draw and a Yosys equivalence
-check of each changed unit show no change of function. The netlist of b5133ef enters placement with 33,331 cells and
-0.317 mm2 of standard-cell area. At 46% of instance area, the eight SRAMs included, that gives the 2,927.02 by
-1,951.35 um die above, under the 5.72 mm2 goal of the locked limits by 0.15%. The die is derived in the specification's
-floorplan section. The freeze is declared again once a run with this RTL reaches sign-off.
+check of each changed unit show no change of function. Commit 7c5a3a2 shortened two more path families the same way,
+but its netlist placed with 10% more wire and overflowed the first global route by 4,755 routing cells, so commit
+1a8f2ac returned to the RTL of b5133ef. That netlist enters placement with 33,331 cells and 0.317 mm2 of standard-cell
+area. At 46% of instance area, the eight SRAMs included, that gives the 2,927.02 by 1,951.35 um die above, under the
+5.72 mm2 goal of the locked limits by 0.15%. The die is derived in the specification's floorplan section. The freeze is
+declared again once a run with this RTL reaches sign-off.
 
 ## Using the repository
 
@@ -97,32 +101,28 @@ Closed:
 * The outline is sized from instance area at 46% (DR15, DR18). Placement and global-route trials set a 200 um spine and
   a placement density of 0.35, and strips of rows beside every macro long edge are held for pin cells (DR19, DR20).
   The floorplan and scan check passes on the placed database.
-* The congestion of route_tenth's placement had two causes: met4 strap pairs in the mid channel, whose via stacks take
-  a quarter of the horizontal tracks under them, and the traffic at the outer edge of the west inner column. With the
-  straps about 690 um apart, all full height, and a partial blockage in front of that edge during global placement, the
-  first global route after the tree has no overflow (run route_twelfth, runs/route_eleventh.rst).
+* The congestion of route_tenth's placement had two causes: met4 strap pairs in the mid channel and the traffic at the
+  outer edge of the west inner column. With the straps about 690 um apart and a partial blockage in front of that edge
+  during global placement, the first global route after the tree has no overflow (runs route_twelfth and
+  route_fourteenth, runs/route_eleventh.rst).
+* The met4 violations that route_twelfth's detailed route could not remove lie at the turned SRAMs' signal pins, which
+  met4 meets side-on. The router reached most pins with a via3 or a met4 stub too close to the macro's obstruction,
+  because it drops the spacing cost round the pin of the net that it routes. The macros now stand 0.12 um off the site
+  grid and at heights that put every pin centre on a met3 track, and met4 is blocked across each long edge except in
+  line with the pins (commit be3d2c0). On a one-macro test case the router's count after five rounds fell from 93 to 128
+  to none in all four turned orientations (runs/route_thirteenth.rst). On the full design the fix is proven only as far as pin access (route_fourteenth), since its detailed route did not start.
 * The clock tree balances each unit's registers against those behind its fine gates and clocks the port registers from
-  trunks of their own. With the search engine's registered open columns (b5133ef), setup after the tree reads
-  -0.121 ns where route_tenth read -1.303 ns, with 153 hold buffers in place of 401.
+  trunks of their own (setup after the tree -0.184 ns in route_fourteenth).
 * The hand-off views can be read back in fresh sessions (`make views-check`), and the integration notes give the
-  outline, pins, macros, strips, grid, feed points, clocks and scan chains of run route_tenth, with the figures that
-  later commits moved listed at their head.
+  outline, pins, macros, strips, grid, feed points, clocks and scan chains of run route_fourteenth.
 
 Open:
 
-* Setup on the global routes. Run route_twelfth missed by 1.451 ns there, on the search engine's matrix load
-  (``staged_row_select`` to the ``row_live`` and ``col_live`` counters, 12.9 ns of data, with small cells left on the
-  path by repair) and on the intake's ``ir_valid`` to ``s2_repeat`` (-1.374 ns). Its global route ended with 6
-  overflowed cells in the deferral buffer after the repair passes, and it went on into the detailed route without
-  meeting the flow's bar for it (no overflow, timing nearly met).
-* The detailed route of route_twelfth left 746 violations after 64 rounds, all on met4 (mostly spacing and minimum
-  step), and 136 nets over the antenna ratio. Its antenna rounds raised the router's count to 1,492 and then about 2,250,
-  and the run was stopped there, before the timing ECO, the final database and the sign-off run. The met4 violations
-  have not been located yet. Antenna repair on the global
-  routes did not converge in five rounds (3,049 to 189 diodes a round).
+* Setup on the global routes: route_fourteenth ended its global-route stage at -5.683 ns with 26 overflowed cells. Its worst path runs through a nor4_4 that drives 0.373 pF with 7.5 ns of slew after the last setup repair, which is followed by no slew repair; the next path is -1.261 ns. Trial t1 on route_twelfth's tree ended at -1.053 ns (intake ``ir_valid`` into ``s2_repeat``). The stage needs a slew repair after its last setup repair and a route that ends without overflow before the detailed route can run.
+* Antenna repair on the global routes does not converge (about 160 diodes a round after five rounds in trial t1), and the
+  detailed route's antenna rounds were left out of route_fourteenth.
 * DRC, LVS, antennas, port skew, clock pin slew, electrical checks, IR drop, idle power and the SRAM clock lead have no
-  sign-off figure at this outline. The integration notes' figures are those of run route_tenth and must be measured
-  again on the final database.
+  sign-off figure at this outline, and the integration notes mark the figures that need the final database.
 * Gate-level simulation of the final netlist, equivalence by the sign-off command and the views need a final database,
   which no run at this outline has built. The gate-level runs were last made on the synthesized netlist of commit
   e2c5748, where all 12 pass.
