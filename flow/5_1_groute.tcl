@@ -177,6 +177,14 @@ repair_timing -hold -hold_margin 0.05 -max_passes 5
 set_dont_use $hold_cells
 lappend overflow_lines [route_again fresh_repair_timing]
 
+# Repair slew and capacitance after the last setup repair
+# That repair left a nor4_4 driving 0.373 pF with 7.5 ns of slew, 5.683 ns
+# short of setup, because nothing after it checked slew (run
+# route_fourteenth).
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+lappend overflow_lines [route_again last_repair_design]
+
 # Record the overflow of each routing pass
 set channel [open $report_dir/5_1_groute_overflow.txt w]
 puts $channel [join $overflow_lines \n]
@@ -206,7 +214,7 @@ lappend overflow_lines [keep_report repair_antennas]
 set channel [open $report_dir/5_1_groute_overflow.txt a]
 puts $channel [lindex $overflow_lines end]
 close $channel
-foreach tag {repair_antennas fresh_repair_timing fresh_repair_design fresh} {
+foreach tag {repair_antennas last_repair_design fresh_repair_timing fresh_repair_design fresh} {
     if {[file exists $report_dir/5_1_groute_$tag.rpt]} {
         file copy -force $report_dir/5_1_groute_$tag.rpt $congestion_report
         break
