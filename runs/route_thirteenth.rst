@@ -155,7 +155,8 @@ shown on the full design only as far as pin access.
 Open after this run
 -------------------
 
-* The global-route stage must end with a slew repair after its last setup repair, and without overflow. The 600 um wire
+* The global-route stage must end with a slew repair after its last setup repair (added at commit 56af318, not yet
+  run), and without overflow. The 600 um wire
   limit of commit 087b078 was judged only together with the second setup repair in trial t1, and route_fourteenth's
   slew repair made setup worse (-2.696 to -6.780 ns), so it needs a trial of its own.
 * Antenna repair on the global routes leaves about 170 diodes a round after five rounds.

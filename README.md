@@ -118,7 +118,7 @@ Closed:
 
 Open:
 
-* Setup on the global routes: route_fourteenth ended its global-route stage at -5.683 ns with 26 overflowed cells. Its worst path runs through a nor4_4 that drives 0.373 pF with 7.5 ns of slew after the last setup repair, which is followed by no slew repair; the next path is -1.261 ns. Trial t1 on route_twelfth's tree ended at -1.053 ns (intake ``ir_valid`` into ``s2_repeat``). The stage needs a slew repair after its last setup repair and a route that ends without overflow before the detailed route can run.
+* Setup on the global routes: route_fourteenth ended its global-route stage at -5.683 ns with 26 overflowed cells. Its worst path runs through a nor4_4 that drives 0.373 pF with 7.5 ns of slew after the last setup repair, which is followed by no slew repair; the next path is -1.261 ns. Trial t1 on route_twelfth's tree ended at -1.053 ns (intake ``ir_valid`` into ``s2_repeat``). The stage needs a slew repair after its last setup repair (added at commit 56af318, which no run has used yet) and a route that ends without overflow before the detailed route can run.
 * Antenna repair on the global routes does not converge (about 160 diodes a round after five rounds in trial t1), and the
   detailed route's antenna rounds were left out of route_fourteenth.
 * DRC, LVS, antennas, port skew, clock pin slew, electrical checks, IR drop, idle power and the SRAM clock lead have no
