@@ -139,8 +139,17 @@ report_stage_timing "groute, before repair"
 # nets that cross a macro column go round it through the mid channel. Wires
 # longer than this get repeaters, because placement repair buffers had
 # driven up to 1.3 mm and 0.27 pF with 0.8 ns of slew at the slow corner.
-set max_wire_length 600
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+# MAX_WIRE_LENGTH sets another bound for a trial, and 0 sets none.
+set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 600}]
+proc repair_slew {} {
+    global max_wire_length
+    if {$max_wire_length > 0} {
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+    } else {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+}
+repair_slew
 lappend overflow_lines [route_again repair_design]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "unbuffer,sizeup,swap,clone,split"
@@ -163,7 +172,7 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 lappend overflow_lines [keep_report fresh]
 estimate_parasitics -global_routing
 report_stage_timing "groute, fresh route"
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+repair_slew
 lappend overflow_lines [route_again fresh_repair_design]
 
 # Repair setup once more on the fresh routes
@@ -184,6 +193,18 @@ lappend overflow_lines [route_again fresh_repair_timing]
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 lappend overflow_lines [route_again last_repair_design]
+
+# Route the repaired design afresh once more
+# The detailed router refuses guides that overflow (DRT-0352), and the
+# incremental routes after each repair left 11 to 26 overflowed cells, each
+# over by one track, where the first route had none (run route_fourteenth).
+# The last routes of the stage are therefore made from nothing, with more
+# rounds of congestion negotiation than the router's default.
+set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 150}]
+file delete $congestion_report $report_dir/5_1_groute_last.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report \
+    -allow_congestion
+lappend overflow_lines [keep_report last]
 
 # Record the overflow of each routing pass
 set channel [open $report_dir/5_1_groute_overflow.txt w]
@@ -214,7 +235,7 @@ lappend overflow_lines [keep_report repair_antennas]
 set channel [open $report_dir/5_1_groute_overflow.txt a]
 puts $channel [lindex $overflow_lines end]
 close $channel
-foreach tag {repair_antennas last_repair_design fresh_repair_timing fresh_repair_design fresh} {
+foreach tag {repair_antennas last last_repair_design fresh_repair_timing fresh_repair_design fresh} {
     if {[file exists $report_dir/5_1_groute_$tag.rpt]} {
         file copy -force $report_dir/5_1_groute_$tag.rpt $congestion_report
         break
