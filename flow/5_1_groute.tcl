@@ -135,12 +135,13 @@ set overflow_lines [list [keep_report first]]
 estimate_parasitics -global_routing
 report_stage_timing "groute, before repair"
 
-# Placement estimates wires as straight trees, while the global routes of
-# nets that cross a macro column go round it through the mid channel. Wires
-# longer than this get repeaters, because placement repair buffers had
-# driven up to 1.3 mm and 0.27 pF with 0.8 ns of slew at the slow corner.
-# MAX_WIRE_LENGTH sets another bound for a trial, and 0 sets none.
-set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 600}]
+# Slew and capacitance are repaired without a bound on wire length. A bound
+# of 600 um (commit 087b078) put repeaters on every longer net: on the same
+# clock-tree database it inserted 1,383 buffers and left setup at -4.022 ns
+# where the repair without it left -3.067 ns (trials c and d), and in run
+# route_fourteenth its second pass took setup from -2.696 to -6.780 ns.
+# MAX_WIRE_LENGTH sets a bound in um for a trial.
+set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 0}]
 proc repair_slew {} {
     global max_wire_length
     if {$max_wire_length > 0} {
@@ -195,11 +196,17 @@ repair_design -slew_margin 10 -cap_margin 10
 lappend overflow_lines [route_again last_repair_design]
 
 # Route the repaired design afresh once more
-# The detailed router refuses guides that overflow (DRT-0352), and the
-# incremental routes after each repair left 11 to 26 overflowed cells, each
-# over by one track, where the first route had none (run route_fourteenth).
-# The last routes of the stage are therefore made from nothing, with more
-# rounds of congestion negotiation than the router's default.
+# The incremental routes after each repair left 11 to 26 overflowed cells,
+# each over by one track, where the first route had none (run
+# route_fourteenth). The last route of the stage is therefore made from
+# nothing, with more rounds of congestion negotiation than the router's
+# default. In trial d this left the same 8 cells over by one track as the
+# incremental route before it. A route made with -allow_congestion stores
+# its guides unmarked, so the detailed router takes them and resolves the
+# few tracks short; a route made without it marks the guides of every
+# congested net, and the detailed router then refuses the whole design
+# (DRT-0352, route_fourteenth: 93,716 guides of 3,613 nets marked by the
+# antenna repair's route).
 set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 150}]
 file delete $congestion_report $report_dir/5_1_groute_last.rpt
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report \
@@ -228,7 +235,7 @@ unset_case_analysis [get_ports test_mode]
 # The timing above is reported first, because parasitics can no longer be
 # estimated from the global routes once the diodes are in (EST-0005).
 file delete $congestion_report $report_dir/5_1_groute_repair_antennas.rpt
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 lappend overflow_lines [keep_report repair_antennas]
 

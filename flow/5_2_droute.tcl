@@ -28,7 +28,7 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt {*}[route_rounds DROUTE_I
 # macros where those are the gates, and routes the changed nets again.
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas]} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $report_dir/5_route_drc.rpt {*}[route_rounds REPAIR_DROUTE_ITERATIONS] -verbose 1
     incr antenna_rounds
 }

@@ -95,7 +95,7 @@ foreach inst $changed {
         }
     }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "eco: $rerouted nets rerouted"
 
 # Route the changes on met1 to met4
@@ -110,7 +110,7 @@ detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbos
 # Repair the antennas of the rerouted nets
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas]} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
     incr antenna_rounds
 }
