@@ -5,18 +5,24 @@ source flow/setup.tcl
 read_stage 5_1_groute
 
 # Detailed routing on met1 to met4
-# The router runs its rounds until no violation is left. DROUTE_ITERATIONS
-# stops it after that round index instead, for a quick look at a trial, and
-# REPAIR_DROUTE_ITERATIONS does the same for each route after a repair. It
-# runs on 13 threads, pinned so that the route repeats exactly.
+# The router stops once no violation is left, and at the latest after round
+# 24 of the first route and round 12 of each route after a repair.
+# DROUTE_ITERATIONS and REPAIR_DROUTE_ITERATIONS set other last rounds. In
+# trial d (run route_fourteenth's tree, the global-route stage of 6c1fcd4)
+# the count fell to 35 by round 10 and 32 by round 12, stayed at 32 to
+# round 40, then rose again to 128 to 198 from round 41 on, when the router
+# rips up more widely; rounds after the 24th only cost time (a minute and a
+# half each). It runs on 13 threads, pinned so that the route repeats
+# exactly.
+set route_defaults {DROUTE_ITERATIONS 24 REPAIR_DROUTE_ITERATIONS 12}
 proc route_rounds {variable} {
     if {[info exists ::env($variable)]} {
         return [list -droute_end_iter $::env($variable)]
     }
-    return {}
+    return [list -droute_end_iter [dict get $::route_defaults $variable]]
 }
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
-puts "droute: rounds [expr {[info exists ::env(DROUTE_ITERATIONS)] ? "0 to $::env(DROUTE_ITERATIONS)" : "until clean"}], up to $antenna_limit rounds of antenna repair"
+puts "droute: last rounds [lindex [route_rounds DROUTE_ITERATIONS] 1] and [lindex [route_rounds REPAIR_DROUTE_ITERATIONS] 1] after a repair, up to $antenna_limit rounds of antenna repair"
 set_thread_count 13
 detailed_route -output_drc $report_dir/5_route_drc.rpt {*}[route_rounds DROUTE_ITERATIONS] -verbose 1
 

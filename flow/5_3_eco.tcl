@@ -101,8 +101,8 @@ puts "eco: $rerouted nets rerouted"
 # Route the changes on met1 to met4
 # With the rounds of a route after a repair, and the threads of the
 # detailed route.
-set droute_rounds [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)]
-    ? [list -droute_end_iter $::env(REPAIR_DROUTE_ITERATIONS)] : {}}]
+set droute_rounds [list -droute_end_iter [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)]
+    ? $::env(REPAIR_DROUTE_ITERATIONS) : 12}]]
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set_thread_count 13
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
