@@ -100,18 +100,41 @@ puts "eco: $rerouted nets rerouted"
 
 # Route the changes on met1 to met4
 # With the rounds of a route after a repair, and the threads of the
-# detailed route.
+# detailed route. A detailed route of a database read back from disk stops
+# (DRT-1231) at a standard-cell pin for which pin access found no access
+# point, even where the pin's net is already routed (trial e, on run
+# route_fifteenth's routed database). The net of each such pin is routed
+# again, one pin at a time.
+proc route_with_access {args} {
+    for {set attempt 0} {$attempt < 10} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+            error $message
+        }
+        set slash [string last / $pin_name]
+        set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        puts "eco: $pin_name has no access point, so [$net getName] is routed again"
+        odb::dbWire_destroy [$net getWire]
+    }
+    error "eco: pins still without access point after $attempt routes"
+}
 set droute_rounds [list -droute_end_iter [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)]
     ? $::env(REPAIR_DROUTE_ITERATIONS) : 12}]]
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set_thread_count 13
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
+route_with_access -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
 
 # Repair the antennas of the rerouted nets
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     repair_antennas -ratio_margin 10 -allow_congestion
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
+    route_with_access -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
     incr antenna_rounds
 }
 check_antennas -report_file $report_dir/5_3_eco_antennas.txt
