@@ -2,13 +2,22 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_stage 5_route
+
+# Source and stage
+# The first round starts from the detailed route. A second round, run as
+# stage 5_4_eco, starts from the first round's database with parasitics
+# extracted from it, because the first round's own routes left new slew and
+# capacitance misses (run route_fifteenth: a fanout-of-one net at 358 fF
+# with 3.8 ns of slew on the worst path).
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+read_stage $eco_source
 set block [ord::get_db_block]
 
 # Read the parasitics extracted from the routed database
 # They come from a session of their own for each corner, because extraction
 # drops the router's patches from the database that it reads.
-set eco_dir $flow_dir/eco
+set eco_dir $flow_dir/[dict get {5_3_eco eco 5_4_eco eco2} $eco_stage]
 read_spef -corner slow $eco_dir/inlet_ra_ss_100C_1v60.spef
 read_spef -corner fast $eco_dir/inlet_ra_ff_n40C_1v95.spef
 set before [report_stage_timing "eco, before"]
@@ -134,22 +143,22 @@ set droute_rounds [list -droute_end_iter [expr {[info exists ::env(REPAIR_DROUTE
     ? $::env(REPAIR_DROUTE_ITERATIONS) : 12}]]
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set_thread_count 13
-route_with_access -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
+route_with_access -output_drc $report_dir/${eco_stage}_drc.rpt {*}$droute_rounds -verbose 1
 
 # Repair the antennas of the rerouted nets
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     repair_antennas -ratio_margin 10 -allow_congestion
-    route_with_access -output_drc $report_dir/5_3_eco_drc.rpt {*}$droute_rounds -verbose 1
+    route_with_access -output_drc $report_dir/${eco_stage}_drc.rpt {*}$droute_rounds -verbose 1
     incr antenna_rounds
 }
-check_antennas -report_file $report_dir/5_3_eco_antennas.txt
+check_antennas -report_file $report_dir/${eco_stage}_antennas.txt
 puts "eco: $antenna_rounds rounds of antenna repair"
 
 # The router's report lists at most 10,000 markers of each type, so a type
 # that reaches that many is counted as at least that; the router's own
 # count of the last round is in the log (DRT-0199).
-set channel [open $report_dir/5_3_eco_drc.rpt]
+set channel [open $report_dir/${eco_stage}_drc.rpt]
 set types [regexp -all -line -inline {^\s*violation type: .*$} [read $channel]]
 close $channel
 set violations [llength $types]
@@ -165,6 +174,6 @@ if {[llength $capped]} {
     puts "eco: $violations violations left"
 }
 
-write_db $flow_dir/5_3_eco.odb
-puts "eco: wrote $flow_dir/5_3_eco.odb"
+write_db $flow_dir/$eco_stage.odb
+puts "eco: wrote $flow_dir/$eco_stage.odb"
 puts [format "eco, before: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast)" {*}$before]

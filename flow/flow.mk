@@ -60,9 +60,19 @@ $(FLOW_DIR)/eco/inlet_ra_%.spef: $(FLOW_DIR)/5_route.odb flow/7_2_spef.tcl
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
 	$(call OPENROAD_RUN,5_3_eco)
 
-# The final database starts from the timing ECO. FINAL_SOURCE=5_route starts
+# A second ECO round on the first round's database and parasitics
+ECO2_SPEF := $(FLOW_DIR)/eco2/inlet_ra_ss_100C_1v60.spef $(FLOW_DIR)/eco2/inlet_ra_ff_n40C_1v95.spef
+
+$(FLOW_DIR)/eco2/inlet_ra_%.spef: $(FLOW_DIR)/5_3_eco.odb flow/7_2_spef.tcl
+	$(call VIEW_RUN,5_4_spef_$*,7_2_spef,VIEW_SOURCE=5_3_eco VIEW_DIR=$(FLOW_DIR)/eco2 CORNER=$*)
+
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO2_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_LOGS) && ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		-log $(FLOW_LOGS)/5_4_eco.log flow/5_3_eco.tcl
+
+# The final database starts from the second ECO round. FINAL_SOURCE=5_route starts
 # it from the detailed route and leaves the ECO out.
-FINAL_SOURCE ?= 5_3_eco
+FINAL_SOURCE ?= 5_4_eco
 export FINAL_SOURCE
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/6_final.tcl flow/place_image.py $(FLOW_COMMON)
