@@ -6,6 +6,9 @@ by 1,024 columns, returns up to four spare rows and four spare columns that repa
 be repaired. The block is implemented on sky130 (sky130_fd_sc_hd) at 80 MHz with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros, two for each of its four 1,024-word arrays.
 
+Version 1.0. The block is not signed off: the items in signoff/pending are open, and the release notes list what this
+release delivers.
+
 ![Placed layout](doc/images/placed_route_fourteenth.png)
 
 The picture shows the placed block of run route_fourteenth: the eight SRAMs turned 90 degrees in four columns of two, the
@@ -85,6 +88,7 @@ SRAM views from the installed release by script and writes its run-time copies u
 | doc/interface.rst | Ports, fault word, repair beats, registers, crossings and the outcome wherever requests meet |
 | doc/integration.rst | Integration notes: views, pins by edge, supplies and feed points, macro placement, clocks, port budgets and scan |
 | doc/design_review.rst | The review findings with their fixes and the test or run that covers each |
+| doc/release_notes.rst | What release 1.0 delivers and what is open in it |
 | runs/ | The run table and a record of each run that decided something |
 
 ## Status
