@@ -138,7 +138,8 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
        goal.
      - Floorplan check (starting utilization 45.82% and die area in run route_sixth, 45.99% in run route_tenth);
        placement and global-route trials in
-       runs/floorplan_trials.rst (no overflow at the router's reserves with a 200 um spine)
+       runs/floorplan_trials.rst (no overflow at the router's reserves with a 200 um spine); run route_sixteenth
+       routes the outline and reaches sign-off (SIGNOFF OPEN, runs/route_fifteenth.rst)
    * - DR16
      - A region aborts on its ninth lonely fault (R = C = 4), lowest free entry first, so no entry above 7 is ever
        written, about 56 of the 64 entries serve nothing, and their mutants survive.
@@ -185,7 +186,8 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
      - A powered strip of rows beside every macro long edge, the outer columns' core-edge sides included (155.12 um
        outside the spine, 20 um inside it), held for pin cells by soft blockages. Antenna diodes go in at global route.
      - Floorplan check (rows and a soft blockage in each of the 12 strips, no other logic in them); the antenna, slew
-       and capacitance checks of the sign-off run
+       and capacitance checks of sign-off run route_sixteenth, where no write data or mask net breaks the antenna rule
+       and 2 nets into SRAM read-address pins do (listed as open)
    * - DR21
      - With the abort on lonely faults moved to the analysis, a region with more lonely faults than spares runs the
        walk, the matrix load and the first search node before it is reported, and keeps ``flt_ready`` low for up to

@@ -10,22 +10,30 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros inside a 2,927.02 by 1,951.35 um die.
 Status
 ------
 
-This release is not signed off. It goes on from the best routed database while the items in signoff/pending stay open,
-each with its best figure and cause. Setup at ss, 1.60 V, 100 C in the functional mode is the main miss: run
-route_fifteenth's global-route stage ended 1.405 ns short on the intake path from ``ir_col`` into the table update's
-``s2_repeat`` register, and no RTL, floorplan, clock tree or repair change tried so far has closed it. The detailed
-route of the same run leaves 48 shorts at the 16 pairs of SRAM data pins that stand 0.3 um apart (``din0[11]`` beside
-``dout0[3]`` and ``din0[24]`` beside ``dout0[9]`` on every macro), where the router's via pad on one pin is extended to
-the minimum met4 area into its neighbour. The release run
-and its figures are in the run record of route_fifteenth, and the README's targets table gives each figure with its run
-and commit.
+This release is not signed off. Its release run, route_sixteenth, gives SIGNOFF OPEN: 22 checks pass, every failure is
+in signoff/pending with its best figure and cause, and the project's own scripts pass. The hand-off goes on from this
+routed database, as the requirements allow once a target has resisted well-founded attempts.
+
+The open items are:
+
+* Setup at ss, 1.60 V, 100 C in the functional mode: -3.236 ns on 158 endpoints. The worst path crosses a short net that
+  the timing ECO's global route sent round an SRAM. Setup passes at tt and ff, and hold passes at every corner in both
+  modes.
+* Four met4 shorts between SRAM write-data pins and their unconnected read-data neighbours, 0.3 um apart, on the two
+  macros of the west inner column. LVS finds these and nothing else.
+* One npc.2 DRC marker, two antenna nets into SRAM read-address pins, 94 pins over the slew limit at ss, one core port
+  register outside the 0.5 ns port skew, and two clock pins at 160 ps at tt against 150 ps.
 
 What is closed at this release:
 
-* The function: the testbench matches the reference model cycle for cycle on every port in all its runs, with 99.83% of
-  lines and 98.0% of branches covered and the mutant draw over both bars.
-* The outline, the macro placement and the grid of the specification's Floorplan section, and the floorplan and scan
-  check on the placed database.
+* The function: the testbench matches the reference model cycle for cycle on every port, at RTL and on the final
+  netlist, which is proven equal to the synthesized one, with 99.83% of lines and 98.0% of branches covered and the
+  mutant draw over both bars.
+* The outline, the macro placement and the grid of the specification's Floorplan section, IR drop, idle power and the
+  SRAM clock lead.
+
+The README's targets table gives each figure with its run and commit, and the run record of route_fifteenth and
+route_sixteenth gives the causes.
 
 Views
 -----

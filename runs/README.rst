@@ -45,6 +45,11 @@ q                   d072a50 detailed route  -2.758    -543.0     -0.037    0    
 t1                  087b078 global route    -1.053    -2.9       +0.054    0 (3)      .      .
 route_thirteenth    be3d2c0 global route    -0.419    -8.5       +0.029    4,876      .      .
 route_fourteenth    1a8f2ac global route    -5.683    -35.1      +0.051    26         .      .
+c                   6c1fcd4 global route    -2.167    -17.8      +0.025    27         .      .
+d                   6c1fcd4 global route    -1.405    -21.8      -0.003    8          .      .
+e                   364c653 detailed route  .         .          .         .          106    .
+route_fifteenth     82e89d3 sign-off        -3.730    -136.2     +0.036    8          1      0.451
+route_sixteenth     4fc57cc sign-off        -3.236    -84.3      +0.038    8          1      0.453
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -91,4 +96,13 @@ Records:
   route_thirteenth row gives the timing after the tree's repair and the first global route's overflow, after which the
   run was stopped. The route_fourteenth row gives the end of its global-route stage, after which the detailed router
   refused the congested guides.
+* route_fifteenth.rst: the guides that the detailed router refused, the slew repair's wire bound (trials c and d), the
+  first detailed route at this outline, the shorts at the SRAM data pins that stand 0.3 um apart (trials e and f), the
+  two timing ECO rounds, the net that the first round detoured (trial g), and the sign-off runs of route_fifteenth and
+  route_sixteenth, the release run of 1.0. Trials c and d ran the global-route stage of 6c1fcd4 (c with
+  ``MAX_WIRE_LENGTH=600``) on route_fourteenth's clock-tree database, and trial e rerouted the nets at those pins on
+  route_fifteenth's routed database; its row gives the router's count. The route_fifteenth and route_sixteenth rows give
+  the sign-off run's setup and hold, the overflow at the end of the global-route stage, the DRC count of the kit's deck
+  on the GDS and sign-off's cell area (standard cells without taps and fill). Run route_sixteenth is route_fifteenth
+  with a second timing ECO round.
 * mutants.rst: the mutant runs and their survivors.
