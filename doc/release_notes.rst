@@ -14,7 +14,8 @@ This release is not signed off. Its release run, route_sixteenth, gives SIGNOFF 
 in signoff/pending with its best figure and cause, and the project's own scripts pass. The hand-off goes on from this
 routed database, as the requirements allow once a target has resisted well-founded attempts.
 
-The open items are:
+Against the release bars, which leave nothing open, the same database gives SIGNOFF FAIL (``signoff run --release``:
+23 checks pass, 7 fail). The open items are:
 
 * Setup at ss, 1.60 V, 100 C in the functional mode: -3.236 ns on 158 endpoints. The worst path crosses a short net that
   the timing ECO's global route sent round an SRAM. Setup passes at tt and ff, and hold passes at every corner in both

@@ -220,3 +220,10 @@ on ``VDD`` and 0.911% on ``VSS``, drawn in doc/images/ir_drop_route_sixteenth.pn
 
 The routed picture is doc/images/routed_route_sixteenth.png.
 
+
+Release bars
+------------
+
+``signoff run signoff/inlet_ra.toml --release``, with its own output folder, on route_sixteenth's database gives
+``SIGNOFF FAIL``: 23 checks pass, and routing, antenna, DRC, LVS, slack, clocks and electrical fail, because the release
+bars leave nothing open. The figures are those of the table above.

@@ -97,7 +97,8 @@ SRAM views from the installed release by script and writes its run-time copies u
 The figures above are from the runs and commits that they name. Run route_sixteenth, the release run, gives SIGNOFF
 OPEN: 22 checks pass, the failures of seven (routing, antenna, DRC, LVS, slack, clocks and electrical) are all in
 signoff/pending with their figures and causes, and the project's own scripts pass. The block is not signed off. Only
-SIGNOFF PASS is.
+SIGNOFF PASS is. Against the release bars, which leave nothing open, the same database gives SIGNOFF FAIL with the
+same seven checks failing.
 
 Closed:
 
