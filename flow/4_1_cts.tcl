@@ -108,11 +108,16 @@ proc buffer_fine_gate {inst sinks} {
 # them all at one depth. Other spread gates keep their tree, because copies
 # far from the logic that computes their enable missed the gating check by
 # up to 2.8 ns (the deferral entries' write enables).
+#
+# The scan chains' last registers drive scan_out and count as port
+# registers too. In run route_sixteenth the end of chain 2 stayed on its
+# unit tree and was clocked 0.81 ns after the mean of the other port
+# registers.
 set port_registers {}
 foreach cell [concat \
     [get_fanout -from [get_ports {flt_valid flt_data[*] rep_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
         -endpoints_only -only_cells -flat] \
-    [get_fanin -to [get_ports {flt_ready rep_valid rep_data[*] apb_prdata[*] apb_pready apb_pslverr}] \
+    [get_fanin -to [get_ports {flt_ready rep_valid rep_data[*] apb_prdata[*] apb_pready apb_pslverr scan_out[*]}] \
         -startpoints_only -only_cells -flat]] {
     dict set port_registers [get_full_name $cell] 1
 }
@@ -915,8 +920,9 @@ puts [format "cts: median register latency %.3f ns, %d cells on early leaf nets"
 # target, and on clk_apb the median register of the clock.
 set port_groups {}
 foreach {clock inputs outputs} [list \
-    clk_core {flt_valid flt_data[*] rep_ready} {flt_ready rep_valid rep_data[*]} \
-    clk_apb {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}] {
+    clk_core {flt_valid flt_data[*] rep_ready} {flt_ready rep_valid rep_data[*] scan_out[0] scan_out[1] scan_out[2]
+        scan_out[3] scan_out[4] scan_out[5] scan_out[6]} \
+    clk_apb {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}] {
     set latencies {}
     foreach pin [all_registers -clock_pins -clock $clock] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -996,7 +1002,16 @@ for {set round 0} {$round < 6} {incr round} {
         set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
         if {$driver eq ""} {
-            insert_buffer -buffer_cell [fine_buffer_cell [llength $pins]] -load_pins [get_pins $pins] \
+            # Size the driver for the group's spread as well as its count
+            # A clkbuf_4 on two intake registers 220 um apart gave 160 ps of
+            # clock slew at tt in run route_sixteenth.
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set cell [fine_buffer_cell [llength $pins]]
+            if {$span > 100 * $dbu && $cell eq "sky130_fd_sc_hd__clkbuf_4"} {
+                set cell sky130_fd_sc_hd__clkbuf_8
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
                 -location $location -buffer_name port_clock_driver -net_name port_clock_net
             foreach term [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getITerms] {
                 if {[$term isOutputSignal]} {

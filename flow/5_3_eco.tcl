@@ -13,6 +13,7 @@ set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 read_stage $eco_source
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the parasitics extracted from the routed database
 # They come from a session of their own for each corner, because extraction
@@ -97,12 +98,14 @@ puts "eco: [llength $changed] new or resized cells"
 
 # Reroute the nets of the changed cells
 set rerouted 0
+set changed_nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
             continue
         }
+        dict set changed_nets [$net getName] $net
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -112,6 +115,75 @@ foreach inst $changed {
 }
 global_route -end_incremental -allow_congestion
 puts "eco: $rerouted nets rerouted"
+
+# Guide detoured nets straight over their pins
+# The incremental route takes a few changed nets far round the busy corners
+# of the SRAMs. In run route_sixteenth a 143 um connection on the worst path
+# went 2.5 mm round the entry store's north SRAM on met1 and met2 (361 fF,
+# 3.9 ns of slew), and the next round routed it the same way. A net whose
+# guides span more than twice its pins, and 100 um more, gets one guide on
+# li1 to met4 over its pins' bounding box instead, unless that box meets a
+# macro, and the detailed route finds its path inside it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set tech [ord::get_db_tech]
+set gcell [expr {int(6.9 * $dbu)}]
+set die [$block getDieArea]
+set straightened 0
+dict for {name net} $changed_nets {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        continue
+    }
+    set pins [$net getTermBBox]
+    set x0 [$pins xMin]
+    set y0 [$pins yMin]
+    set x1 [$pins xMax]
+    set y1 [$pins yMax]
+    set pin_span [expr {$x1 - $x0 + $y1 - $y0}]
+    set gx0 $x0
+    set gy0 $y0
+    set gx1 $x1
+    set gy1 $y1
+    foreach guide $guides {
+        set box [$guide getBox]
+        set gx0 [expr {min($gx0, [$box xMin])}]
+        set gy0 [expr {min($gy0, [$box yMin])}]
+        set gx1 [expr {max($gx1, [$box xMax])}]
+        set gy1 [expr {max($gy1, [$box yMax])}]
+    }
+    set guide_span [expr {$gx1 - $gx0 + $gy1 - $gy0}]
+    if {$guide_span <= 2 * $pin_span || $guide_span <= $pin_span + 100 * $dbu} {
+        continue
+    }
+    set rect [odb::new_Rect [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
+        [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
+    set blocked 0
+    foreach macro $macro_boxes {
+        if {[$rect overlaps $macro]} {
+            set blocked 1
+        }
+    }
+    if {$blocked} {
+        puts [format "eco: %s keeps its guides over %.0f um, since its pins lie across a macro" $name \
+            [expr {$guide_span / double($dbu)}]]
+        continue
+    }
+    foreach guide $guides {
+        odb::dbGuide_destroy $guide
+    }
+    foreach {layer via_layer} {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0
+    }
+    puts [format "eco: %s guided straight, %.0f um of guides for %.0f um of pins" $name \
+        [expr {$guide_span / double($dbu)}] [expr {$pin_span / double($dbu)}]]
+    incr straightened
+}
+puts "eco: $straightened detoured nets guided straight"
 
 # Route the changes on met1 to met4
 # With the rounds of a route after a repair, and the threads of the
