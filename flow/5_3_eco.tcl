@@ -29,8 +29,52 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew and capacitance, then hold, then setup
+# Buffer the macro inputs that still break the antenna ratio
+# Diode repair does not mend a net into an SRAM input once the net has
+# diodes elsewhere. In run route_sixteenth two read-address nets stayed at
+# 2,937 and 17,596 against 400 on met4 after seven rounds. Each such pin gets
+# a buffer just outside the macro, so that the pin's own net is short and the
+# long net ends at a cell input, which the repair below can give a diode.
 global_route -start_incremental
+check_antennas -report_file $report_dir/${eco_stage}_antennas_before.txt
+set channel [open $report_dir/${eco_stage}_antennas_before.txt]
+set violated {}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+        set current [list $inst_name $pin_name]
+    } elseif {[string match *VIOLATED* $line]} {
+        dict set violated [join $current /] $current
+    }
+}
+close $channel
+set antenna_buffers 0
+dict for {name current} $violated {
+    lassign $current inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin_box [[$inst findITerm $pin_name] getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set offset [expr {15 * $dbu}]
+    set edges [list \
+        [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $offset}] $y] \
+        [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $offset}] $y] \
+        [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $offset}]] \
+        [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $offset}]]]
+    set nearest [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -load_pins [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]] \
+        -location [lmap value $nearest {expr {$value / double($dbu)}}] \
+        -buffer_name antenna_buffer -net_name antenna_net
+    puts "eco: $name buffered against its antenna ratio"
+    incr antenna_buffers
+}
+puts "eco: $antenna_buffers macro inputs buffered against their antenna ratio"
+
+# Repair slew and capacitance, then hold, then setup
 repair_design
 set hold_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
 unset_dont_use $hold_cells
@@ -122,12 +166,14 @@ puts "eco: $rerouted nets rerouted"
 # went 2.5 mm round the entry store's north SRAM on met1 and met2 (361 fF,
 # 3.9 ns of slew), and the next round routed it the same way. A net whose
 # guides span more than twice its pins, and 100 um more, gets one guide on
-# li1 to met4 over its pins' bounding box instead, unless that box meets a
-# macro, and the detailed route finds its path inside it.
+# li1 to met4 over its pins' bounding box instead, unless that box reaches
+# more than 10 um into a macro, and the detailed route finds its path inside
+# it.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 set tech [ord::get_db_tech]
@@ -160,11 +206,14 @@ dict for {name net} $changed_nets {
     if {$guide_span <= 2 * $pin_span || $guide_span <= $pin_span + 100 * $dbu} {
         continue
     }
-    set rect [odb::new_Rect [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
-        [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
+    set bx0 [expr {max([$die xMin], $x0 - $gcell)}]
+    set by0 [expr {max([$die yMin], $y0 - $gcell)}]
+    set bx1 [expr {min([$die xMax], $x1 + $gcell)}]
+    set by1 [expr {min([$die yMax], $y1 + $gcell)}]
     set blocked 0
     foreach macro $macro_boxes {
-        if {[$rect overlaps $macro]} {
+        lassign [lmap value $macro step {1 1 -1 -1} {expr {$value + $step * 10 * $dbu}}] mx0 my0 mx1 my1
+        if {$bx0 < $mx1 && $mx0 < $bx1 && $by0 < $my1 && $my0 < $by1} {
             set blocked 1
         }
     }
@@ -176,6 +225,7 @@ dict for {name net} $changed_nets {
     foreach guide $guides {
         odb::dbGuide_destroy $guide
     }
+    set rect [odb::new_Rect $bx0 $by0 $bx1 $by1]
     foreach {layer via_layer} {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4} {
         odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0
     }

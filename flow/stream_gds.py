@@ -77,6 +77,32 @@ for instance in top.each_inst():
 if missing:
     raise SystemExit(f"finish: no layout for {len(set(missing))} cells, first {sorted(set(missing))[:5]}")
 
+# Merge npc notches at cell edges
+# The kit's npc.2 rule asks for npc shapes closer than 0.27 um to be merged
+# by hand. An o21ai_0 to the left of an and2_0 leaves a notch 0.16 um wide
+# at their common edge (run route_sixteenth). Each such gap between
+# parallel edges is filled with an npc rectangle on the top cell, except
+# where the rectangle would come within 0.09 um of a contact on diffusion
+# (licon.4).
+npc = layout.layer(95, 20)
+npc_region = db.Region(top.begin_shapes_rec(npc))
+npc_region.merge()
+gaps = npc_region.space_check(round(0.27 / layout.dbu), False, db.Metrics.Projection)
+contacts = db.Region(top.begin_shapes_rec(layout.layer(66, 44))) & db.Region(top.begin_shapes_rec(layout.layer(65, 20)))
+merged = 0
+skipped = 0
+for pair in gaps.each():
+    box = pair.bbox()
+    if box.width() == 0 or box.height() == 0:
+        continue
+    keepout = db.Region(box).sized(round(0.09 / layout.dbu))
+    if not (contacts & keepout).is_empty():
+        skipped += 1
+        continue
+    top.shapes(npc).insert(box)
+    merged += 1
+print(f"finish: {merged} npc gaps under 0.27 um merged, {skipped} left beside a diffusion contact")
+
 gds_path = os.path.join(flow_dir, "6_final.gds")
 layout.write(gds_path)
 print(f"finish: wrote {gds_path}")
