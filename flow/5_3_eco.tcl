@@ -55,6 +55,7 @@ dict for {name current} $violated {
         continue
     }
     set pin_box [[$inst findITerm $pin_name] getBBox]
+    set net_before [[$inst findITerm $pin_name] getNet]
     set macro_box [$inst getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -65,10 +66,16 @@ dict for {name current} $violated {
         [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $offset}]] \
         [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $offset}]]]
     set nearest [lindex [lsort -real -stride 2 -index 0 $edges] 1]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
-        -load_pins [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]] \
+    set load [get_pins -quiet $inst_name/$pin_name]
+    if {[llength $load] != 1} {
+        error "eco: no single pin $inst_name/$pin_name to buffer"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $load \
         -location [lmap value $nearest {expr {$value / double($dbu)}}] \
         -buffer_name antenna_buffer -net_name antenna_net
+    if {[[[$inst findITerm $pin_name] getNet] getName] eq [$net_before getName]} {
+        error "eco: $name is still on its net after buffering"
+    }
     puts "eco: $name buffered against its antenna ratio"
     incr antenna_buffers
 }
