@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
 # Diode repair does not mend a net into an SRAM input once the net has
 # diodes elsewhere. In run route_sixteenth two read-address nets stayed at
 # 2,937 and 17,596 against 400 on met4 after seven rounds. Each such pin gets
-# a buffer just outside the macro, so that the pin's own net is short and the
-# long net ends at a cell input, which the repair below can give a diode.
+# a buffer in the strip beside the nearer long edge of its macro, level with
+# the pin, so that the pin's own net is short and the long net ends at a cell
+# input, which the repair below can give a diode. A buffer 15 um above a pin
+# on the north edge found no row within reach (DPL-0036, run route_seventeenth).
 global_route -start_incremental
 check_antennas -report_file $report_dir/${eco_stage}_antennas_before.txt
 set channel [open $report_dir/${eco_stage}_antennas_before.txt]
@@ -60,18 +62,22 @@ dict for {name current} $violated {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set offset [expr {15 * $dbu}]
-    set edges [list \
-        [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $offset}] $y] \
-        [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $offset}] $y] \
-        [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $offset}]] \
-        [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $offset}]]]
-    set nearest [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    set margin [expr {20 * $dbu}]
+    if {[$macro_box getDY] > [$macro_box getDX]} {
+        set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x
+            ? [$macro_box xMin] - $offset : [$macro_box xMax] + $offset}]
+        set location [list $side [expr {min(max($y, [$macro_box yMin] + $margin), [$macro_box yMax] - $margin)}]]
+    } else {
+        set side [expr {$y - [$macro_box yMin] < [$macro_box yMax] - $y
+            ? [$macro_box yMin] - $offset : [$macro_box yMax] + $offset}]
+        set location [list [expr {min(max($x, [$macro_box xMin] + $margin), [$macro_box xMax] - $margin)}] $side]
+    }
     set load [get_pins -quiet $inst_name/$pin_name]
     if {[llength $load] != 1} {
         error "eco: no single pin $inst_name/$pin_name to buffer"
     }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $load \
-        -location [lmap value $nearest {expr {$value / double($dbu)}}] \
+        -location [lmap value $location {expr {$value / double($dbu)}}] \
         -buffer_name antenna_buffer -net_name antenna_net
     if {[[[$inst findITerm $pin_name] getNet] getName] eq [$net_before getName]} {
         error "eco: $name is still on its net after buffering"
