@@ -177,11 +177,15 @@ puts "eco: $rerouted nets rerouted"
 # The incremental route takes a few changed nets far round the busy corners
 # of the SRAMs. In run route_sixteenth a 143 um connection on the worst path
 # went 2.5 mm round the entry store's north SRAM on met1 and met2 (361 fF,
-# 3.9 ns of slew), and the next round routed it the same way. A net whose
-# guides span more than twice its pins, and 100 um more, gets one guide on
-# li1 to met4 over its pins' bounding box instead, unless that box reaches
-# more than 10 um into a macro, and the detailed route finds its path inside
-# it.
+# 3.9 ns of slew), and the next round routed it the same way. A net of up to
+# four pins whose guides span more than three times its pins, and 100 um
+# more, gets one guide on li1 to met4 over its pins' bounding box instead,
+# unless that box reaches more than 10 um into a macro, and the detailed
+# route finds its path inside it. Most detours go round the busy west half
+# of the mid channel, so only the worst few are taken straight through it.
+# With every net over twice its pins taken straight (37 nets, up to 1.1 mm
+# of pins), the route of run route_seventeenth's first attempt stuck at
+# 4,367 shorts there.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -216,7 +220,8 @@ dict for {name net} $changed_nets {
         set gy1 [expr {max($gy1, [$box yMax])}]
     }
     set guide_span [expr {$gx1 - $gx0 + $gy1 - $gy0}]
-    if {$guide_span <= 2 * $pin_span || $guide_span <= $pin_span + 100 * $dbu} {
+    set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pin_count > 4 || $guide_span <= 3 * $pin_span || $guide_span <= $pin_span + 100 * $dbu} {
         continue
     }
     set bx0 [expr {max([$die xMin], $x0 - $gcell)}]
