@@ -87,7 +87,7 @@ dict for {name current} $violated {
 }
 puts "eco: $antenna_buffers macro inputs buffered against their antenna ratio"
 
-# Repair slew and capacitance, then hold, then setup
+# Repair slew and capacitance, then hold
 repair_design
 set hold_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
 unset_dont_use $hold_cells
@@ -124,7 +124,19 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $mended delay gates on hold misses that repair left"
 set_dont_use $hold_cells
-repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
+
+# Repair setup only where the route has room
+# Setup repair resizes some 480 cells, and their nets, about 1,300, are
+# routed again. In run route_seventeenth that reroute stuck at 4,705 shorts in
+# the west half of the mid channel, the global route's overflow area, where
+# run route_fifteenth's had closed to 8. The setup repair also gained less
+# than the reroute cost in route_fifteenth (-2.454 ns before, -3.730 ns at
+# sign-off), so it runs only with ECO_SETUP_REPAIR=1.
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
+} else {
+    puts "eco: setup repair left out"
+}
 
 # Legalize only the new and resized cells
 # Cells that the repair left alone are locked, so that their wires stay.
