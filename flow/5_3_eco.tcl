@@ -88,7 +88,17 @@ dict for {name current} $violated {
 puts "eco: $antenna_buffers macro inputs buffered against their antenna ratio"
 
 # Repair slew and capacitance, then hold
-repair_design
+# The slew repair resized 75 cells and inserted 10 buffers in run
+# route_seventeenth, and the reroute of their nets stuck at 807 violations,
+# 744 of them shorts between a rerouted net and an unchanged one, where an
+# unchanged read-back of the same route closed to 9 (trial k). Slew repair
+# therefore runs only with ECO_REPAIR_DESIGN=1, and hold repair, which only
+# inserts cells, always runs.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    repair_design
+} else {
+    puts "eco: slew and capacitance repair left out"
+}
 set hold_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.02 -max_passes 5
