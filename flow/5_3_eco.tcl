@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
 # the pin, so that the pin's own net is short and the long net ends at a cell
 # input, which the repair below can give a diode. A buffer 15 um above a pin
 # on the north edge found no row within reach (DPL-0036, run route_seventeenth).
+# In the same run the reroute of the buffered nets, with 6 hold buffers,
+# stuck at 60 violations, among them shorts along the channels between the
+# macros and the die edge, so the buffers go in only with
+# ECO_ANTENNA_BUFFERS=1.
 global_route -start_incremental
 check_antennas -report_file $report_dir/${eco_stage}_antennas_before.txt
 set channel [open $report_dir/${eco_stage}_antennas_before.txt]
@@ -50,6 +54,10 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set antenna_buffers 0
+if {!([info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_ANTENNA_BUFFERS))} {
+    puts "eco: antenna buffers left out"
+    set violated {}
+}
 dict for {name current} $violated {
     lassign $current inst_name pin_name
     set inst [$block findInst $inst_name]
