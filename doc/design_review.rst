@@ -101,8 +101,9 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
        budget is computed without a lead.
      - The clock report, which measures each SRAM clock pin against its capturing registers. On the clock-tree database
        of run route_first_g8 the worst lead was 0.027 ns at ss and 0.079 ns at ff. On the final database of run
-       route_third with extracted parasitics it is 0.370 ns at ss (``u_row_table.u_bank0`` ``clk1``), over the
-       limit, and 0.103 ns at ff: a listed miss
+       route_third with extracted parasitics it was 0.370 ns at ss (``u_row_table.u_bank0`` ``clk1``), over the
+       limit, and 0.103 ns at ff. On the final database of run route_seventeenth it is -0.061 ns at ss and 0.008 ns
+       at ff, within the limit
    * - DR12
      - Turned as first planned, the entry and link stores face their read ports onto a 40 um channel of halos or the 20
        um strip at the core edge. Neither has a cell site, so most of their 128 read pins are beyond reach of a buffer.
@@ -138,8 +139,8 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
        goal.
      - Floorplan check (starting utilization 45.82% and die area in run route_sixth, 45.99% in run route_tenth);
        placement and global-route trials in
-       runs/floorplan_trials.rst (no overflow at the router's reserves with a 200 um spine); run route_sixteenth
-       routes the outline and reaches sign-off (SIGNOFF OPEN, runs/route_fifteenth.rst)
+       runs/floorplan_trials.rst (no overflow at the router's reserves with a 200 um spine); runs route_sixteenth and
+       route_seventeenth route the outline and reach sign-off (runs/route_fifteenth.rst, runs/route_seventeenth.rst)
    * - DR16
      - A region aborts on its ninth lonely fault (R = C = 4), lowest free entry first, so no entry above 7 is ever
        written, about 56 of the 64 entries serve nothing, and their mutants survive.
@@ -186,8 +187,9 @@ bench run (``+test=NAME``) or the flow check that covers the finding.
      - A powered strip of rows beside every macro long edge, the outer columns' core-edge sides included (155.12 um
        outside the spine, 20 um inside it), held for pin cells by soft blockages. Antenna diodes go in at global route.
      - Floorplan check (rows and a soft blockage in each of the 12 strips, no other logic in them); the antenna, slew
-       and capacitance checks of sign-off run route_sixteenth, where no write data or mask net breaks the antenna rule
-       and 2 nets into SRAM read-address pins do (listed as open)
+       and capacitance checks of sign-off run route_seventeenth, where no write data or mask net breaks the antenna
+       rule and 2 nets into SRAM inputs do, the read address ``addr1[1]`` of a link store bank and the write enable
+       ``web0`` of a row table bank (listed as open)
    * - DR21
      - With the abort on lonely faults moved to the analysis, a region with more lonely faults than spares runs the
        walk, the matrix load and the first search node before it is reported, and keeps ``flt_ready`` low for up to

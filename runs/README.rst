@@ -50,6 +50,10 @@ d                   6c1fcd4 global route    -1.405    -21.8      -0.003    8    
 e                   364c653 detailed route  .         .          .         .          106    .
 route_fifteenth     82e89d3 sign-off        -3.730    -136.2     +0.036    8          1      0.451
 route_sixteenth     4fc57cc sign-off        -3.236    -84.3      +0.038    8          1      0.453
+h                   2771e7d timing ECO      -2.335    -68.1      +0.039    .          24     .
+k                   32ce5b0 detailed route  .         .          .         .          9      .
+k2                  68cfae8 detailed route  .         .          .         .          9      .
+route_seventeenth   68cfae8 sign-off        -2.511    -161.6     +0.020    13         0      0.453
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -105,4 +109,11 @@ Records:
   the sign-off run's setup and hold, the overflow at the end of the global-route stage, the DRC count of the kit's deck
   on the GDS and sign-off's cell area (standard cells without taps and fill). Run route_sixteenth is route_fifteenth
   with a second timing ECO round.
+* route_seventeenth.rst: port trunks for the scan chains' last registers, wider port clock drivers, the npc merge at
+  stream-out, straight guides and antenna buffers in the timing ECO, the six ECO attempts of route_seventeenth and its
+  sign-off runs. Trial h ran the ECO of 2771e7d on route_fifteenth's routed database; its row gives the setup and hold
+  at the next round's extraction and the router's count after its antenna rounds. Trials k and k2 routed
+  route_seventeenth's routed database again without a change (k2 after the incremental global route's start and end);
+  their rows give the router's count. The route_seventeenth row gives the sign-off run's setup and hold, the overflow at
+  the end of the global-route stage, the DRC count of the kit's deck and sign-off's cell area.
 * mutants.rst: the mutant runs and their survivors.

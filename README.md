@@ -6,46 +6,48 @@ by 1,024 columns, returns up to four spare rows and four spare columns that repa
 be repaired. The block is implemented on sky130 (sky130_fd_sc_hd) at 80 MHz with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros, two for each of its four 1,024-word arrays.
 
-Version 1.0. The block is not signed off: the items in signoff/pending are open, and the release notes list what this
-release delivers.
+Version 1.0 is the last release (commit 4fc57cc), and its release notes list what it delivers. This commit is later
+than 1.0: it closes the DRC and clock checks that were open in 1.0. The block is not signed off: the items in
+signoff/pending are open.
 
-![Routed layout](doc/images/routed_route_sixteenth.png)
+![Routed layout](doc/images/routed_route_seventeenth.png)
 
-The picture shows the routed block of run route_sixteenth: the eight SRAMs turned 90 degrees in four columns of two,
+The picture shows the routed block of run route_seventeenth: the eight SRAMs turned 90 degrees in four columns of two,
 the logic in the cross of the mid channel and the 200 um spine, and the strips of rows beside the macro long edges,
 which hold only pin cells. It is drawn by `flow/place_image.py` from the final database.
 
 ## Targets and results
 
-The figures below come from run route_sixteenth, the release run of commit 4fc57cc, unless a row says otherwise. Its
-stages up to the first timing ECO round are those of run route_fifteenth (a clean checkout of 6c1fcd4, advanced to
-364c653 before the detailed route and to 82e89d3 before the ECO), copied into the checkout of 4fc57cc, whose files for
-those stages are the same; `make -j2 signoff SIGNOFF_ARGS=--record` then built the second ECO round, the final
-database, the views and the sign-off run there. The sign-off verdict is SIGNOFF OPEN: every failure is on the pending
-list, and the block is not signed off. The run record is runs/route_fifteenth.rst.
+The figures below come from run route_seventeenth unless a row says otherwise. It is a clean checkout of commit
+c22756a, fast-forwarded during the run up to commit 68cfae8 before each stage that changed had started, so that every
+stage ran from the same files as a clean checkout of 68cfae8. `make -j2 signoff SIGNOFF_ARGS=--record` built it to the
+views and the sign-off run, whose verdict was SIGNOFF FAIL only because the DRC and clock checks passed under pending
+rows that were no longer needed. Commit 5854048 removes those rows and renews the others, and the sign-off run with
+`--record` on the same database then gives SIGNOFF OPEN (24 checks pass). The block is not signed off. The run record is
+runs/route_seventeenth.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | -3.236 ns at ss in the functional mode, 158 of 10,987 endpoints, TNS -84.3 ns (missed). The worst path crosses one net that the first ECO round's global route sent 2.5 mm round an SRAM. +2.494 ns at tt, +3.556 ns at ff; the shift mode passes | route_sixteenth, sign-off |
-| Hold | every corner in both modes, 50 ps uncertainty | +0.038 ns at ff, worst of both modes (met) | route_sixteenth, sign-off |
-| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | route_sixteenth, sign-off |
-| Cycle match with the reference model | every port, every cycle | all 16 bench items pass on the RTL, and all 12 gate-level runs pass on both the synthesized and the final netlist (24 items) | route_sixteenth, sign-off |
-| Equivalence | final netlist against synthesis | 68 outputs, 5,203 registers and 472 macro inputs proved equal | route_sixteenth, sign-off |
-| Coverage | 90% of lines and branches | 99.83% of lines, 98.0% of branches | route_sixteenth, sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | route_sixteenth, sign-off |
-| Starting utilization | 46% of instance area over the core | 45.84% (2,593,003 um2 over 5,656,842 um2) | route_fifteenth, floorplan |
-| Outline | 3:2, die at most 5,720,000 um2 | 2,927.02 by 1,951.35 um, 5,711,640 um2 | route_fifteenth, floorplan |
-| Cells | about 36,000 placed | 33,331 entering placement (0.317 mm2); 48,038 on the final database (0.453 mm2), taps and fill excluded | route_sixteenth, sign-off |
-| Global route | no overflow at the router's reserves | none on the first route after the tree; 8 cells over by one track at the end of the stage (missed) | route_fifteenth, global route |
-| Detailed route and LVS | clean | 4 met4 shorts between two SRAM data pins and their unconnected neighbours, 0.3 um apart, on the two macros of the west inner column (missed); LVS finds those 4 and nothing else | route_sixteenth, sign-off |
-| DRC | clean on the kit's deck | 1 npc.2 marker where an o21ai_0 abuts an and2_0 (missed); density was not checked | route_sixteenth, sign-off |
-| Antennas | no net over the rule | 2 nets into SRAM read-address pins (missed) | route_sixteenth, sign-off |
-| Slew and capacitance | the library and SDC limits | 94 pins over the slew limit and 18 over capacitance at ss (missed), most on the detoured net's path | route_sixteenth, sign-off |
-| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 0.810 ns (missed by one register, the end of scan chain 2, all other 102 within the limit); `clk_apb` 0.337 ns | route_sixteenth, sign-off |
-| Clock pin slew | 150 ps at tt | 159.95 ps on 2 of 5,201 clock pins (missed) | route_sixteenth, sign-off |
-| SRAM clock lead | at most 0.30 ns (plan, DR11) | 0.109 ns at ss, 0.100 ns at ff (met) | route_sixteenth, clock report |
-| Idle power | at most 15% of full load | 10.7% (1.644 mW idle against 15.367 mW busy standard-cell power at tt) (met) | route_sixteenth, idle power script |
-| IR drop | 3% of the supply per rail | 0.893% on VDD, 0.911% on VSS, static, fed at the 292 strap ends (met) | route_sixteenth, sign-off |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | -2.511 ns at ss in the functional mode, 249 of 10,994 endpoints, TNS -161.6 ns (missed). The worst path runs from the intake's `ir_valid` into the table update, whose capture register is clocked about 1.1 ns before the launch. +2.641 ns at tt, +3.693 ns at ff; the shift mode passes | route_seventeenth, sign-off |
+| Hold | every corner in both modes, 50 ps uncertainty | +0.020 ns at ff, worst of both modes (met) | route_seventeenth, sign-off |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | route_seventeenth, sign-off |
+| Cycle match with the reference model | every port, every cycle | all 16 bench items pass on the RTL, and all 12 gate-level runs pass on both the synthesized and the final netlist (24 items) | route_seventeenth, sign-off |
+| Equivalence | final netlist against synthesis | 68 outputs, 5,203 registers and 472 macro inputs proved equal | route_seventeenth, sign-off |
+| Coverage | 90% of lines and branches | 99.83% of lines, 98.0% of branches | route_seventeenth, sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | route_seventeenth, sign-off |
+| Starting utilization | 46% of instance area over the core | 45.84% (2,593,003 um2 over 5,656,842 um2) | route_seventeenth, floorplan |
+| Outline | 3:2, die at most 5,720,000 um2 | 2,927.02 by 1,951.35 um, 5,711,640 um2 | route_seventeenth, floorplan |
+| Cells | about 36,000 placed | 33,331 entering placement (0.317 mm2); 47,980 on the final database (0.453 mm2), taps and fill excluded | route_seventeenth, sign-off |
+| Global route | no overflow at the router's reserves | none on the first route after the tree; 13 cells over at the end of the stage (missed) | route_seventeenth, global route |
+| Detailed route and LVS | clean | 4 met4 shorts between two SRAM data pins and their unconnected neighbours, 0.3 um apart, on the two macros of the west inner column (missed); LVS finds those 4 and nothing else | route_seventeenth, sign-off |
+| DRC | clean on the kit's deck | clean (met); the stream-out merged one npc gap under 0.27 um; density was not checked | route_seventeenth, sign-off |
+| Antennas | no net over the rule | 2 nets into SRAM inputs (missed) | route_seventeenth, sign-off |
+| Slew and capacitance | the library and SDC limits | 424 pins over the slew limit and 69 over capacitance at ss, 6 over slew at tt (missed); the timing ECO's slew repair is off in this run | route_seventeenth, sign-off |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 0.387 ns, `clk_apb` 0.408 ns at ss (met) | route_seventeenth, sign-off |
+| Clock pin slew | 150 ps at tt | 144.05 ps, worst of 5,201 clock pins (met) | route_seventeenth, sign-off |
+| SRAM clock lead | at most 0.30 ns (plan, DR11) | -0.061 ns at ss, 0.008 ns at ff, the worst of the 16 SRAM clock pins (met) | route_seventeenth, clock report |
+| Idle power | at most 15% of full load | 10.5% (1.679 mW idle against 16.038 mW busy standard-cell power at tt) (met) | route_seventeenth, idle power script |
+| IR drop | 3% of the supply per rail | 0.895% on VDD, 0.919% on VSS, static, fed at the 292 strap ends (met) | route_seventeenth, sign-off |
 
 ## RTL freeze and outline
 
@@ -56,8 +58,8 @@ check of each changed unit show no change of function. Commit 7c5a3a2 shortened 
 but its netlist placed with 10% more wire and overflowed the first global route by 4,755 routing cells, so commit
 1a8f2ac returned to the RTL of b5133ef. That netlist enters placement with 33,331 cells and 0.317 mm2 of standard-cell
 area. At 46% of instance area, the eight SRAMs included, that gives the 2,927.02 by 1,951.35 um die above, under the
-5.72 mm2 goal of the locked limits by 0.15%. The die is derived in the specification's floorplan section. Run
-route_sixteenth carries this RTL through sign-off, so the freeze stands at commit b5133ef.
+5.72 mm2 goal of the locked limits by 0.15%. The die is derived in the specification's floorplan section. Runs
+route_sixteenth and route_seventeenth carry this RTL through sign-off, so the freeze stands at commit b5133ef.
 
 ## Using the repository
 
@@ -69,9 +71,10 @@ route_sixteenth carries this RTL through sign-off, so the freeze stands at commi
 | `make views` | The hand-off views from the final database: GDS, abstract LEF, netlists, SPEF and Liberty at the slow and fast corners, and each mode's SDC, in build/flow/views/ |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
 | `DROUTE_ITERATIONS=N REPAIR_DROUTE_ITERATIONS=N ANTENNA_ROUNDS=N make ...` | Route settings: the detailed route's last round index and that of each route after a repair (24 and 12 unless set; each route stops earlier once clean), and the rounds of antenna repair after detailed routing (2 unless set). `FINAL_SOURCE=5_3_eco` builds the final database after the first of the two timing ECO rounds, and `FINAL_SOURCE=5_route` without the timing ECO |
+| `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio. Without them the ECO inserts hold cells only (runs/route_seventeenth.rst gives the reason) |
 | `SPINE_WIDTH=um PLACE_DENSITY=x FLOW_THREADS=n make ...` | Floorplan and placement trials in a build folder of their own (defaults 200 um, 0.35 and 8 threads) |
 | `make power-sources` | Copies the feed points that the grid stage wrote into signoff/inlet_ra.power.toml, after a change that moves the die |
-| `make ir-image` | The IR drop picture doc/images/ir_drop.png from the last sign-off run (route_sixteenth's is kept as ir_drop_route_sixteenth.png) |
+| `make ir-image` | The IR drop picture doc/images/ir_drop.png from the last sign-off run (route_seventeenth's is kept as ir_drop_route_seventeenth.png) |
 | `make xcheck` | The four-state reset simulation in Icarus |
 
 The test command is `make test`.
@@ -94,11 +97,10 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-The figures above are from the runs and commits that they name. Run route_sixteenth, the release run, gives SIGNOFF
-OPEN: 22 checks pass, the failures of seven (routing, antenna, DRC, LVS, slack, clocks and electrical) are all in
-signoff/pending with their figures and causes, and the project's own scripts pass. The block is not signed off. Only
-SIGNOFF PASS is. Against the release bars, which leave nothing open, the same database gives SIGNOFF FAIL with the
-same seven checks failing.
+The figures above are from the runs and commits that they name. Run route_seventeenth gives SIGNOFF OPEN with
+the pending list of commit 5854048: 24 checks pass, the failures of five (routing, antenna, LVS, slack and electrical)
+are all in signoff/pending with their figures and causes, and the project's own scripts pass. The block is not signed
+off. Only SIGNOFF PASS is. Release 1.0 (run route_sixteenth) had seven checks open, DRC and clocks among them.
 
 Closed:
 
@@ -107,21 +109,24 @@ Closed:
   both bars. The deferral buffer holds every lonely fault up to its 64 entries (DR16, DR17, DR21).
 * The outline is sized from instance area at 46% (DR15, DR18), with a 200 um spine and strips of rows beside every
   macro long edge for pin cells (DR19, DR20). The floorplan and scan checks pass on the final database.
-* Global and detailed routing at this outline: the detailed router takes the global routes once every route of the
-  global-route stage allows congestion (commit 6c1fcd4), and the macro pin fix of commit be3d2c0 leaves the router with
-  4 shorts at the SRAM pins, against 746 met4 violations before it.
-* Hold at every corner in both modes, the shift mode, the SRAM clock lead, the `clk_apb` port skew, IR drop, idle power
-  and the placement, grid, crossing, constraint and equivalence checks of sign-off.
+* DRC on the kit's deck, once the stream-out merges the npc gaps under 0.27 um that abutting cells leave (commit
+  2771e7d). Density was not checked.
+* Clocks: port skew on both clocks and clock pin slew, once the scan chains' last registers get port trunks and wide
+  port groups get a clkbuf_8 (commit c22756a), and the SRAM clock lead.
+* Hold at every corner in both modes, the shift mode, IR drop, idle power and the placement, grid, crossing,
+  constraint and equivalence checks of sign-off.
 * The hand-off views are built by `make views` and read back in fresh sessions by `make views-check`, and the
-  integration notes give their figures and the read-back table for run route_sixteenth.
+  integration notes give their figures and the read-back table for run route_seventeenth.
 
 Open (each in signoff/pending):
 
-* Setup at ss in the functional mode, -3.236 ns. The worst path crosses a 143 um net that the first ECO round's
-  incremental global route sent 2.5 mm round an SRAM, and the global-route stage itself ended at -1.405 ns on the
-  intake path into the table update. No RTL, floorplan, clock tree or repair change tried has closed it.
+* Setup at ss in the functional mode, -2.511 ns. The worst path runs from the intake's `ir_valid` register into the
+  table update, and the intake's port trunk clocks its launch about 1.1 ns after the capture. No RTL, floorplan, clock
+  tree or repair change tried has closed it. The timing ECO's setup repair is off: its reroute stuck at over 4,000
+  router violations in this run.
 * Four met4 shorts between `din0[11]` and `din0[24]` and their unconnected neighbour pins `dout0[3]` and `dout0[9]`,
   0.3 um apart, on the two SRAMs of the west inner column. They are the same 4 shorts that LVS reports.
-* One npc.2 DRC marker where two logic cells abut, two antenna nets into SRAM read-address pins, 94 pins over the slew limit,
-  one core port register 0.81 ns off the mean of the others, and two clock pins at 160 ps at tt.
-* The global-route stage ends with 8 routing cells over by one track, where the specification asks for none.
+* Two antenna nets into SRAM inputs, and 424 pins over the slew limit and 69 over capacitance at ss. The timing ECO's
+  slew repair, which took route_sixteenth to 94 and 18, is off, because in this run the reroute of the nets that it
+  changed stuck at 807 router violations.
+* The global-route stage ends with 13 overflowed routing cells, where the specification asks for none.
