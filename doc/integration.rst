@@ -7,35 +7,37 @@ four instances use the same views. You place the block as a hard macro, feed its
 ends and time it from its Liberty models. The ports and registers are specified in the interface description, and the
 function, floorplan and clocking in the specification.
 
-Every measured figure on this page comes from run route_sixteenth, a checkout of commit 4fc57cc (release 1.0). Its
-stages up to and including the first timing ECO round are those of run route_fifteenth, which ran them from the files
-of commit 82e89d3, and their databases were copied into the run. The scripts of those stages are the same files at
-both commits, except that the ECO script of 4fc57cc can also run a second round. In the run,
-``make -j2 signoff SIGNOFF_ARGS=--record`` built the second ECO round (stage ``5_4_eco``), the final database
-``build/flow/6_final.odb`` and the views, and ran the sign-off command and the project's check scripts. Then
-``make views-check`` read the views back. Each table names the report or log that it was read from.
+Every measured figure on this page comes from run route_seventeenth, built from commit 68cfae8. The run started from
+a clean checkout of commit c22756a and was brought forward to 68cfae8 before its timing ECO, and again after each failed
+ECO attempt. The two commits differ only in the ECO script and the GDS writer, so every stage ran from the same files as
+a clean checkout of 68cfae8. In the run, ``make -j2 signoff SIGNOFF_ARGS=--record`` built the two timing ECO rounds
+(stages ``5_3_eco`` and ``5_4_eco``), the final database ``build/flow/6_final.odb`` and the views, and ran the sign-off
+command and the project's check scripts. The ECO rounds leave setup, slew and capacitance repair out, and the only cells
+that they add are hold buffers and antenna diodes. Then ``make views-check`` read the views back. Each table names the
+report or log that it was read from.
 
-The sign-off verdict of the run is OPEN, so the block is not signed off. Twenty-two checks pass, and routing, antennas,
-DRC, LVS, slack, clocks and the electrical checks are open (see Sign-off status). Setup at ss misses by 3.236 ns, and
-the routing and LVS checks each find 4 shorts at SRAM pins. The project's check scripts all pass. Pins, macros, the
-grid and the placement blockages are set at the floorplan and power grid stages, which route_sixteenth shares with
-route_fifteenth. They were read from route_fifteenth's floorplan and grid logs and its floorplan database, and from the
-abstract and the final database of route_sixteenth where this page names them.
+The sign-off verdict of the run is OPEN, so the block is not signed off. Twenty-four checks pass, and routing, antennas,
+LVS, slack and the electrical checks are open (see Sign-off status). Setup at ss misses by 2.511 ns, and the routing and
+LVS checks each find 4 shorts at SRAM pins. DRC, port skew and clock pin slew pass. The project's check scripts all
+pass. Pins, macros, the grid and the placement blockages are set at the floorplan and power grid stages, which
+route_seventeenth ran itself, from scripts that are unchanged since route_fifteenth. They were read from
+route_seventeenth's floorplan, grid and global-route logs, its abstract and its final DEF (``build/flow/6_final.def``)
+where this page names them, and they read the same as in route_sixteenth.
 
 Outline and pins
 ----------------
 
 The die is 2,927.02 by 1,951.35 um (5,711,640 um2, 3:2). The core runs from (5.06, 8.16) to (2,921.92, 1,947.52) um,
 which is 2,916.86 by 1,939.36 um (5,656,842 um2). The netlist entering placement has 33,331 standard cells of 316,695
-um2, and with the SRAMs (2,276,308 um2) starting utilization is 45.84% (floorplan log of run route_fifteenth, and the
-floorplan check on the final database of route_sixteenth). On that final database the sign-off placement check counts
-48,038 standard cells of 452,983 um2 besides taps, decaps and fill, and a utilization of 49.13% with the taps and the
-SRAMs (``build/signoff/inlet_ra/report.json``). The floorplan check's figure on the same database, 93.33%, counts the
+um2, and with the SRAMs (2,276,308 um2) starting utilization is 45.84% (floorplan log of run route_seventeenth, and
+the floorplan check on its final database). On that final database the sign-off placement check counts 47,980 standard
+cells of 452,822 um2 besides taps, decaps and fill, and a utilization of 49.12% with the taps and the SRAMs
+(``build/signoff/inlet_ra/report.json``). The floorplan check's figure on the same database, 93.33%, counts the
 fill cells too. The specification's Floorplan section derives these sizes.
 
 The signal pins sit on the die edge. West and east pins are met3 rectangles of 0.80 by 0.30 um, and north and south pins
 are met2 rectangles of 0.14 by 0.485 um. The table gives the span of the pin centres along each edge, measured from the
-die's lower left corner (abstract view ``inlet_ra.lef`` of run route_sixteenth).
+die's lower left corner (abstract view ``inlet_ra.lef`` of run route_seventeenth).
 
 ===== ===== ============================================================================ ======================
 Edge  Layer Ports                                                                        Span (um)
@@ -58,8 +60,8 @@ Macro placement
 The eight SRAMs are turned 90 degrees, so each stands 683.10 um tall and 416.54 um wide, and they stand in four columns
 of two. The south row spans y 28.71 to 711.81 um and the north row y 1,243.19 to 1,926.29 um. The mid channel between
 them is 531.38 um tall and runs the full core width. The table gives each macro's lower left corner and the long edge
-that its read data and its write data face (floorplan log of run route_fifteenth). All eight stand at these places
-and orientations, placed FIRM, in the final database of route_sixteenth.
+that its read data and its write data face (floorplan log of run route_seventeenth). All eight stand at these places
+and orientations, fixed, in its final DEF.
 
 ================================= ==================== ================== =========== =================== ===== =====
 Instance                          Array and bank       Place              Orientation Lower left (um)     Read  Write
@@ -91,17 +93,16 @@ give the router clean access to them:
 * Every macro stands 0.12 um west of a site boundary (each lower left x is 0.34 um past a multiple of the 0.46 um site),
   which puts a met4 track or half track 0.12 um inside both long edges.
 * The macro rows are moved up so that every pin centre sits on a met3 track. All 107 met4 pin centres of each macro lie
-  on the 0.68 um met3 grid, 0.34 um from its origin (floorplan database of run route_fifteenth).
+  on the 0.68 um met3 grid, 0.34 um from its origin (final DEF of run route_seventeenth, with the SRAM's abstract).
 * The global-route stage blocks met4 across each long edge, from 0.6 um outside to 0.62 um inside, except within 0.5 um
   of each pin's centre line, so the router can only enter a pin straight or with a via on it. The stage created 840
-  such obstructions (global-route log of run route_fifteenth), and all 840 are in the final database of
-  route_sixteenth.
+  such obstructions (global-route log of run route_seventeenth), and all 840 are in its final DEF.
 
 Each macro has a halo of 20 um on all sides. The floorplan cuts the rows there, and the grid keeps its core straps out
-of it. The floorplan check finds no row and no cell inside a halo on the final database of route_sixteenth. Beside
+of it. The floorplan check finds no row and no cell inside a halo on the final database of route_seventeenth. Beside
 each macro long edge, beyond the halo, a strip of powered rows holds the buffers that the read data pins need within
 200 um, and the repeaters and antenna diodes of the write data and mask nets, which run 1.6 to 2.4 mm from the logic.
-In the macro rows the rows stand at these places (floorplan database of run route_fifteenth):
+In the macro rows the rows stand at these places (final DEF of run route_seventeenth):
 
 ======================= =================================================================================
 Rows, x (um)            Purpose
@@ -116,8 +117,8 @@ Rows, x (um)            Purpose
 Soft placement blockages cover the macro rows (y 8.16 to 711.81 um and 1,243.19 to 1,947.52 um) from x 5.06 to 947.02 um
 and from 1,979.50 to 2,921.92 um, and the two 20 um strips inside the spine (x 1,383.56 to 1,403.56 um and 1,522.96 to
 1,542.96 um). Global placement leaves them empty, and legalization still places the pin buffers, repeaters and diodes
-there. On the final database of run route_sixteenth the floorplan check finds, besides those cells, 24 logic cells
-wired to SRAM pins in the strips outside the spine and 2 logic cells in the strips inside it. The mid channel and the
+there. On the final database of run route_seventeenth the floorplan check finds, besides those cells, 23 logic cells
+wired to SRAM pins in the strips outside the spine and 4 logic cells in the strips inside it. The mid channel and the
 centre of the spine are open to logic, so the logic forms a cross. None of these keep-outs is seen at the block
 boundary.
 
@@ -125,9 +126,8 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. The SRAM pins ``vccd1`` and ``vssd1`` and the standard
-cells' ``VPWR`` and ``VGND`` are joined to them inside the block. The grid was measured on the power grid database of
-run route_fifteenth, which route_sixteenth shares, and the grid stage log reports all four supply bars of every SRAM
-connected.
+cells' ``VPWR`` and ``VGND`` are joined to them inside the block. The grid was measured on the final DEF of run
+route_seventeenth, and the log of its grid stage reports all four supply bars of every SRAM connected.
 
 ===== ================================================================================================================
 Layer Straps
@@ -144,21 +144,21 @@ met5  146 straps 1.6 um wide across the full die width, 74 of ``VDD`` and 72 of 
 You must feed each met5 strap at both of its ends, on the west and the east edge of the block. The static IR analysis
 takes those 292 points (148 on ``VDD`` and 144 on ``VSS``, at x 0.80 and 2,926.22 um) as its only sources. The
 specification's limit is 3% of the supply on each rail, with each SRAM taken as 6 mW when active. The points are listed
-in ``signoff/inlet_ra.power.toml``, and the make of run route_sixteenth found that file identical to the one that the
-grid stage of route_fifteenth wrote.
+in ``signoff/inlet_ra.power.toml``, and the make of run route_seventeenth found that file identical to the one that
+its own grid stage wrote.
 
-The sign-off IR check of run route_sixteenth solves the static drop on the final database with ideal supplies at those
+The sign-off IR check of run route_seventeenth solves the static drop on the final database with ideal supplies at those
 points. Both rails pass (``report.json``, and ``ir/VDD.log`` and ``ir/VSS.log`` of the sign-off run).
 
 ===== ================= ===== =========================================================
 Rail  Worst drop        Limit Worst node
 ===== ================= ===== =========================================================
 VDD   16.1 mV, 0.89%    3%    ``u_row_table.u_bank0.u_macro``, at (1,155.29, 1,584.74) um
-VSS   16.4 mV, 0.91%    3%    ``u_col_table.u_bank1.u_macro``, at (1,771.23, 370.26) um
+VSS   16.5 mV, 0.92%    3%    ``u_col_table.u_bank1.u_macro``, at (1,771.23, 370.26) um
 ===== ================= ===== =========================================================
 
-The currents come from the sign-off power check, which gives 96.46 mW for the testbench's workload in the functional
-mode at tt, 1.80 V, 25 C (``report.json`` of run route_sixteenth). The SRAMs account for 81.55 mW of it. Their Liberty
+The currents come from the sign-off power check, which gives 97.10 mW for the testbench's workload in the functional
+mode at tt, 1.80 V, 25 C (``report.json`` of run route_seventeenth). The SRAMs account for 81.55 mW of it. Their Liberty
 view gives 4.15 to 4.24 mW each (``power/instances.tsv`` of the sign-off run), and the other 48.00 mW equals 6 mW for
 each of the eight, the SRAM power of the specification. Each SRAM is therefore taken at 10.15 to 10.24 mW, which is
 more than the 6 mW that the limit assumes, so the drop is taken at a higher SRAM load. The activity comes from a
@@ -166,7 +166,7 @@ simulation without cell delays, so glitch power is left out, and the SRAM view i
 estimate.
 
 The drop in your grid up to the feed points adds to the block's. Your share of the 3% is what the block leaves, which
-is 2.11% of the supply (37.9 mV) on ``VDD`` and 2.09% (37.6 mV) on ``VSS``.
+is 2.11% of the supply (37.9 mV) on ``VDD`` and 2.08% (37.5 mV) on ``VSS``.
 
 Clocks
 ------
@@ -184,7 +184,8 @@ from the root to a tap among them. The Liberty models carry the tree's insertion
 tree arcs of each clock pin, so your tree can balance against them. The clock gates are ``sky130_fd_sc_hd__sdlclkp``
 cells, held open during scan shift by ``scan_en``.
 
-The figures below come from the final database of run route_sixteenth with the extracted parasitics of its SPEF views.
+The figures below come from the final database of run route_seventeenth with the extracted parasitics of its SPEF
+views.
 The latency and SRAM tables were read from the project's clock report (``build/scripts/clock_report/ss_100C_1v60.log``
 and ``ff_n40C_1v95.log``), which runs one session for each corner with the functional constraints, and therefore with
 their derates (5% on cells and nets, 10% on the SRAMs). The latency table gives the late rising-edge arrival from the
@@ -194,14 +195,14 @@ port or launch an output port.
 ============================ ===== ============================ ============================
 Registers                    Count ss, min to max (mean)        ff, min to max (mean)
 ============================ ===== ============================ ============================
-``clk_core``, all            5,037 3.546 to 5.108 (4.026)       1.283 to 1.822 (1.461)
-``clk_apb``, all             164   1.502 to 2.616 (2.262)       0.591 to 0.929 (0.843)
-Capture of ``flt_*``         56    3.779 to 4.318 (4.062)       1.399 to 1.555 (1.479)
-Launch of ``flt_ready``      1     3.780                        1.399
-Capture of ``rep_ready``     3     4.161 to 4.198 (4.173)       1.482 to 1.486 (1.484)
-Launch of ``rep_*``          33    4.056 to 4.198 (4.095)       1.427 to 1.482 (1.449)
-Capture of ``apb_*``         40    2.121 to 2.616 (2.517)       0.757 to 0.929 (0.893)
-Launch of ``apb_*``          34    2.260 to 2.616 (2.589)       0.772 to 0.929 (0.918)
+``clk_core``, all            5,037 3.760 to 5.366 (4.219)       1.311 to 1.923 (1.523)
+``clk_apb``, all             164   1.509 to 2.773 (2.400)       0.591 to 1.022 (0.866)
+Capture of ``flt_*``         56    4.250 to 4.623 (4.454)       1.545 to 1.692 (1.618)
+Launch of ``flt_ready``      1     4.623                        1.692
+Capture of ``rep_ready``     3     3.868 to 4.175 (3.971)       1.378 to 1.491 (1.416)
+Launch of ``rep_*``          33    4.008 to 4.175 (4.047)       1.428 to 1.491 (1.450)
+Capture of ``apb_*``         40    2.501 to 2.770 (2.654)       0.853 to 1.022 (0.935)
+Launch of ``apb_*``          34    2.314 to 2.645 (2.628)       0.853 to 0.931 (0.926)
 ============================ ===== ============================ ============================
 
 The sign-off clocks check measures port skew as the distance of each port register's arrival from the mean arrival of
@@ -211,22 +212,22 @@ latency table without the 5% late derate. The table gives the functional mode, i
 ========== ====== ============ ========== ===== ================================================
 Clock      Corner Mean arrival Port skew  Limit Farthest port register
 ========== ====== ============ ========== ===== ================================================
-clk_core   ss     3.836        0.810      0.5   ``u_region_control.must_repair_rows[2]_reg``, fails
-clk_core   tt     2.121        0.458      0.5   ``u_region_control.must_repair_rows[2]_reg``
-clk_core   ff     1.392        0.323      0.5   ``u_region_control.must_repair_rows[2]_reg``
-clk_apb    ss     2.154        0.337      0.75  ``u_apb_regs.apb_prdata[8]_reg``
-clk_apb    tt     1.194        0.149      0.75  ``u_apb_regs.apb_prdata[8]_reg``
-clk_apb    ff     0.803        0.082      0.75  ``u_apb_regs.config_cols[1]_reg``
+clk_core   ss     4.019        0.387      0.5   ``u_intake.flt_ready_reg``
+clk_core   tt     2.217        0.257      0.5   ``u_intake.flt_ready_reg``
+clk_core   ff     1.451        0.162      0.5   ``u_intake.flt_ready_reg``
+clk_apb    ss     2.286        0.408      0.75  ``u_apb_regs.shadow_status[0]_reg``
+clk_apb    tt     1.245        0.213      0.75  ``u_apb_regs.shadow_status[0]_reg``
+clk_apb    ff     0.825        0.149      0.75  ``u_apb_regs.config_dirty_reg``
 ========== ====== ============ ========== ===== ================================================
 
-Port skew on ``clk_core`` at ss fails the specification's 0.5 ns. Only one of the 103 core port registers is over the
-limit, ``u_region_control.must_repair_rows[2]_reg`` at 4.645 ns in the check's figures, and it is the last flop of
-chain 2, which launches ``scan_out[2]``. The registers of the fault intake and the repair output lie within 3.779 to
-4.318 ns in the latency table. In scan shift the limit is 1.2 ns, and every clock passes at every corner with the same
-figures.
+Port skew passes the specification's limits on both clocks at every corner. None of the 103 core port registers and
+none of the 43 APB port registers is over its limit. The farthest core port register at ss is
+``u_intake.flt_ready_reg``, which launches ``flt_ready``, at 4.406 ns in the check's figures. The registers of the
+fault intake and the repair output lie within 3.868 to 4.623 ns in the latency table. In scan shift the limit is 1.2 ns,
+and every clock passes at every corner with the same figures.
 
-The same check holds the slew at every register clock pin to 150 ps, which it measures at tt only. Two of the 5,201
-pins are over, in both modes, the worst ``u_intake.flt_ready_reg/CLK`` at 159.95 ps, so this item fails too.
+The same check holds the slew at every register clock pin to 150 ps, which it measures at tt only. None of the 5,201
+pins is over in either mode, and the worst is ``u_defer_buffer.entry_row[580]_reg/CLK`` at 144.05 ps.
 
 The specification balances each SRAM clock pin with the registers that capture its read data, because the macro holds
 its read data for only 1 ns after the next rising edge, and the clock report fails a lead of more than 0.30 ns at either
@@ -237,20 +238,20 @@ ns. A positive lead means that the SRAM is clocked first.
 Macro                             Read clock, Latest       Lead, ss  Read clock, Latest       Lead, ff
                                   ss          capture, ss            ff          capture, ff
 ================================= =========== ============ ========= =========== ============ =========
-``u_row_table.u_bank0.u_macro``   4.769       4.621        -0.148    1.723       1.660        -0.063
-``u_row_table.u_bank1.u_macro``   4.767       4.621        -0.146    1.722       1.660        -0.062
-``u_col_table.u_bank0.u_macro``   4.515       4.621        0.106     1.623       1.660        0.037
-``u_col_table.u_bank1.u_macro``   4.512       4.621        0.109     1.621       1.660        0.039
-``u_entry_store.u_bank0.u_macro`` 4.423       4.494        0.071     1.568       1.668        0.100
-``u_entry_store.u_bank1.u_macro`` 4.471       4.494        0.023     1.587       1.668        0.081
-``u_link_store.u_bank0.u_macro``  4.558       3.914        -0.644    1.622       1.416        -0.206
-``u_link_store.u_bank1.u_macro``  4.530       3.914        -0.616    1.612       1.416        -0.196
+``u_row_table.u_bank0.u_macro``   5.154       4.821        -0.333    1.852       1.727        -0.125
+``u_row_table.u_bank1.u_macro``   5.154       4.821        -0.333    1.852       1.727        -0.125
+``u_col_table.u_bank0.u_macro``   4.885       4.821        -0.064    1.737       1.727        -0.010
+``u_col_table.u_bank1.u_macro``   4.882       4.821        -0.061    1.736       1.727        -0.009
+``u_entry_store.u_bank0.u_macro`` 4.721       4.489        -0.232    1.695       1.657        -0.038
+``u_entry_store.u_bank1.u_macro`` 4.606       4.489        -0.117    1.649       1.657        0.008
+``u_link_store.u_bank0.u_macro``  4.490       4.246        -0.244    1.606       1.536        -0.070
+``u_link_store.u_bank1.u_macro``  4.489       4.246        -0.243    1.605       1.536        -0.068
 ================================= =========== ============ ========= =========== ============ =========
 
-The clock report passes at both corners. The largest lead is 0.109 ns at ss (``u_col_table.u_bank1.u_macro``) and
-0.100 ns at ff (``u_entry_store.u_bank0.u_macro``), within the 0.30 ns limit. The link store's read clocks arrive about
-0.6 ns after their 10 capture registers at ss, and its read path pays for that lag. At ss the write clocks (``clk0``)
-arrive 0.086 to 0.429 ns after the read clocks.
+The clock report passes at both corners. The largest lead is -0.061 ns at ss (``u_col_table.u_bank1.u_macro``) and
+0.008 ns at ff (``u_entry_store.u_bank1.u_macro``), within the 0.30 ns limit. At ss every read clock arrives after the
+latest of its capture registers, by 0.061 to 0.333 ns, most on the row table, and the read paths pay for that lag. At
+ss the write clocks (``clk0``) arrive 0.090 to 0.472 ns after the read clocks.
 
 Resets
 ------
@@ -320,8 +321,8 @@ Full scan has eight chains, stitched in placement order and each on one clock. C
 ``scan_out[i]``. You shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz (40 ns), with both resets
 deasserted, and you hold both controls at 0 in functional operation. No chain crosses from one clock to the other, so
 the chains carry no lockup latches. No chain ends on the first stage of a synchronizer. The table gives the chains of
-the final netlist of run route_sixteenth, which hold all 5,201 scan flops (chain trace of the scan shift script, in the
-make log).
+the final netlist of run route_seventeenth, which hold all 5,201 scan flops (chain trace of the scan shift script, in
+the make log).
 
 ======= ========= ====== ====================================================== ================================================
 Chain   Clock     Flops  First flop                                             Last flop
@@ -338,10 +339,10 @@ Chain   Clock     Flops  First flop                                             
 
 The order changes with each placement, so you read it from the netlist view of the build that you receive.
 
-On run route_sixteenth the project's scan shift script shifted 976 bits through every chain of the final netlist
+On run route_seventeenth the project's scan shift script shifted 976 bits through every chain of the final netlist
 (``build/flow/6_final.v``), and no chain returned a wrong bit (make log of the run). The sign-off run times scan shift
-at 40 ns on both clocks and passes at every corner, with setup slack of at least 10.258 ns at ss and hold slack of at
-least 0.038 ns at ff (``report.json``).
+at 40 ns on both clocks and passes at every corner, with setup slack of at least 10.275 ns at ss and hold slack of at
+least 0.020 ns at ff (``report.json``).
 
 Idle power
 ----------
@@ -356,28 +357,29 @@ of 400 core cycles after the last result. The standard-cell power of each window
 1.80 V, 25 C from the typical-RC parasitics that ``make signoff`` extracts, and the idle window must be at most 15% of
 the busy one.
 
-On run route_sixteenth the figure passes (idle-power lines of the make log, and ``build/scripts/idle_power/power.txt``).
-The netlist was written from ``build/flow/6_final.odb``, the parasitics are those of ``inlet_ra_tt_025C_1v80.spef``,
-and the activity of each window is annotated on all 162,112 pins. The busy window runs from 13,000 to 323,300 ns and the
-idle window from 324,588 to 329,588 ns, and the workload on the netlist matches the reference model.
+On run route_seventeenth the figure passes (idle-power lines of the make log, and
+``build/scripts/idle_power/power.txt``). The netlist was written from ``build/flow/6_final.odb``, the parasitics are
+those of ``inlet_ra_tt_025C_1v80.spef``, and the activity of each window is annotated on all 162,316 pins. The busy
+window runs from 13,000 to 323,300 ns and the idle window from 324,588 to 329,588 ns, and the workload on the netlist
+matches the reference model.
 
 ====== ==================== ================================ ====================
 Window Standard cells (mW)  Clock network, included (mW)     SRAMs, left out (mW)
 ====== ==================== ================================ ====================
-Busy   15.367               8.542                            35.258
-Idle   1.644                1.323                            0.142
+Busy   16.038               9.180                            35.258
+Idle   1.679                1.356                            0.142
 ====== ==================== ================================ ====================
 
-The idle window draws 10.7% of the busy standard-cell power, against the limit of 15%. The clock network, as the power
-report of the timer groups it, takes 1.323 mW of the idle figure (80%), which is 8.6% of the busy power. The branches
+The idle window draws 10.5% of the busy standard-cell power, against the limit of 15%. The clock network, as the power
+report of the timer groups it, takes 1.356 mW of the idle figure (81%), which is 8.5% of the busy power. The branches
 below a closed gate do not toggle, so in the idle window this is essentially the ungated part of the network, which the
-specification counts against the idle budget. The rest of the logic draws 0.321 mW, 2.1% of the busy power.
+specification counts against the idle budget. The rest of the logic draws 0.322 mW, 2.0% of the busy power.
 
 Views
 -----
 
 You build the views with ``make views`` from the routed and filled database ``build/flow/6_final.odb``, and ``make
-signoff`` builds them too. They are written to ``build/flow/views/``. Run route_sixteenth wrote every file below from
+signoff`` builds them too. They are written to ``build/flow/views/``. Run route_seventeenth wrote every file below from
 its final database, and the figures of this section come from those files.
 
 =============================== ====================================================================================
@@ -433,15 +435,15 @@ a one-instance wrapper with propagated clocks, and reads the GDS's top cell, ext
 each port group and corner, the model's setup and hold requirements and clock-to-output with those of the flat block,
 and writes the table to ``build/flow/views/readback.txt``.
 
-On the views of run route_sixteenth every step passes (``build/flow/logs/8_readback_*.log``). The abstract has 171
+On the views of run route_seventeenth every step passes (``build/flow/logs/8_readback_*.log``). The abstract has 171
 signal pins on met2 and met3 (34 west, 34 east, 83 north and 20 south) and the supply pins ``VDD`` and ``VSS`` on met5.
 Each port of ``inlet_ra.v`` has a pin of the same direction, and the supply pins match the supply ports of
-``inlet_ra.pg.v``. The netlist links with 48,046 cells, eight of them SRAMs, and each SPEF annotates 41,315 of the
-41,970 drivers, the 655 drivers without loads being left out. The layout step writes no log of its own. In the output
+``inlet_ra.pg.v``. The netlist links with 47,988 cells, eight of them SRAMs, and each SPEF annotates 41,582 of the
+42,218 drivers, the 636 drivers without loads being left out. The layout step writes no log of its own. In the output
 of ``make views-check`` it reports the single top cell ``inlet_ra``, an extent equal to the abstract's 2,927.02 by
 1,951.35 um and the eight SRAM placements of the netlist.
 
-The table is ``build/flow/views/readback.txt`` of run route_sixteenth, in ns. The flat figures are timed from the
+The table is ``build/flow/views/readback.txt`` of run route_seventeenth, in ns. The flat figures are timed from the
 netlist, SPEF and constraints views without drive cells or derates, as the models are written, and the derated column
 keeps the derates of the constraints view. Ports counts the ports with a timed path. The ``apb_in`` group has 19 of
 its 47 ports timed, because the block reads no other APB input bit.
@@ -449,70 +451,73 @@ its 47 ports timed, because the block reads no other APB input bit.
 ============= ============ =================== ====== ====== ========== ======= =====
 Group         Corner       Figure              Model  Flat   Difference Derated Ports
 ============= ============ =================== ====== ====== ========== ======= =====
-``flt_in``    ss_100C_1v60 setup               2.521  2.521  0.000      2.931   33
-``flt_in``    ss_100C_1v60 hold                3.090  3.090  0.000      3.291   33
-``rep_ready`` ss_100C_1v60 setup               -0.032 -0.032 0.000      0.243   1
-``rep_ready`` ss_100C_1v60 hold                1.895  1.895  0.000      2.164   1
-``apb_in``    ss_100C_1v60 setup               4.242  4.242  0.000      4.632   19
-``apb_in``    ss_100C_1v60 hold                0.941  0.941  0.000      1.103   19
-``flt_ready`` ss_100C_1v60 clock to output max 4.961  4.893  0.067      5.138   1
-``flt_ready`` ss_100C_1v60 clock to output min 4.921  4.875  0.046      4.632   1
-``rep_out``   ss_100C_1v60 clock to output max 5.317  5.268  0.049      5.532   33
-``rep_out``   ss_100C_1v60 clock to output min 4.710  4.642  0.067      4.410   33
-``apb_out``   ss_100C_1v60 clock to output max 4.768  4.719  0.049      4.955   34
-``apb_out``   ss_100C_1v60 clock to output min 3.370  3.296  0.074      3.131   34
-``flt_in``    ff_n40C_1v95 setup               0.665  0.665  0.000      0.804   33
-``flt_in``    ff_n40C_1v95 hold                1.144  1.144  0.000      1.217   33
-``rep_ready`` ff_n40C_1v95 setup               -0.071 -0.071 0.000      0.026   1
-``rep_ready`` ff_n40C_1v95 hold                0.730  0.730  0.000      0.825   1
-``apb_in``    ff_n40C_1v95 setup               1.276  1.276  0.000      1.402   19
-``apb_in``    ff_n40C_1v95 hold                0.370  0.370  0.000      0.414   19
-``flt_ready`` ff_n40C_1v95 clock to output max 1.762  1.732  0.030      1.819   1
-``flt_ready`` ff_n40C_1v95 clock to output min 1.738  1.719  0.019      1.633   1
-``rep_out``   ff_n40C_1v95 clock to output max 1.828  1.808  0.020      1.898   33
-``rep_out``   ff_n40C_1v95 clock to output min 1.633  1.603  0.030      1.523   33
-``apb_out``   ff_n40C_1v95 clock to output max 1.634  1.613  0.021      1.694   34
+``flt_in``    ss_100C_1v60 setup               2.223  2.223  0.000      2.655   33
+``flt_in``    ss_100C_1v60 hold                2.599  2.599  0.000      2.863   33
+``rep_ready`` ss_100C_1v60 setup               -0.124 -0.124 0.000      0.149   1
+``rep_ready`` ss_100C_1v60 hold                1.654  1.654  0.000      1.907   1
+``apb_in``    ss_100C_1v60 setup               3.921  3.921  0.000      4.319   19
+``apb_in``    ss_100C_1v60 hold                1.405  1.405  0.000      1.564   19
+``flt_ready`` ss_100C_1v60 clock to output max 5.697  5.630  0.067      5.912   1
+``flt_ready`` ss_100C_1v60 clock to output min 5.665  5.618  0.046      5.337   1
+``rep_out``   ss_100C_1v60 clock to output max 5.297  5.248  0.049      5.510   33
+``rep_out``   ss_100C_1v60 clock to output min 4.635  4.567  0.067      4.339   33
+``apb_out``   ss_100C_1v60 clock to output max 5.903  5.854  0.049      6.146   34
+``apb_out``   ss_100C_1v60 clock to output min 3.375  3.304  0.070      3.139   34
+``flt_in``    ff_n40C_1v95 setup               0.546  0.546  0.000      0.692   33
+``flt_in``    ff_n40C_1v95 hold                0.978  0.978  0.000      1.074   33
+``rep_ready`` ff_n40C_1v95 setup               -0.128 -0.128 0.000      -0.034  1
+``rep_ready`` ff_n40C_1v95 hold                0.637  0.637  0.000      0.726   1
+``apb_in``    ff_n40C_1v95 setup               1.182  1.182  0.000      1.311   19
+``apb_in``    ff_n40C_1v95 hold                0.545  0.545  0.000      0.599   19
+``flt_ready`` ff_n40C_1v95 clock to output max 2.017  1.987  0.030      2.087   1
+``flt_ready`` ff_n40C_1v95 clock to output min 1.997  1.978  0.019      1.879   1
+``rep_out``   ff_n40C_1v95 clock to output max 1.836  1.816  0.021      1.906   33
+``rep_out``   ff_n40C_1v95 clock to output min 1.625  1.595  0.030      1.516   33
+``apb_out``   ff_n40C_1v95 clock to output max 1.997  1.971  0.026      2.070   34
 ``apb_out``   ff_n40C_1v95 clock to output min 1.160  1.129  0.031      1.073   34
 ============= ============ =================== ====== ====== ========== ======= =====
 
 The models give exactly the flat setup and hold requirements of every input group at both corners. Their
-clock-to-output is 0.019 to 0.074 ns later than the flat block's, most at ss, so the models are pessimistic by that
+clock-to-output is 0.019 to 0.070 ns later than the flat block's, most at ss, so the models are pessimistic by that
 much for your setup and optimistic by as much for your hold.
 
 Sign-off status
 ---------------
 
-Run route_sixteenth ends with ``SIGNOFF OPEN``, so the block is not signed off (last SIGNOFF line of the make log, and
-``report.json``). Twenty-two checks pass: design, size, structure, equiv, rtl, crossings, bench, gatesim, coverage,
-mutants, placement, macros, grid, parasitics, corners, constrained, sdc, exceptions, power, ir, goals and faults. The
-checks lock, frozen, rebuilt, levels and record do not apply to this run. The project's check scripts all pass (make log
-of the run): the floorplan and scan check, the scan shift simulation, the four-state simulation after reset, the clock
-report at ss and ff, and idle power. The equivalence checks compare the functional mode only (``scan_en`` and
-``test_mode`` at 0) and leave the scan outputs out.
+Run route_seventeenth ends with ``SIGNOFF OPEN``, so the block is not signed off (``report.json``). Twenty-four checks
+pass: design, size, structure, equiv, rtl, crossings, bench, gatesim, coverage, mutants, placement, macros, grid,
+parasitics, corners, constrained, sdc, exceptions, power, ir, drc, clocks, goals and faults. The checks lock, frozen,
+rebuilt, levels and record do not apply to this run. The project's check scripts all pass (make log of the run): the
+floorplan and scan check, the scan shift simulation, the four-state simulation after reset, the clock report at ss and
+ff, and idle power. The equivalence checks compare the functional mode only (``scan_en`` and ``test_mode`` at 0) and
+leave the scan outputs out.
 
-Seven checks are open. Each row gives the failing items of ``report.json``.
+The sign-off run inside the make ended with ``SIGNOFF FAIL`` (last SIGNOFF line of the make log). Its drc and clocks
+checks found nothing failing, but the pending list still held a row for each of them, and the command fails a pending
+row under which nothing fails. Commit 5854048 removes those two rows and renews the others, and it changes no other
+file. The command was then run again on the same build with that pending list, and it gave the verdict above. Its
+figures, run times aside, equal those of the first run, and ``report.json`` is its report.
+
+Five checks are open. Each row gives the failing items of ``report.json``.
 
 =========== ==========================================================================================================
-Check       Open in run route_sixteenth
+Check       Open in run route_seventeenth
 =========== ==========================================================================================================
-slack       Setup at ss in the functional mode misses by 3.236 ns (limit 0 ns), on 158 of 10,987 endpoints and by
-            84.3 ns in all. The worst path runs from ``u_defer_buffer.head_select[0]_reg`` to
-            ``u_defer_buffer.head_col[4]_reg``. Every other slack passes, hold by 0.038 ns at ff at worst, and scan
+slack       Setup at ss in the functional mode misses by 2.511 ns (limit 0 ns), on 249 of 10,994 endpoints and by
+            161.6 ns in all. The worst path runs from ``u_intake.ir_valid_reg`` to
+            ``u_table_update.s2_repeat_reg``. Every other slack passes, hold by 0.020 ns at ff at worst, and scan
             shift at every corner
-clocks      Port skew of 0.810 ns on ``clk_core`` at ss (limit 0.5 ns), and a clock pin slew of 159.95 ps at tt in both
-            modes (limit 150 ps, 2 of 5,201 pins), as in Clocks
-electrical  Slew and capacitance in both modes at every corner. At ss 94 pins are over the slew limit (worst 4.136 ns
-            at ``_38207_/C1`` against 1.5 ns) and 18 over their capacitance limit (worst 361.4 fF at ``_38197_/Y``
-            against 138.3 fF). At tt 6 and 2 pins are over, at ff 2 and 1. Fanout passes
+electrical  Slew and capacitance at ss and slew at tt, in both modes. At ss 424 pins are over the slew limit (worst
+            3.093 ns at ``_40261_/A2`` against 1.5 ns) and 69 over their capacitance limit (worst 590.9 fF at
+            ``place769/X`` against 353.4 fF). At tt 6 pins are over the slew limit, and at ff none is over. Fanout
+            passes. The timing ECO of this run leaves slew and capacitance repair out
 routing     8 met4 short markers, which make 4 shorts. The net on ``din0[11]`` or ``din0[24]`` of
             ``u_row_table.u_bank0.u_macro`` and ``u_col_table.u_bank0.u_macro`` touches the unconnected pin beside it,
             ``dout0[3]`` or ``dout0[9]``. No net is open. The router's checker skips some LEF58_ENCLOSURE rules
 lvs         The same 4 shorts. The SRAMs are compared as black boxes
-drc         One npc.2 spacing marker at (2,468.90, 1,081.46) um. Density was not checked, and the SRAMs were not checked
-            inside
-antenna     2 nets over their ratio: ``row_read_address[1]`` on met4 at ``u_row_table.u_bank0.u_macro/addr1[1]``
-            (2,937 against 400) and ``net3949`` on met4 at ``u_link_store.u_bank1.u_macro/addr1[1]`` (17,596
-            against 400)
+antenna     2 nets over their ratio: ``net5157`` on met3 at ``u_row_table.u_bank1.u_macro/web0`` (1,309 against
+            400) and ``net3949`` on met4 at ``u_link_store.u_bank1.u_macro/addr1[1]`` (19,028 against 400)
 =========== ==========================================================================================================
 
-Paths through an SRAM, and the power and IR figures, rest on the SRAM's typical view alone and are estimates.
+The drc check passes with no marker, but density was not checked, and the SRAMs were not checked inside. Paths
+through an SRAM, and the power and IR figures, rest on the SRAM's typical view alone and are estimates.
