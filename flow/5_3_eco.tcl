@@ -96,12 +96,11 @@ dict for {name current} $violated {
 puts "eco: $antenna_buffers macro inputs buffered against their antenna ratio"
 
 # Repair slew and capacitance, then hold
-# The slew repair resized 75 cells and inserted 10 buffers in run
-# route_seventeenth, and the reroute of their nets stuck at 807 violations,
-# 744 of them shorts between a rerouted net and an unchanged one, where an
-# unchanged read-back of the same route closed to 9 (trial k). Slew repair
-# therefore runs only with ECO_REPAIR_DESIGN=1, and hold repair, which only
-# inserts cells, always runs.
+# Slew repair runs only with ECO_REPAIR_DESIGN=1, which the flow sets
+# together with ECO_REROUTE=all. In run route_seventeenth it resized 75
+# cells and inserted 10 buffers, and a reroute of their nets alone stuck at
+# 807 violations, 744 of them shorts between a rerouted net and an unchanged
+# one. Hold repair, which only inserts cells, always runs.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
     repair_design
 } else {
@@ -143,13 +142,13 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $mended delay gates on hold misses that repair left"
 set_dont_use $hold_cells
 
-# Repair setup only where the route has room
-# Setup repair resizes some 480 cells, and their nets, about 1,300, are
-# routed again. In run route_seventeenth that reroute stuck at 4,705 shorts in
-# the west half of the mid channel, the global route's overflow area, where
-# run route_fifteenth's had closed to 8. The setup repair also gained less
-# than the reroute cost in route_fifteenth (-2.454 ns before, -3.730 ns at
-# sign-off), so it runs only with ECO_SETUP_REPAIR=1.
+# Repair setup by sizing and pin swaps
+# Setup repair resizes some 480 cells, whose 1,300 nets are routed again. A
+# reroute of those nets alone stuck at 4,705 shorts in the west half of the
+# mid channel in run route_seventeenth, and cost more slack than the repair
+# gained in route_fifteenth (-2.454 ns before, -3.730 ns at sign-off), so
+# the repair runs only with ECO_SETUP_REPAIR=1, which the flow sets together
+# with ECO_REROUTE=all.
 if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 } else {
@@ -283,6 +282,38 @@ dict for {name net} $changed_nets {
 }
 puts "eco: $straightened detoured nets guided straight"
 
+# Route every net again from its guides
+# With ECO_REROUTE=all the wires of every routed signal and clock net are
+# destroyed and the guides kept, so that the detailed route starts afresh
+# with the rounds of a first route. In run route_seventeenth the reroute of
+# the changed nets alone stuck at 807 violations after slew repair (744 of
+# them shorts between a rerouted net and an unchanged one) and at 4,367
+# after setup repair, where the first route of the same guides had closed
+# to 26. Nets without guides keep their wires.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute eq "all"} {
+    set cleared 0
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        if {![llength [$net getGuides]]} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+    puts "eco: wires of $cleared nets destroyed for a route from the guides, $kept nets without guides keep theirs"
+} elseif {$reroute ne "changed"} {
+    error "eco: ECO_REROUTE is '$reroute', not 'all' or 'changed'"
+}
+
 # Route the changes on met1 to met4
 # With the rounds of a route after a repair, and the threads of the
 # detailed route. A detailed route of a database read back from disk stops
@@ -311,9 +342,14 @@ proc route_with_access {args} {
 }
 set droute_rounds [list -droute_end_iter [expr {[info exists ::env(REPAIR_DROUTE_ITERATIONS)]
     ? $::env(REPAIR_DROUTE_ITERATIONS) : 12}]]
+set first_rounds $droute_rounds
+if {$reroute eq "all"} {
+    set first_rounds [list -droute_end_iter [expr {[info exists ::env(DROUTE_ITERATIONS)]
+        ? $::env(DROUTE_ITERATIONS) : 24}]]
+}
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
-set_thread_count 13
-route_with_access -output_drc $report_dir/${eco_stage}_drc.rpt {*}$droute_rounds -verbose 1
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 13}]
+route_with_access -output_drc $report_dir/${eco_stage}_drc.rpt {*}$first_rounds -verbose 1
 
 # Repair the antennas of the rerouted nets
 set antenna_rounds 0

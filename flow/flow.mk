@@ -57,8 +57,13 @@ ECO_SPEF := $(FLOW_DIR)/eco/inlet_ra_ss_100C_1v60.spef $(FLOW_DIR)/eco/inlet_ra_
 $(FLOW_DIR)/eco/inlet_ra_%.spef: $(FLOW_DIR)/5_route.odb flow/7_2_spef.tcl
 	$(call VIEW_RUN,5_3_spef_$*,7_2_spef,VIEW_SOURCE=5_route VIEW_DIR=$(FLOW_DIR)/eco CORNER=$*)
 
+# Both rounds repair slew, hold and setup, then route every net again from
+# its guides, on 7 threads so that two trials can run side by side
+ECO_SETTINGS := ECO_REROUTE=all ECO_REPAIR_DESIGN=1 ECO_SETUP_REPAIR=1 ROUTE_THREADS=7
+
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
-	$(call OPENROAD_RUN,5_3_eco)
+	mkdir -p $(FLOW_LOGS) && $(ECO_SETTINGS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		-log $(FLOW_LOGS)/5_3_eco.log flow/5_3_eco.tcl
 
 # A second ECO round on the first round's database and parasitics
 ECO2_SPEF := $(FLOW_DIR)/eco2/inlet_ra_ss_100C_1v60.spef $(FLOW_DIR)/eco2/inlet_ra_ff_n40C_1v95.spef
@@ -67,7 +72,8 @@ $(FLOW_DIR)/eco2/inlet_ra_%.spef: $(FLOW_DIR)/5_3_eco.odb flow/7_2_spef.tcl
 	$(call VIEW_RUN,5_4_spef_$*,7_2_spef,VIEW_SOURCE=5_3_eco VIEW_DIR=$(FLOW_DIR)/eco2 CORNER=$*)
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO2_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
-	mkdir -p $(FLOW_LOGS) && ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	mkdir -p $(FLOW_LOGS) && $(ECO_SETTINGS) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit \
 		-log $(FLOW_LOGS)/5_4_eco.log flow/5_3_eco.tcl
 
 # The final database starts from the second ECO round. FINAL_SOURCE=5_route starts
