@@ -202,6 +202,19 @@ foreach inst $changed {
 global_route -end_incremental -allow_congestion
 puts "eco: $rerouted nets rerouted"
 
+# Route every net again globally before a full reroute
+# In trial r1 the incremental route took a changed net of the worst path
+# from 264 um to 3,084 um of wire (541 fF, 8.4 ns of slew). A global route of every net, with the layer adjustments of the
+# global-route stage, gives the detailed route fresh guides.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute eq "all"} {
+    set_global_routing_layer_adjustment met1 0.5
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+    global_route -allow_congestion -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
+}
+
 # Guide detoured nets straight over their pins
 # The incremental route takes a few changed nets far round the busy corners
 # of the SRAMs. In run route_sixteenth a 143 um connection on the worst path
@@ -290,7 +303,6 @@ puts "eco: $straightened detoured nets guided straight"
 # them shorts between a rerouted net and an unchanged one) and at 4,367
 # after setup repair, where the first route of the same guides had closed
 # to 26. Nets without guides keep their wires.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
 if {$reroute eq "all"} {
     set cleared 0
     set kept 0
