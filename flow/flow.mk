@@ -76,9 +76,16 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO2_SPEF) flow/5_3_eco.tcl $
 		openroad -no_init -exit \
 		-log $(FLOW_LOGS)/5_4_eco.log flow/5_3_eco.tcl
 
-# The final database starts from the second ECO round. FINAL_SOURCE=5_route starts
-# it from the detailed route and leaves the ECO out.
-FINAL_SOURCE ?= 5_4_eco
+# Access to the close SRAM pins, checked in a session of its own
+$(FLOW_DIR)/5_5_pin_access.odb: $(FLOW_DIR)/5_4_eco.odb flow/5_5_pin_access.tcl flow/5_5_pin_check.tcl \
+		flow/pin_pairs.tcl $(FLOW_COMMON)
+	$(call OPENROAD_RUN,5_5_pin_access)
+	$(call OPENROAD_RUN,5_5_pin_check) || { rm -f $@; exit 1; }
+
+# The final database starts from the pin stage. FINAL_SOURCE=5_4_eco or
+# 5_3_eco starts it from an ECO round, and FINAL_SOURCE=5_route from the
+# detailed route, without the ECO and the pin stage.
+FINAL_SOURCE ?= 5_5_pin_access
 export FINAL_SOURCE
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/6_final.tcl flow/place_image.py $(FLOW_COMMON)
