@@ -57,9 +57,11 @@ ECO_SPEF := $(FLOW_DIR)/eco/inlet_ra_ss_100C_1v60.spef $(FLOW_DIR)/eco/inlet_ra_
 $(FLOW_DIR)/eco/inlet_ra_%.spef: $(FLOW_DIR)/5_route.odb flow/7_2_spef.tcl
 	$(call VIEW_RUN,5_3_spef_$*,7_2_spef,VIEW_SOURCE=5_route VIEW_DIR=$(FLOW_DIR)/eco CORNER=$*)
 
-# Both rounds repair slew, hold and setup, then route every net again from
-# its guides, on 7 threads so that two trials can run side by side
-ECO_SETTINGS := ECO_REROUTE=all ECO_REPAIR_DESIGN=1 ECO_SETUP_REPAIR=1 ROUTE_THREADS=7
+# Both rounds repair hold only, and route the changed nets again. With
+# ECO_REROUTE=all, ECO_REPAIR_DESIGN=1 and ECO_SETUP_REPAIR=1 they repair
+# slew and setup as well and route every net again, which closed the route
+# but cost setup at ss in trials r1 to r3 (runs/route_eighteenth.rst).
+ECO_SETTINGS := ROUTE_THREADS=13
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
 	mkdir -p $(FLOW_LOGS) && $(ECO_SETTINGS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
