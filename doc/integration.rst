@@ -7,7 +7,12 @@ four instances use the same views. You place the block as a hard macro, feed its
 ends and time it from its Liberty models. The ports and registers are specified in the interface description, and the
 function, floorplan and clocking in the specification.
 
-Every measured figure on this page comes from run route_seventeenth, built from commit 68cfae8. The run started from
+Run route_eighteenth, from commit 694ac32, is the last run and the source of the sign-off status below. It ran its
+stages up to the timing ECO from the same scripts as route_seventeenth, with the same router counts and ECO figures,
+and its pin stage gives four nets at SRAM data pins a new access (runs/route_eighteenth.rst). The other figures on this
+page were read from route_seventeenth and not again from route_eighteenth.
+
+Every other measured figure on this page comes from run route_seventeenth, built from commit 68cfae8. The run started from
 a clean checkout of commit c22756a and was brought forward to 68cfae8 before its timing ECO, and again after each failed
 ECO attempt. The two commits differ only in the ECO script and the GDS writer, so every stage ran from the same files as
 a clean checkout of 68cfae8. In the run, ``make -j2 signoff SIGNOFF_ARGS=--record`` built the two timing ECO rounds
@@ -16,9 +21,8 @@ command and the project's check scripts. The ECO rounds leave setup, slew and ca
 that they add are hold buffers and antenna diodes. Then ``make views-check`` read the views back. Each table names the
 report or log that it was read from.
 
-The sign-off verdict of the run is OPEN, so the block is not signed off. Twenty-four checks pass, and routing, antennas,
-LVS, slack and the electrical checks are open (see Sign-off status). Setup at ss misses by 2.511 ns, and the routing and
-LVS checks each find 4 shorts at SRAM pins. DRC, port skew and clock pin slew pass. The project's check scripts all
+In route_seventeenth the routing and LVS checks each found 4 shorts at SRAM pins, which route_eighteenth's pin stage
+removes. Setup at ss misses by 2.511 ns. DRC, port skew and clock pin slew pass. The project's check scripts all
 pass. Pins, macros, the grid and the placement blockages are set at the floorplan and power grid stages, which
 route_seventeenth ran itself, from scripts that are unchanged since route_fifteenth. They were read from
 route_seventeenth's floorplan, grid and global-route logs, its abstract and its final DEF (``build/flow/6_final.def``)
@@ -484,24 +488,19 @@ much for your setup and optimistic by as much for your hold.
 Sign-off status
 ---------------
 
-Run route_seventeenth ends with ``SIGNOFF OPEN``, so the block is not signed off (``report.json``). Twenty-four checks
+Run route_eighteenth ends with ``SIGNOFF OPEN``, so the block is not signed off (``report.json``). Twenty-six checks
 pass: design, size, structure, equiv, rtl, crossings, bench, gatesim, coverage, mutants, placement, macros, grid,
-parasitics, corners, constrained, sdc, exceptions, power, ir, drc, clocks, goals and faults. The checks lock, frozen,
-rebuilt, levels and record do not apply to this run. The project's check scripts all pass (make log of the run): the
-floorplan and scan check, the scan shift simulation, the four-state simulation after reset, the clock report at ss and
-ff, and idle power. The equivalence checks compare the functional mode only (``scan_en`` and ``test_mode`` at 0) and
-leave the scan outputs out.
+parasitics, corners, constrained, sdc, exceptions, power, ir, drc, lvs, routing, clocks, goals and faults. The checks
+lock, frozen, rebuilt, levels and record do not apply to this run. The project's check scripts all pass (make log of the
+run): the floorplan and scan check, the scan shift simulation, the four-state simulation after reset, the clock report
+at ss and ff, and idle power. The equivalence checks compare the functional mode only (``scan_en`` and ``test_mode`` at
+0) and leave the scan outputs out. LVS compared 419,096 instances, 42,220 nets and 173 ports with no short or open, and
+the router's checker found no violation on the final database.
 
-The sign-off run inside the make ended with ``SIGNOFF FAIL`` (last SIGNOFF line of the make log). Its drc and clocks
-checks found nothing failing, but the pending list still held a row for each of them, and the command fails a pending
-row under which nothing fails. Commit 5854048 removes those two rows and renews the others, and it changes no other
-file. The command was then run again on the same build with that pending list, and it gave the verdict above. Its
-figures, run times aside, equal those of the first run, and ``report.json`` is its report.
-
-Five checks are open. Each row gives the failing items of ``report.json``.
+Three checks are open. Each row gives the failing items of ``report.json``.
 
 =========== ==========================================================================================================
-Check       Open in run route_seventeenth
+Check       Open in run route_eighteenth
 =========== ==========================================================================================================
 slack       Setup at ss in the functional mode misses by 2.511 ns (limit 0 ns), on 249 of 10,994 endpoints and by
             161.6 ns in all. The worst path runs from ``u_intake.ir_valid_reg`` to
@@ -511,10 +510,6 @@ electrical  Slew and capacitance at ss and slew at tt, in both modes. At ss 424 
             3.093 ns at ``_40261_/A2`` against 1.5 ns) and 69 over their capacitance limit (worst 590.9 fF at
             ``place769/X`` against 353.4 fF). At tt 6 pins are over the slew limit, and at ff none is over. Fanout
             passes. The timing ECO of this run leaves slew and capacitance repair out
-routing     8 met4 short markers, which make 4 shorts. The net on ``din0[11]`` or ``din0[24]`` of
-            ``u_row_table.u_bank0.u_macro`` and ``u_col_table.u_bank0.u_macro`` touches the unconnected pin beside it,
-            ``dout0[3]`` or ``dout0[9]``. No net is open. The router's checker skips some LEF58_ENCLOSURE rules
-lvs         The same 4 shorts. The SRAMs are compared as black boxes
 antenna     2 nets over their ratio: ``net5157`` on met3 at ``u_row_table.u_bank1.u_macro/web0`` (1,309 against
             400) and ``net3949`` on met4 at ``u_link_store.u_bank1.u_macro/addr1[1]`` (19,028 against 400)
 =========== ==========================================================================================================

@@ -54,6 +54,10 @@ h                   2771e7d timing ECO      -2.335    -68.1      +0.039    .    
 k                   32ce5b0 detailed route  .         .          .         .          9      .
 k2                  68cfae8 detailed route  .         .          .         .          9      .
 route_seventeenth   68cfae8 sign-off        -2.511    -161.6     +0.020    13         0      0.453
+r1                  bf4d517 timing ECO      -6.860    -887.8     +0.017    .          67     .
+r2                  bf4d517 timing ECO      -7.014    -890.5     +0.021    .          26     .
+r3                  da5daa6 sign-off        -3.545    -333.1     +0.027    13         0      0.458
+route_eighteenth    694ac32 sign-off        -2.511    -161.6     +0.020    13         0      0.453
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -116,4 +120,10 @@ Records:
   route_seventeenth's routed database again without a change (k2 after the incremental global route's start and end);
   their rows give the router's count. The route_seventeenth row gives the sign-off run's setup and hold, the overflow at
   the end of the global-route stage, the DRC count of the kit's deck and sign-off's cell area.
+* route_eighteenth.rst: timing ECOs that route every net again (trials r1 to r3), the pin stage at the close SRAM data
+  pins, and the sign-off run of route_eighteenth. Trials r1 and r2 ran the ECO of bf4d517 (r2 with antenna buffers) on
+  route_eighteenth's routed database; their rows give the setup and hold at the second round's extraction and the
+  router's count after the first round's antenna rounds. Trial r3 ran the flow of da5daa6 from the same database to
+  sign-off; its row and the route_eighteenth row give the sign-off run's setup, TNS and hold, the overflow at the end of
+  the global-route stage, the DRC count of the kit's deck and sign-off's cell area.
 * mutants.rst: the mutant runs and their survivors.
