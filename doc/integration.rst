@@ -9,8 +9,9 @@ function, floorplan and clocking in the specification.
 
 Run route_eighteenth, from commit 694ac32, is the last run and the source of the sign-off status below. It ran its
 stages up to the timing ECO from the same scripts as route_seventeenth, with the same router counts and ECO figures,
-and its pin stage gives four nets at SRAM data pins a new access (runs/route_eighteenth.rst). The other figures on this
-page were read from route_seventeenth and not again from route_eighteenth.
+and its pin stage gives four nets at SRAM data pins a new access (runs/route_eighteenth.rst). Its views pass ``make views-check``,
+and their read-back table equals the one below in all 24 rows. The other figures on this page were read from
+route_seventeenth and not again from route_eighteenth.
 
 Every other measured figure on this page comes from run route_seventeenth, built from commit 68cfae8. The run started from
 a clean checkout of commit c22756a and was brought forward to 68cfae8 before its timing ECO, and again after each failed

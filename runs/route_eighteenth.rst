@@ -1,5 +1,5 @@
 Eighteenth run: the pin stage, and timing ECOs that route every net again
-========================================================================
+=========================================================================
 
 Run route_eighteenth takes route_seventeenth's flow through the detailed route unchanged, and answers two of its
 misses: the four met4 shorts at the close SRAM data pins, and the slew, capacitance and setup repair that the timing
@@ -110,7 +110,8 @@ doc/images/routed_route_eighteenth.png:
 The project's own scripts passed: four-state reset simulation, floorplan check, scan shift of 8 chains (976 bits
 each), clock report (SRAM clock lead -0.061 ns at ss and 0.008 ns at ff) and idle power (1.679 mW of 16.038 mW).
 The pending list of 19ee7b7 was written before the sign-off run, from trial r3's sign-off, and ``--record`` renewed
-runs/signoff.csv with no change.
+runs/signoff.csv with no change. ``make views-check`` then read the views back and passed, with the same 24-row
+read-back table as route_seventeenth.
 
 What failed or went unchecked: setup at ss in the functional mode, two antenna nets into SRAM inputs, 424 slew and 69
 capacitance misses at ss (6 slew misses at tt), and the 13 overflowed cells at the end of the global-route stage. The DRC deck ran without its density checks, and the SRAMs are black boxes

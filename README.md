@@ -119,8 +119,8 @@ Closed:
   constraint and equivalence checks of sign-off.
 * The hand-off views are built by `make views`. The integration notes give their figures and the read-back table of
   `make views-check` for run route_seventeenth. Route_eighteenth ran its stages up to the timing ECO from the same
-  files, with the same router counts and ECO figures, and adds the pin stage's four nets. Its views were not read
-  back.
+  files, with the same router counts and ECO figures, and adds the pin stage's four nets. Its views pass `make
+  views-check`, and the read-back table equals route_seventeenth's in all 24 rows.
 
 Open (each in signoff/pending):
 
