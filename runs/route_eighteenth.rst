@@ -68,7 +68,7 @@ Final run
 The full reroute cost setup, slew and antennas (r3 against route_seventeenth below), so commit 694ac32 returns the ECO
 to hold repair with a reroute of the changed nets, and keeps the full reroute as an option. Run route_eighteenth is a
 clean checkout of that commit, moved to commit 19ee7b7 (pending list only) before its sign-off, built with
-``make -j2 signoff SIGNOFF_ARGS=--record`` from the shared detailed route.
+``make -j2 signoff SIGNOFF_ARGS=--record`` from the detailed route that the trials started from.
 
 The ECO rounds gave route_seventeenth's figures again: -2.506 ns of setup at ss and +0.021 ns of hold at ff on the
 routed database, 6 hold buffers, and 30 and 24 router violations, all at the SRAM pins. The pin stage mended the same
