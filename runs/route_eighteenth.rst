@@ -100,9 +100,27 @@ Idle power              10.5% of busy                 10.4% of busy             
 Cells (sign-off)        47,980, 0.453 mm2             48,393, 0.458 mm2             47,980, 0.453 mm2
 ======================= ============================= ============================= =============================
 
-The worst setup path is route_seventeenth's, from ``u_intake.ir_valid_reg`` to ``u_table_update.s2_repeat_reg``, and
-the worst path of every mode and corner is the same as there (``build/signoff/inlet_ra/timing``). The static IR drop
-is drawn in doc/images/ir_drop_route_eighteenth.png by ``make ir-image``, and the routed picture is
+The worst path of each mode and corner (``report.json`` and ``build/signoff/inlet_ra/timing``) is the same as in
+route_seventeenth, where the worst setup path is traced clock by clock:
+
+===== ============ ===== ========== ===============================================================================
+Mode  Corner       Check Slack      Path
+===== ============ ===== ========== ===============================================================================
+func  ss_100C_1v60 setup -2.511 ns  ``u_intake.ir_valid_reg`` to ``u_table_update.s2_repeat_reg``
+func  ss_100C_1v60 hold  +0.294 ns  ``u_search_engine.matrix[56]_reg`` to ``u_search_engine.matrix[30]_reg``
+func  tt_025C_1v80 setup +2.641 ns  ``u_row_table.u_bank0.u_macro`` to ``u_table_update.s3_row_head[4]_reg``
+func  tt_025C_1v80 hold  +0.077 ns  ``u_search_engine.matrix[56]_reg`` to ``u_search_engine.matrix[30]_reg``
+func  ff_n40C_1v95 setup +3.693 ns  ``u_col_table.u_bank0.u_macro`` to ``u_table_update.s3_col_head[8]_reg``
+func  ff_n40C_1v95 hold  +0.020 ns  ``u_search_engine.matrix[56]_reg`` to ``u_search_engine.matrix[30]_reg``
+shift ss_100C_1v60 setup +10.275 ns ``u_apb_regs.config_send[2]_reg`` to ``u_apb_regs.cfg_spare_rows[2]_reg``
+shift ss_100C_1v60 hold  +0.294 ns  ``u_search_engine.matrix[56]_reg`` to ``u_search_engine.matrix[30]_reg``
+shift tt_025C_1v80 setup +11.437 ns ``u_region_control.core_alive_reg`` to ``u_apb_regs.u_alive_sync.meta_reg``
+shift tt_025C_1v80 hold  +0.077 ns  ``u_search_engine.matrix[56]_reg`` to ``u_search_engine.matrix[30]_reg``
+shift ff_n40C_1v95 setup +11.847 ns ``u_region_control.core_alive_reg`` to ``u_apb_regs.u_alive_sync.meta_reg``
+shift ff_n40C_1v95 hold  +0.020 ns  ``u_search_engine.matrix[56]_reg`` to ``u_search_engine.matrix[30]_reg``
+===== ============ ===== ========== ===============================================================================
+
+The static IR drop is drawn in doc/images/ir_drop_route_eighteenth.png by ``make ir-image``, and the routed picture is
 doc/images/routed_route_eighteenth.png:
 
 .. image:: ../doc/images/ir_drop_route_eighteenth.png
