@@ -144,7 +144,6 @@ module ra_apb_regs (
     if (!rst_apb_n) begin
       config_dirty <= 1'b1;
       config_req <= 1'b0;
-      config_send <= '0;
       alive_last <= 1'b0;
     end else begin
       alive_last <= alive_sync;
@@ -156,11 +155,18 @@ module ra_apb_regs (
       end
 
       if (config_start) begin
-        config_send <= {config_cols, config_rows};
         config_req <= 1'b1;
       end else if (config_req && config_ack_sync) begin
         config_req <= 1'b0;
       end
+    end
+  end
+
+  // Keep the held word through an APB reset, because the core can still see the request for two of its cycles after
+  // the reset clears it, and loads the word then
+  always_ff @(posedge clk_apb) begin
+    if (config_start) begin
+      config_send <= {config_cols, config_rows};
     end
   end
 
@@ -174,7 +180,7 @@ module ra_apb_regs (
     .q     (config_req_sync)
   );
 
-  // Take the held configuration, which stays still while the request is high
+  // Take the held configuration, which stays still while the request can be seen
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       config_ack <= 1'b0;
@@ -202,16 +208,26 @@ module ra_apb_regs (
     .q     (status_ack_sync)
   );
 
+  logic status_start;
+
+  assign status_start = !status_req && !status_ack_sync;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       status_req <= 1'b0;
-      status_snap <= '0;
-    end else if (!status_req && !status_ack_sync) begin
+    end else if (status_start) begin
       status_req <= 1'b1;
-      status_snap <= {last_header, beats_accepted, regions_unrepairable, regions_done, status_epoch, status_region_open,
-                      status_phase};
     end else if (status_req && status_ack_sync) begin
       status_req <= 1'b0;
+    end
+  end
+
+  // Keep the held snapshot through a core reset, because the APB side can still see the request for two of its cycles
+  // after the reset clears it, and loads the snapshot then
+  always_ff @(posedge clk_core) begin
+    if (status_start) begin
+      status_snap <= {last_header, beats_accepted, regions_unrepairable, regions_done, status_epoch, status_region_open,
+                      status_phase};
     end
   end
 
@@ -225,7 +241,7 @@ module ra_apb_regs (
     .q     (status_req_sync)
   );
 
-  // Take the held snapshot, which stays still while the request is high
+  // Take the held snapshot, which stays still while the request can be seen
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       status_ack <= 1'b0;

@@ -52,7 +52,7 @@ reason = "core_alive is a flop with constant data that the core reset clears, so
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.config_send", "u_apb_regs.status_snap"]
-reason = "hold registers that stay still while their request is high, and are loaded on the synchronized request"
+reason = "hold registers with no reset, loaded only in the cycle that raises their request; the request falls only after the acknowledge is seen or on the sending side's reset, and the word then stays still until the next request, so it is still for as long as the receiving side, which loads it on the synchronized request, can see that request"
 
 [[crossing]]
 scheme = "reset"
