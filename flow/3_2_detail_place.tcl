@@ -101,6 +101,8 @@ proc buffer_tree {driver} {
 }
 set chained 0
 set tree_buffers 0
+# WIDE_NET_TREES=rebuffer keeps the resizer's trees, for trials
+set square_trees [expr {!([info exists ::env(WIDE_NET_TREES)] && $::env(WIDE_NET_TREES) eq "rebuffer")}]
 foreach name $wide_drivers {
     set driver [get_pins -quiet $name]
     if {[llength $driver] != 1} {
@@ -108,7 +110,7 @@ foreach name $wide_drivers {
     }
     rsz::fully_rebuffer $driver
     lassign [buffer_tree $driver] buffers depth
-    if {$depth > 3 && [llength $buffers]} {
+    if {$depth > 3 && [llength $buffers] && $square_trees} {
         remove_buffers {*}$buffers
         incr tree_buffers [build_load_tree $driver]
         incr chained

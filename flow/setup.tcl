@@ -87,6 +87,7 @@ proc rc_ratios {rc} {
     }
     return $ratios
 }
+# WIRE_RC=nominal keeps the platform's values at both corners, for trials.
 proc set_layers {} {
     set channel [open $::platform_dir/setRC.tcl]
     set nominal {}
@@ -97,6 +98,10 @@ proc set_layers {} {
     }
     close $channel
     source $::platform_dir/setRC.tcl
+    if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) eq "nominal"} {
+        set_routing_layers -signal met1-met4 -clock met1-met4
+        return
+    }
     foreach {corner rc} {slow max fast min} {
         if {![info exists ::rc_ratios($rc)]} {
             set ::rc_ratios($rc) [rc_ratios $rc]
