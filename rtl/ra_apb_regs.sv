@@ -201,7 +201,12 @@ module ra_apb_regs (
   logic              status_ack_sync;
   logic [SNAP_W-1:0] status_snap;
 
-  ra_sync u_sack_sync (
+  // Come out of reset as if the acknowledge were high, so that the first snapshot after a core reset waits two more
+  // cycles. The APB side can see the request that the reset cleared for up to two of its own cycles, and a short reset
+  // would otherwise let the core load a new snapshot while the APB side still takes the old one.
+  ra_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sack_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (status_ack),
