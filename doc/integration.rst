@@ -319,11 +319,14 @@ Reset          While asserted                     After release                 
                                                   region, and the status counters
                                                   restart at 0
 ``rst_apb_n``  ``apb_pready`` is low and the      ``apb_pready`` rises when the        The core carries on with its
-               registers take their reset values  internal reset ends, two ``clk_apb`` region. CONFIG is sent again at
-               (CONFIG 0x44)                      edges after ``rst_apb_n`` rises. A   0x44 and applies from the core's
-                                                  read whose setup cycle fell inside   next region. Snapshot registers
-                                                  the reset completes with             read 0 until the next snapshot
-                                                  ``apb_prdata`` 0 and no error        arrives
+               registers take their reset values  internal reset ends, two ``clk_apb`` region. CONFIG is sent at 0x44
+               (CONFIG 0x44)                      edges after ``rst_apb_n`` rises. A   when the APB reset ends and
+                                                  read whose setup cycle fell inside   reaches the core 4 to 6 core
+                                                  the reset completes with             cycles after ``apb_pready`` rises.
+                                                  ``apb_prdata`` 0 and no error        A region that starts before then
+                                                                                       uses the values that the core
+                                                                                       held. Snapshot registers read 0
+                                                                                       until the next snapshot arrives
 ============== ================================== ==================================== ==================================
 
 ``test_mode`` bypasses both synchronizers, so during test the resets reach the registers directly. Hold both resets

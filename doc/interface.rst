@@ -9,8 +9,7 @@ Cycle numbering
 ---------------
 
 Cycle *t* of a clock is the period that begins at its rising edge *t*. A register written in cycle *t* shows its new value
-in cycle *t* + 1. A beat is accepted in cycle *t* when ``flt_valid`` and ``flt_ready`` are both high in that cycle. R and C
-are the spare rows and spare columns that a region uses, each 0 to 4.
+in cycle *t* + 1. R and C are the spare rows and spare columns that a region uses, each 0 to 4.
 
 Ports
 -----
@@ -66,23 +65,26 @@ which can cost spares but never leaves a cell unrepaired.
 Intake timing
 -------------
 
-``flt_ready`` is a register. It is high in cycle *t* + 1 exactly when the core is in its intake phase in that cycle and
-no beat was accepted in cycle *t*. Faults held or promoted inside the block never lower it, so a source that keeps
-``flt_valid`` high sees exactly one beat every two cycles in every region. The beat with ``last`` set closes the intake,
-and ``flt_ready`` stays low until the region's result has been handed to the repair output. A region that is found to be
-unrepairable during intake (below) still takes its remaining beats at the same pace and stores nothing.
+``flt_valid`` may fall before its beat is accepted. Only a cycle with ``flt_valid`` and ``flt_ready`` both high transfers
+a beat. ``flt_ready`` is a register. It is high in cycle *t* + 1 exactly when the core is in its intake phase in that
+cycle and no beat was accepted in cycle *t*. Faults held or promoted inside the block never lower it, so a source that
+keeps ``flt_valid`` high sees exactly one beat every two cycles in every region. The beat with ``last`` set closes the
+intake, and ``flt_ready`` stays low until the region's result has been handed to the repair output. It can be high again
+from the cycle after the hand-over, in which beat 0 shows. A region that is found to be unrepairable during intake
+(below) still takes its remaining beats at the same pace and stores nothing.
 
 After the core reset ends, and after every 255th region, the core sweeps its tables for exactly 1,024 cycles with
 ``flt_ready`` low. With ``rst_core_n`` rising between edges *a* - 1 and *a*, the first cycle in which the core runs is
-*a* + 1, and the first cycle with ``flt_ready`` high is *a* + 1025.
+*a* + 1, and the first cycle with ``flt_ready`` high is *a* + 1025. After the hand-over in cycle *H* of the region with
+epoch 255, the first cycle with ``flt_ready`` high is *H* + 1025.
 
 Repair output
 -------------
 
 Each region gives four beats, beat 0 first. ``rep_valid`` and ``rep_data`` are registers. A beat is taken in a cycle with
 ``rep_valid`` and ``rep_ready`` both high, and the next beat shows in the following cycle. After beat 3 is taken in cycle
-*T*, ``rep_valid`` is low in cycle *T* + 1, and the next region's beat 0 can show from cycle *T* + 2. ``rep_data`` is 0
-while ``rep_valid`` is low. A region whose result is ready while the previous region's beats are still waiting keeps
+*T*, ``rep_valid`` is low in cycle *T* + 1, and a result that is waiting shows its beat 0 in cycle *T* + 2. ``rep_data``
+is 0 while ``rep_valid`` is low. A region whose result is ready while the previous region's beats are still waiting keeps
 ``flt_ready`` low until those beats have been taken.
 
 ====== ============ ================================================================================
@@ -141,17 +143,19 @@ unmapped address, or a write to a read-only register, sets ``apb_pslverr`` and c
 Address Name      Type Reset        Fields
 ======= ========= ==== ============ ===================================================================
 0x000   ID        RO   0x5241_0001  Block identifier
-0x004   CONFIG    RW   0x0000_0044  ``[2:0]`` spare rows R, ``[6:4]`` spare columns C
+0x004   CONFIG    RW   0x0000_0044  ``[2:0]`` spare rows R, ``[6:4]`` spare columns C, other bits read as 0
 0x008   STATUS    RO   0            ``[1:0]`` phase (0 sweep, 1 intake, 2 analysis), ``[2]`` region open,
-                                    ``[15:8]`` epoch
+                                    ``[15:8]`` epoch, during a sweep the epoch of the next region (1)
 0x00C   REGIONS   RO   0            ``[15:0]`` regions reported, ``[31:16]`` of those unrepairable
 0x010   BEATS     RO   0            Fault beats accepted
 0x014   LAST      RO   0            Beat 0 of the last region reported
 ======= ========= ==== ============ ===================================================================
 
-A CONFIG field written above 4 is stored as 4. STATUS, REGIONS, BEATS and LAST are snapshots of core counters. The core
-sends a new snapshot whenever the previous one has been acknowledged, so a read returns values a few cycles old. The
-counters wrap.
+A CONFIG field written above 4 is stored as 4. STATUS, REGIONS, BEATS and LAST are snapshots of core counters. A region
+counts as reported in the cycle of its hand-over to the repair output. The core sends a new snapshot whenever the
+previous one has been acknowledged, so a read returns the counters as they stood at most 25 core cycles before the end of
+its setup cycle. While the core is in reset, and for 40 core cycles after either reset ends, it can also return values
+from before that reset. The counters wrap.
 
 Clock-domain crossings
 ----------------------
@@ -160,18 +164,25 @@ CONFIG reaches the core through a four-phase request and acknowledge on ungated 
 configuration dirty after its own reset, after every CONFIG write, and when it sees the core leave reset. When it is dirty
 and the handshake is idle (request low and the synchronized acknowledge low), the APB side copies CONFIG into a hold
 register and raises the request. The core side, seeing the synchronized request high and its acknowledge low, loads the
-hold register into its own configuration and raises the acknowledge. The request falls when the synchronized acknowledge is
-high, and the acknowledge falls when the synchronized request is low. Each direction uses two flip-flops of the receiving
-clock. The core's configuration resets to 0x44.
+hold register into its own configuration and raises the acknowledge. The request falls when the synchronized acknowledge
+is high, and the acknowledge falls when the synchronized request is low. Each direction uses two flip-flops of the
+receiving clock. The core's configuration resets to 0x44. The hold register has no reset and loads only in the cycle
+that raises the request, so it stays still while the core can still see the request, through an APB reset too. A region
+therefore never uses a value other than 0x44 or one written to CONFIG.
 
 The snapshot crosses the other way by the same handshake. The core loads its counters into a hold register and raises its
 request when its request and the synchronized acknowledge are both low. The APB side loads the hold register into the
-registers that software reads and raises its acknowledge when it sees the synchronized request high with its acknowledge low.
+registers that software reads and raises its acknowledge when it sees the synchronized request high with its acknowledge
+low. This hold register is built the same way and stays still through a core reset. The core's acknowledge synchronizer
+comes out of a core reset high, so the first snapshot after a core reset waits two more core cycles, until the APB side
+can no longer see the request that the reset cleared. A read therefore never returns a snapshot that did not cross the
+handshake.
 
 A region uses the core's configuration as it stands when its first beat is accepted. A write during a region applies from
-the next region. A single CONFIG write reaches the core about six core cycles after its access ends, and a second write
-close behind the first about 20 cycles after it, so a region that starts sooner uses the previous values. The
-region-open bit of STATUS stays set until the region's result is handed to the repair output.
+the next region. A single CONFIG write reaches the core 4 to 6 core cycles after its access ends, and a second write
+close behind the first about 20 cycles after the first. A region whose first beat is accepted in that window can use
+either value. One that starts sooner uses the previous values. The region-open bit of STATUS stays set until the region's
+result is handed to the repair output.
 
 Where requests meet
 -------------------
@@ -194,9 +205,11 @@ A result is ready while the output still holds beats       The new result waits,
 ``rst_core_n`` during a region                             The region and any pending output are lost. The core sweeps,
                                                            then the next beat accepted opens a new region. Its counters
                                                            restart at 0, and the configuration is sent again by the APB side
-``rst_apb_n`` during a region                              The core carries on. CONFIG returns to 0x44, which the core uses
-                                                           from its next region. Snapshot registers read 0 until the next
-                                                           snapshot arrives
+``rst_apb_n`` during a region                              The core carries on. CONFIG returns to 0x44. It is sent when the
+                                                           APB reset ends and reaches the core 4 to 6 core cycles after
+                                                           ``apb_pready`` rises. A region that starts before then uses
+                                                           the values that the core held. Snapshot registers read 0 until
+                                                           the next snapshot arrives
 An access in the first cycle after a reset ends            Core: ``flt_ready`` is low for the whole sweep. APB:
                                                            ``apb_pready`` is low until the internal reset ends two
                                                            ``clk_apb`` edges after ``rst_apb_n`` rises. A read whose

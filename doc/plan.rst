@@ -110,10 +110,11 @@ Decide
 Commit
     An insertion takes the next entry index. It writes both table words (count plus one, the new index as head, and as tail
     when the list is new), the entry word and one link word, holding the old heads of both lists. When a row count
-    reaches C + 1 the row is appended to the must-repair row list, and a column at R + 1 likewise. The promotion
-    candidates that are still deferred are marked pending. A promoted fault frees its buffer entry at its own commit, so
-    that it counts for the lonely test until its table write is under way and is never promoted twice. A lonely fault
-    takes the lowest free buffer entry. When all 64 entries are in use, the lonely fault aborts the region instead.
+    reaches C + 1 the row is appended to the must-repair row list, and a column at R + 1 likewise. Only an insertion
+    marks its candidates pending, if they are still deferred. A dropped fault promotes nothing. A promoted fault frees
+    its buffer entry at its own commit, so that it counts for the lonely test until its table write is under way and is
+    never promoted twice. A lonely fault takes the lowest free buffer entry. When all 64 entries are in use, the lonely
+    fault aborts the region instead.
 
 Issue
     The deferral buffer is also the insertion queue. Each entry is free, deferred, pending (promoted and waiting for a
@@ -196,10 +197,12 @@ Each cycle evaluates one node:
   Otherwise the row of the branching cell is taken if a row is free and the budget allows, else its column, else the
   search goes back.
 * Going back, a level that took a row gives the row back and takes the column of the same cell instead, if a column is
-  free, and the search goes forward again. Otherwise the level is removed. An empty stack means that no cover exists.
+  free, and the search goes forward again. Otherwise the level is removed. Going back with an empty stack is a node
+  too, and it ends the search with no cover.
 
 The live-cell total is kept by per-line counts in the matrix, updated as lines are taken and given back, so the prune test
-needs no full count. The nodes evaluated are reported in the result.
+needs no full count. The nodes evaluated are reported in the result. A search follows every load that fits the matrix,
+also of an empty matrix, whose first node finds the cover, so the node field is 1.
 
 Clocks and resets
 -----------------
@@ -207,11 +210,17 @@ Clocks and resets
 ``clk_core`` (12.5 ns) and ``clk_apb`` (25 ns) are asynchronous. Each reset is asserted asynchronously and released
 through a two-flop synchronizer in its own domain. ``test_mode`` bypasses both synchronizers. The configuration and the
 status snapshot cross by four-phase handshakes whose synchronizers and hold registers sit on ungated clocks. Every
-crossing is bounded in the constraints by a maximum delay of one core period.
+crossing is bounded in the constraints by a maximum delay of one core period. Each hold register has no reset and loads
+only in the cycle that raises its request, so it stays still while the receiving side can see the request, through a
+reset of the sending side too. The core's acknowledge synchronizer comes out of a core reset high, so the first snapshot
+after a core reset waits two more core cycles, until the APB side can no longer see the request that the reset cleared.
+The core therefore never uses a configuration that was neither written nor 0x44, and a read never returns a snapshot that
+did not cross the handshake.
 
 A core reset alone loses the region in progress and any result not yet sent. The APB side sees the core leave reset and
 sends the configuration again, which lands during the sweep. An APB reset alone leaves the core running. CONFIG returns to
-its reset value and is sent to the core, which applies it from its next region.
+0x44. It is sent when the APB reset ends and reaches the core 4 to 6 core cycles after ``apb_pready`` rises. A region
+that starts before then uses the values that the core held.
 
 Test and clock gating
 ---------------------
