@@ -58,8 +58,8 @@
       "+test=random +seed=2",
       "+test=backpressure",
       "+test=epoch_wrap",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,status_crossing_reset",
+      "+test=apb_reset,config_crossing_reset",
       "+test=dr1",
       "+test=dr2",
       "+test=dr3",

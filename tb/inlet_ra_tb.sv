@@ -33,6 +33,8 @@ module inlet_ra_tb;
     logic [19:0] cells [$];
     bit          seen [logic [19:0]];
     bit          repeats;
+    int          allowed_configs [$];
+    int          config_used;
 
     function new(string region_name, int rows, int cols);
       name = region_name;
@@ -45,6 +47,7 @@ module inlet_ra_tb;
       expect_entries = -1;
       expect_latency = -1;
       repeats = 1'b0;
+      config_used = -1;
     endfunction
 
     function void add(int row, int col, int io = 0, int gap = 0);
@@ -159,6 +162,7 @@ module inlet_ra_tb;
   string       test_name;
   int          seed;
   bit          checking;
+  bit          comparing;
   bit          failing;
   int          mismatches;
   longint      first_mismatch_cycle;
@@ -197,6 +201,43 @@ module inlet_ra_tb;
   bit          rep_valid_seen;
   int          wraps_seen;
 
+  // Probe results by CONFIG value, and the core counters as seen from the ports
+
+  typedef struct {
+    logic [31:0] value;
+    realtime     first_ns;
+    realtime     last_ns;
+  } HeldValue;
+
+  localparam realtime FOREVER_NS = 1.0e12;
+
+  logic [127:0] probe_results [int];
+
+  bit          tracking;
+  HeldValue    counter_history [4][$];
+  logic [7:0]  tracked_epoch;
+  bit          tracked_open;
+  logic [1:0]  tracked_phase;
+  logic [15:0] tracked_regions;
+  logic [15:0] tracked_unrepairable;
+  logic [31:0] tracked_beats;
+  logic [31:0] tracked_last;
+  bit          ready_before;
+  bit          rep_valid_before;
+  bit          core_reset_seen;
+  realtime     setup_end_ns;
+  realtime     snapshot_floor_ns;
+  realtime     quiet_since_ns;
+  realtime     reset_fall_ns;
+  realtime     reset_rise_ns;
+  realtime     apb_reset_fall_ns;
+  bit          zero_allowed;
+  bit          reading;
+  bit          reader_running;
+  int          reads_checked;
+  realtime     oldest_read_ns;
+  realtime     stale_read_ns;
+
   // Initialize every variable the checks rely on
   initial begin
     core_period_ns = 12.5;
@@ -219,6 +260,7 @@ module inlet_ra_tb;
     scan_in = 8'd0;
 
     checking = 1'b0;
+    comparing = 1'b1;
     failing = 1'b0;
     mismatches = 0;
     first_mismatch_cycle = 0;
@@ -247,6 +289,20 @@ module inlet_ra_tb;
     handoffs = 0;
     rep_valid_seen = 1'b0;
     wraps_seen = 0;
+    tracking = 1'b0;
+    core_reset_seen = 1'b0;
+    setup_end_ns = 0.0;
+    snapshot_floor_ns = 0.0;
+    quiet_since_ns = 0.0;
+    reset_fall_ns = 0.0;
+    reset_rise_ns = 0.0;
+    apb_reset_fall_ns = 0.0;
+    zero_allowed = 1'b0;
+    reading = 1'b0;
+    reader_running = 1'b0;
+    reads_checked = 0;
+    oldest_read_ns = 0.0;
+    stale_read_ns = 0.0;
   end
 
   // Generate the clocks once the period is known
@@ -303,7 +359,7 @@ module inlet_ra_tb;
   endfunction
 
   always @(negedge clk_core) begin
-    if (checking) begin
+    if (checking && comparing) begin
       compare("flt_ready", 32'(dut_flt_ready), 32'(model_flt_ready));
       compare("rep_valid", 32'(dut_rep_valid), 32'(model_rep_valid));
       compare("rep_data", dut_rep_data, model_rep_data);
@@ -318,7 +374,7 @@ module inlet_ra_tb;
   end
 
   always @(negedge clk_apb) begin
-    if (checking) begin
+    if (checking && comparing) begin
       compare("apb_prdata", dut_apb_prdata, model_apb_prdata);
       compare("apb_pready", 32'(dut_apb_pready), 32'(model_apb_pready));
       compare("apb_pslverr", 32'(dut_apb_pslverr), 32'(model_apb_pslverr));
@@ -410,6 +466,77 @@ module inlet_ra_tb;
     rep_valid_seen = dut_rep_valid;
   end
 
+  // Follow the core counters from the ports
+
+  // Record a counter value from the moment that it was first held
+  function automatic void note_value(int index, logic [31:0] value, realtime at_ns, realtime slack_ns);
+    HeldValue held;
+    if (counter_history[index].size() > 0 && counter_history[index][$].value == value)
+      return;
+    if (counter_history[index].size() > 0)
+      counter_history[index][$].last_ns = at_ns + slack_ns;
+    held.value = value;
+    held.first_ns = at_ns - slack_ns;
+    held.last_ns = FOREVER_NS;
+    counter_history[index].push_back(held);
+  endfunction
+
+  // Record STATUS, REGIONS, BEATS and LAST in that order
+  function automatic void note_counters(realtime at_ns, realtime slack_ns);
+    note_value(0, {16'd0, tracked_epoch, 5'd0, tracked_open, tracked_phase}, at_ns, slack_ns);
+    note_value(1, {tracked_unrepairable, tracked_regions}, at_ns, slack_ns);
+    note_value(2, tracked_beats, at_ns, slack_ns);
+    note_value(3, tracked_last, at_ns, slack_ns);
+  endfunction
+
+  // Clear the counters at the moment the core reset is asserted
+  function automatic void note_core_reset();
+    tracked_epoch = 8'd1;
+    tracked_open = 1'b0;
+    tracked_phase = 2'd0;
+    tracked_regions = 16'd0;
+    tracked_unrepairable = 16'd0;
+    tracked_beats = 32'd0;
+    tracked_last = 32'd0;
+    core_reset_seen = 1'b1;
+    note_counters($realtime, 0.0);
+  endfunction
+
+  // Take the accept, handoff and sweep end of the edge just passed. The bench sees them half a cycle away from the
+  // edge that changes the counter, so each value is given one core cycle of slack at both ends.
+  always @(posedge clk_core) begin
+    #1;
+    if (tracking) begin
+      if (rst_core_n && !core_reset_seen) begin
+        if (flt_valid && ready_before) begin
+          tracked_beats++;
+          tracked_open = 1'b1;
+          if (flt_data[25])
+            tracked_phase = 2'd2;
+        end
+        if (dut_rep_valid && !rep_valid_before) begin
+          tracked_regions++;
+          if (dut_rep_data[9:7] != 3'd0)
+            tracked_unrepairable++;
+          tracked_last = dut_rep_data;
+          tracked_open = 1'b0;
+          tracked_phase = tracked_epoch == 8'd255 ? 2'd0 : 2'd1;
+          tracked_epoch = tracked_epoch == 8'd255 ? 8'd1 : tracked_epoch + 8'd1;
+        end
+        if (tracked_phase == 2'd0 && dut_flt_ready)
+          tracked_phase = 2'd1;
+        note_counters($realtime - 1.0, core_period_ns);
+      end
+    end
+    ready_before = dut_flt_ready;
+    rep_valid_before = dut_rep_valid;
+    core_reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_apb)
+    if (apb_psel && !apb_penable)
+      setup_end_ns = $realtime;
+
   // Check the cycles from a region's last beat to its first result beat
   task automatic check_latency();
     longint latency;
@@ -495,6 +622,23 @@ module inlet_ra_tb;
       fail($sformatf("region %s: %0d entries stored, expected %0d", region.name, entries, region.expect_entries));
     if (result_beats[1][31:30] != 2'd0 || result_beats[2][31:30] != 2'd0 || result_beats[3][31] != 1'b0)
       fail($sformatf("region %s: unused result bits set", region.name));
+
+    // Match a probe region with the results recorded under the configurations that it may use
+    if (region.allowed_configs.size() > 0) begin
+      logic [127:0] outcome;
+      string        allowed;
+      outcome = {result_beats[3], result_beats[2], result_beats[1], result_beats[0][31:6], 6'd0};
+      foreach (region.allowed_configs[index]) begin
+        int value = region.allowed_configs[index];
+        allowed = {allowed, $sformatf(" %02h", value)};
+        if (probe_results.exists(value) && probe_results[value] == outcome)
+          region.config_used = value;
+      end
+      if (region.config_used < 0)
+        fail($sformatf("region %s: result %08h %08h %08h %08h is not the one of CONFIG%s", region.name, result_beats[0],
+                       result_beats[1], result_beats[2], result_beats[3], allowed));
+      return;
+    end
 
     // A region without repeats is repaired exactly when some cover exists
     if (!region.repeats) begin
@@ -1800,6 +1944,305 @@ module inlet_ra_tb;
     check_counters();
   endtask
 
+  // Configuration crossing under an APB reset
+
+  localparam int CONFIG_BEFORE = 'h23;
+  localparam int CONFIG_WRITTEN = 'h33;
+  localparam int CONFIG_RESET = 'h44;
+
+  // Eleven cells whose result, tag aside, tells CONFIG 0x23, 0x33 and 0x44 apart from every other setting
+  function automatic Region make_config_probe(string name);
+    int cells [11][2] = '{'{101, 201}, '{102, 203}, '{102, 202}, '{102, 200}, '{103, 200}, '{103, 203}, '{101, 202},
+                          '{102, 201}, '{101, 200}, '{600, 500}, '{603, 503}};
+    Region region = new(name, config_rows, config_cols);
+    foreach (cells[index])
+      region.add(cells[index][0], cells[index][1]);
+    return region;
+  endfunction
+
+  task automatic record_probe_results(int allowed [$]);
+    $display("[%t] phase: probe region under each of the 25 configurations", $realtime);
+    for (int rows = 0; rows <= 4; rows++)
+      for (int cols = 0; cols <= 4; cols++) begin
+        set_config(rows, cols);
+        send_region(make_config_probe($sformatf("probe with %0d rows and %0d columns", rows, cols)));
+        wait_results();
+        probe_results[(cols << 4) | rows] = {result_beats[3], result_beats[2], result_beats[1], result_beats[0][31:6],
+                                             6'd0};
+      end
+
+    // Check that no other setting gives the result of an allowed one
+    foreach (allowed[index])
+      foreach (probe_results[value])
+        if (!(value inside {allowed}) && probe_results[value] == probe_results[allowed[index]])
+          fail($sformatf("probe region gives the same result under CONFIG %02h and %02h", allowed[index], value));
+  endtask
+
+  // Write CONFIG, reset the APB side offset_ns after the end of the access cycle, and open regions during and after
+  task automatic config_reset_trial(real offset_ns, real width_ns);
+    Region   during;
+    Region   after;
+    Region   settled;
+    realtime release_ns;
+
+    during = make_config_probe("probe opened in the APB reset");
+    during.allowed_configs = '{CONFIG_BEFORE, CONFIG_WRITTEN, CONFIG_RESET};
+    after = make_config_probe("probe opened after the APB reset");
+    after.allowed_configs = '{CONFIG_BEFORE, CONFIG_WRITTEN, CONFIG_RESET};
+    settled = make_config_probe("probe once CONFIG has settled");
+    settled.allowed_configs = '{CONFIG_RESET};
+
+    fork
+      apb_write(ADDRESS_CONFIG, 32'(CONFIG_WRITTEN));
+      begin
+        @(negedge clk_apb);
+        #(1.5 * APB_PERIOD_NS + offset_ns);
+        rst_apb_n = 1'b0;
+        #(width_ns);
+        rst_apb_n = 1'b1;
+        release_ns = $realtime;
+      end
+      begin
+        @(negedge clk_apb);
+        #(1.5 * APB_PERIOD_NS + offset_ns + 2.0 * core_period_ns);
+        send_region(during);
+      end
+    join
+    send_region(after);
+
+    // Give the resend of 0x44 time to land before the last region
+    wait_sent();
+    if ($realtime < release_ns + 48.0 * core_period_ns)
+      #(release_ns + 48.0 * core_period_ns - $realtime);
+    send_region(settled);
+    wait_results();
+    expect_register(ADDRESS_CONFIG, 32'(CONFIG_RESET), "CONFIG after the APB reset");
+    $display("[%t] bench: APB reset %0.2f ns after the write for %0.0f ns, regions used CONFIG %02h, %02h and %02h",
+             $realtime, offset_ns, width_ns, during.config_used, after.config_used, settled.config_used);
+
+    // The allowed values rise in the order in which the core can take them
+    if (after.config_used < during.config_used)
+      fail($sformatf("core went back from CONFIG %02h to %02h", during.config_used, after.config_used));
+    set_config(3, 2);
+  endtask
+
+  task automatic test_config_crossing_reset();
+    real widths [3] = '{1500.0, 25.0, 2.0};
+    record_probe_results('{CONFIG_BEFORE, CONFIG_WRITTEN, CONFIG_RESET});
+
+    // The model loads 0x44 where the design may load the word that it holds, and either is allowed, so the ports are
+    // not compared until both domains have been reset again
+    comparing = 1'b0;
+    set_config(3, 2);
+
+    // Sweep 24 core cycles, longer than the whole handshake of one write
+    foreach (widths[width_index]) begin
+      $display("[%t] phase: APB reset of %0.0f ns at each half core cycle of the CONFIG handshake", $realtime,
+               widths[width_index]);
+      for (int step = 0; step < 48; step++)
+        config_reset_trial(1.0 + step * core_period_ns / 2.0, widths[width_index]);
+    end
+
+    drop_core_state();
+    start_up();
+    comparing = 1'b1;
+    config_rows = 4;
+    config_cols = 4;
+    check_config_region("rows 4 columns 4 after the APB resets");
+    check_counters();
+  endtask
+
+  // Snapshot crossing under resets
+
+  localparam logic [11:0] SNAPSHOT_ADDRESSES [4] = '{ADDRESS_STATUS, ADDRESS_REGIONS, ADDRESS_BEATS, ADDRESS_LAST};
+
+  // A read is accepted when the core held its value at some moment that is at least 75 ns (three clk_apb periods, for
+  // the two synchronizer flops and the loading edge) before the end of the setup cycle, and no earlier than the moment
+  // that explained the previous read, because snapshots arrive in order. With no reset in between, that moment is also
+  // at most 300 ns before, the longest round of the handshake (three periods of the receiving clock for each of its
+  // four edges, and three clk_apb periods to load the next snapshot). After an APB reset, 0 is accepted until a
+  // snapshot has arrived.
+  task automatic check_snapshot(int index, logic [31:0] value);
+    string   names [4] = '{"STATUS", "REGIONS", "BEATS", "LAST"};
+    realtime read_ns = setup_end_ns;
+    realtime latest_ns = setup_end_ns - 3.0 * APB_PERIOD_NS;
+    int      earliest = -1;
+    int      latest = -1;
+    realtime held_ns;
+
+    reads_checked++;
+    if (value == 32'd0 && zero_allowed)
+      return;
+    if (read_ns > apb_reset_fall_ns)
+      zero_allowed = 1'b0;
+
+    // Find the values that fit between the previous read and the crossing time
+    foreach (counter_history[index][entry]) begin
+      realtime start_ns = counter_history[index][entry].first_ns;
+      if (start_ns < snapshot_floor_ns)
+        start_ns = snapshot_floor_ns;
+      if (counter_history[index][entry].value == value && start_ns <= latest_ns
+          && counter_history[index][entry].last_ns >= start_ns) begin
+        if (earliest < 0)
+          earliest = entry;
+        latest = entry;
+      end
+    end
+    if (earliest < 0) begin
+      fail($sformatf("%s read %08h, setup ending at %0.1f ns, a value not held between %0.1f and %0.1f ns",
+                     names[index], value, read_ns, snapshot_floor_ns, latest_ns));
+      return;
+    end
+    if (counter_history[index][earliest].first_ns > snapshot_floor_ns)
+      snapshot_floor_ns = counter_history[index][earliest].first_ns;
+
+    // Bound the age while no reset intervenes
+    held_ns = counter_history[index][latest].last_ns < read_ns ? counter_history[index][latest].last_ns : read_ns;
+    if (quiet_since_ns <= held_ns) begin
+      if (read_ns - held_ns > 9.0 * APB_PERIOD_NS + 6.0 * core_period_ns)
+        fail($sformatf("%s read %08h, setup ending at %0.1f ns, last held at %0.1f ns", names[index], value,
+                       read_ns, held_ns));
+      if (read_ns - held_ns > oldest_read_ns)
+        oldest_read_ns = read_ns - held_ns;
+    end
+    if (counter_history[index][latest].last_ns <= reset_fall_ns && reset_rise_ns > reset_fall_ns
+        && read_ns - reset_rise_ns > stale_read_ns)
+      stale_read_ns = read_ns - reset_rise_ns;
+
+    // Forget values that no later read can use
+    while (counter_history[index].size() > 1 && counter_history[index][0].last_ns < snapshot_floor_ns)
+      void'(counter_history[index].pop_front());
+  endtask
+
+  task automatic read_snapshots();
+    logic [31:0] data;
+    int          index = 0;
+    reader_running = 1'b1;
+    while (reading) begin
+      apb_read(SNAPSHOT_ADDRESSES[index], data);
+      check_snapshot(index, data);
+      index = (index + 1) % 4;
+    end
+    reader_running = 1'b0;
+  endtask
+
+  task automatic pulse_core_reset(real width_ns);
+    rst_core_n = 1'b0;
+    ready_before = 1'b0;
+    rep_valid_before = 1'b0;
+    note_core_reset();
+    tracking = 1'b1;
+    drop_core_state();
+    reset_fall_ns = $realtime;
+    quiet_since_ns = FOREVER_NS;
+    if (width_ns > 1.0)
+      fork
+        check_ports_closed(1'b1);
+      join_none
+    #(width_ns);
+    rst_core_n = 1'b1;
+    reset_rise_ns = $realtime;
+    quiet_since_ns = $realtime + 3.0 * core_period_ns;
+    first_ready_cycle = core_cycle + 1026;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real width_ns);
+    rst_apb_n = 1'b0;
+    zero_allowed = 1'b1;
+    apb_reset_fall_ns = $realtime;
+    reset_fall_ns = $realtime;
+    quiet_since_ns = FOREVER_NS;
+    if (width_ns > 1.0)
+      fork
+        check_ports_closed(1'b0);
+      join_none
+    #(width_ns);
+    rst_apb_n = 1'b1;
+    reset_rise_ns = $realtime;
+    quiet_since_ns = $realtime + 3.0 * APB_PERIOD_NS;
+  endtask
+
+  // Hold the APB side in reset for 300 ns and release it on a fixed clk_apb phase, so that the snapshot handshake
+  // runs the same way after it in every trial
+  task automatic align_handshake();
+    @(negedge clk_apb);
+    #1;
+    pulse_apb_reset(12.0 * APB_PERIOD_NS);
+  endtask
+
+  task automatic status_core_trial(real offset_ns, real width_ns);
+    wait_intake();
+    for (int index = 0; index < 6; index++)
+      send_region(make_repairable(16, 10));
+    core_cycles(8);
+    align_handshake();
+    #(40.0 * core_period_ns + offset_ns);
+    pulse_core_reset(width_ns);
+    core_cycles(40);
+  endtask
+
+  task automatic status_apb_trial(real offset_ns, real width_ns);
+    if (source_beats.size() < 40)
+      for (int index = 0; index < 3; index++)
+        send_region(make_repairable(16, 10));
+    align_handshake();
+    #(40.0 * core_period_ns + offset_ns);
+    pulse_apb_reset(width_ns);
+    core_cycles(40);
+  endtask
+
+  task automatic test_status_crossing_reset();
+    real core_widths [3];
+    real apb_widths [2] = '{300.0, 2.0};
+    core_widths = '{300.0, core_period_ns, 2.0};
+
+    // The model clears its snapshot hold register in a core reset, so the ports are not compared until both domains
+    // have been reset again
+    $display("[%t] phase: core reset, then snapshot reads from the end of the sweep", $realtime);
+    comparing = 1'b0;
+    set_config(4, 4);
+    pulse_core_reset(300.0);
+    wait_intake();
+    reading = 1'b1;
+    fork
+      read_snapshots();
+    join_none
+
+    // Sweep 18 core cycles, more than one round of the snapshot handshake (16 with these clocks)
+    foreach (core_widths[width_index]) begin
+      $display("[%t] phase: core reset of %0.1f ns at each half core cycle of the snapshot handshake", $realtime,
+               core_widths[width_index]);
+      for (int step = 0; step < 36; step++)
+        status_core_trial(step * core_period_ns / 2.0, core_widths[width_index]);
+      $display("[%t] bench: %0d snapshot reads checked", $realtime, reads_checked);
+    end
+
+    wait_intake();
+    foreach (apb_widths[width_index]) begin
+      $display("[%t] phase: APB reset of %0.1f ns at each half core cycle of the snapshot handshake", $realtime,
+               apb_widths[width_index]);
+      for (int step = 0; step < 36; step++)
+        status_apb_trial(step * core_period_ns / 2.0, apb_widths[width_index]);
+    end
+
+    reading = 1'b0;
+    wait (!reader_running);
+    tracking = 1'b0;
+    $display("[%t] bench: %0d snapshot reads checked, oldest %0.1f ns old with no reset between", $realtime,
+             reads_checked, oldest_read_ns);
+    $display("[%t] bench: values from before a reset read up to %0.1f ns after it ended", $realtime, stale_read_ns);
+
+    wait_results();
+    drop_core_state();
+    start_up();
+    comparing = 1'b1;
+    config_rows = 4;
+    config_cols = 4;
+    check_config_region("rows 4 columns 4 after the core resets");
+    check_counters();
+  endtask
+
   // Run the selected test
 
   initial begin
@@ -1839,6 +2282,8 @@ module inlet_ra_tb;
         "dr16_overflow": test_dr16_overflow();
         "dr17": test_dr17();
         "dr21": test_dr21();
+        "config_crossing_reset": test_config_crossing_reset();
+        "status_crossing_reset": test_status_crossing_reset();
         default: fail({"unknown test ", current});
       endcase
     end
