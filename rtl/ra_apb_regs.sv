@@ -123,7 +123,11 @@ module ra_apb_regs (
   logic       alive_last;
   logic       config_start;
 
-  ra_sync u_ack_sync (
+  // Come out of reset as if the acknowledge were high, so that no send starts while the APB reset is held, when the
+  // core can still see the request that the reset cleared and load the hold register
+  ra_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (clk_apb),
     .rst_n (rst_apb_n),
     .d     (config_ack),
