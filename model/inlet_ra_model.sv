@@ -196,6 +196,10 @@ module inlet_ra_model #(
 
   // Crossing flops, core side
 
+  // The hold registers snap_* and apb_send keep their word through a reset of their own side, because the other side can
+  // still see the request for two of its cycles and load the word then. Both acknowledge synchronizers come out of reset
+  // high, so no new word is loaded until that request has gone.
+
   logic        core_alive;
   logic        req_sync_first;
   logic        req_sync_second;
@@ -666,13 +670,9 @@ module inlet_ra_model #(
       req_sync_second <= 1'b0;
       core_ack <= 1'b0;
       core_config <= 7'h44;
-      sack_sync_first <= 1'b0;
-      sack_sync_second <= 1'b0;
+      sack_sync_first <= 1'b1;
+      sack_sync_second <= 1'b1;
       core_sreq <= 1'b0;
-      snap_status <= 32'd0;
-      snap_regions <= 32'd0;
-      snap_beats <= 32'd0;
-      snap_last <= 32'd0;
     end else begin
 
       // Intake
@@ -1121,11 +1121,10 @@ module inlet_ra_model #(
       prdata_q <= 32'd0;
       pslverr_q <= 1'b0;
       apb_config <= 7'h44;
-      apb_send <= 7'h44;
       apb_req <= 1'b0;
       apb_dirty <= 1'b1;
-      ack_sync_first <= 1'b0;
-      ack_sync_second <= 1'b0;
+      ack_sync_first <= 1'b1;
+      ack_sync_second <= 1'b1;
       alive_sync_first <= 1'b0;
       alive_sync_second <= 1'b0;
       alive_previous <= 1'b0;

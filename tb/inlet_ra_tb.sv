@@ -162,7 +162,6 @@ module inlet_ra_tb;
   string       test_name;
   int          seed;
   bit          checking;
-  bit          comparing;
   bit          failing;
   int          mismatches;
   longint      first_mismatch_cycle;
@@ -260,7 +259,6 @@ module inlet_ra_tb;
     scan_in = 8'd0;
 
     checking = 1'b0;
-    comparing = 1'b1;
     failing = 1'b0;
     mismatches = 0;
     first_mismatch_cycle = 0;
@@ -359,7 +357,7 @@ module inlet_ra_tb;
   endfunction
 
   always @(negedge clk_core) begin
-    if (checking && comparing) begin
+    if (checking) begin
       compare("flt_ready", 32'(dut_flt_ready), 32'(model_flt_ready));
       compare("rep_valid", 32'(dut_rep_valid), 32'(model_rep_valid));
       compare("rep_data", dut_rep_data, model_rep_data);
@@ -374,7 +372,7 @@ module inlet_ra_tb;
   end
 
   always @(negedge clk_apb) begin
-    if (checking && comparing) begin
+    if (checking) begin
       compare("apb_prdata", dut_apb_prdata, model_apb_prdata);
       compare("apb_pready", 32'(dut_apb_pready), 32'(model_apb_pready));
       compare("apb_pslverr", 32'(dut_apb_pslverr), 32'(model_apb_pslverr));
@@ -2029,13 +2027,10 @@ module inlet_ra_tb;
   task automatic test_config_crossing_reset();
     real widths [3] = '{1500.0, 25.0, 2.0};
     record_probe_results('{CONFIG_BEFORE, CONFIG_WRITTEN, CONFIG_RESET});
-
-    // The model loads 0x44 where the design may load the word that it holds, and either is allowed, so the ports are
-    // not compared until both domains have been reset again
-    comparing = 1'b0;
     set_config(3, 2);
 
-    // Sweep 24 core cycles, longer than the whole handshake of one write
+    // Sweep 24 core cycles, longer than the whole handshake of one write. Every reset edge stays 1 ns clear of both
+    // clocks, because a reset synchronizer released on an edge could take it a cycle apart in the design and the model.
     foreach (widths[width_index]) begin
       $display("[%t] phase: APB reset of %0.0f ns at each half core cycle of the CONFIG handshake", $realtime,
                widths[width_index]);
@@ -2045,7 +2040,6 @@ module inlet_ra_tb;
 
     drop_core_state();
     start_up();
-    comparing = 1'b1;
     config_rows = 4;
     config_cols = 4;
     check_config_region("rows 4 columns 4 after the APB resets");
@@ -2197,10 +2191,7 @@ module inlet_ra_tb;
     real apb_widths [2] = '{300.0, 2.0};
     core_widths = '{300.0, core_period_ns, 2.0};
 
-    // The model clears its snapshot hold register in a core reset, so the ports are not compared until both domains
-    // have been reset again
     $display("[%t] phase: core reset, then snapshot reads from the end of the sweep", $realtime);
-    comparing = 1'b0;
     set_config(4, 4);
     pulse_core_reset(300.0);
     wait_intake();
@@ -2236,7 +2227,6 @@ module inlet_ra_tb;
     wait_results();
     drop_core_state();
     start_up();
-    comparing = 1'b1;
     config_rows = 4;
     config_cols = 4;
     check_config_region("rows 4 columns 4 after the core resets");
