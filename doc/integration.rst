@@ -321,7 +321,7 @@ Reset          While asserted                     After release                 
 ``rst_apb_n``  ``apb_pready`` is low and the      ``apb_pready`` rises when the        The core carries on with its
                registers take their reset values  internal reset ends, two ``clk_apb`` region. CONFIG is sent at 0x44
                (CONFIG 0x44)                      edges after ``rst_apb_n`` rises. A   when the APB reset ends and
-                                                  read whose setup cycle fell inside   reaches the core 4 to 6 core
+                                                  read whose setup cycle fell inside   reaches the core 8 to 9 core
                                                   the reset completes with             cycles after ``apb_pready`` rises.
                                                   ``apb_prdata`` 0 and no error        A region that starts before then
                                                                                        uses the values that the core

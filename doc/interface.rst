@@ -153,9 +153,10 @@ Address Name      Type Reset        Fields
 
 A CONFIG field written above 4 is stored as 4. STATUS, REGIONS, BEATS and LAST are snapshots of core counters. A region
 counts as reported in the cycle of its hand-over to the repair output. The core sends a new snapshot whenever the
-previous one has been acknowledged, so a read returns the counters as they stood at most 25 core cycles before the end of
-its setup cycle. While the core is in reset, and for 40 core cycles after either reset ends, it can also return values
-from before that reset. The counters wrap.
+previous one has been acknowledged, so a read returns the counters as they stood at most 22 core cycles before the end of
+its setup cycle. While the core is in reset, and for 14 core cycles after the core reset ends, a read can also return
+values from before that reset. For 26 core cycles after an APB reset ends, a read can return a snapshot that the core
+took before that reset. The counters wrap.
 
 Clock-domain crossings
 ----------------------
@@ -167,7 +168,8 @@ register and raises the request. The core side, seeing the synchronized request 
 hold register into its own configuration and raises the acknowledge. The request falls when the synchronized acknowledge
 is high, and the acknowledge falls when the synchronized request is low. Each direction uses two flip-flops of the
 receiving clock. The core's configuration resets to 0x44. The hold register has no reset and loads only in the cycle
-that raises the request, so it stays still while the core can still see the request, through an APB reset too. A region
+that raises the request, so it stays still while the core can still see the request, through an APB reset too. The APB
+side's acknowledge synchronizer also comes out of reset high, so no send starts while the APB reset is held. A region
 therefore never uses a value other than 0x44 or one written to CONFIG.
 
 The snapshot crosses the other way by the same handshake. The core loads its counters into a hold register and raises its
@@ -178,11 +180,12 @@ comes out of a core reset high, so the first snapshot after a core reset waits t
 can no longer see the request that the reset cleared. A read therefore never returns a snapshot that did not cross the
 handshake.
 
-A region uses the core's configuration as it stands when its first beat is accepted. A write during a region applies from
-the next region. A single CONFIG write reaches the core 4 to 6 core cycles after its access ends, and a second write
-close behind the first about 20 cycles after the first. A region whose first beat is accepted in that window can use
-either value. One that starts sooner uses the previous values. The region-open bit of STATUS stays set until the region's
-result is handed to the repair output.
+A region uses the core's configuration as it stands when its first beat is accepted. A write during a region applies
+from the next region. A single CONFIG write reaches the core 4 to 5 core cycles after its access ends. A second write
+that ends within 16 core cycles of the first waits for the first handshake to finish, and reaches the core 20 to 21 core
+cycles after the first write ends. A region whose first beat is accepted in that window can use either value. One that
+starts sooner uses the previous values. The region-open bit of STATUS stays set until the region's result is handed to
+the repair output.
 
 Where requests meet
 -------------------
@@ -206,7 +209,7 @@ A result is ready while the output still holds beats       The new result waits,
                                                            then the next beat accepted opens a new region. Its counters
                                                            restart at 0, and the configuration is sent again by the APB side
 ``rst_apb_n`` during a region                              The core carries on. CONFIG returns to 0x44. It is sent when the
-                                                           APB reset ends and reaches the core 4 to 6 core cycles after
+                                                           APB reset ends and reaches the core 8 to 9 core cycles after
                                                            ``apb_pready`` rises. A region that starts before then uses
                                                            the values that the core held. Snapshot registers read 0 until
                                                            the next snapshot arrives
