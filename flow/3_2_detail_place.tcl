@@ -31,13 +31,17 @@ set_dont_use {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__c
 # selects) into chains of 20 buffers that miss the reset recovery check.
 # Gain buffering of every net instead added 5,289 buffers and 0.12 mm2 of
 # cells, which the spine cannot route. Only these nets get a tree, first
-# from the resizer's rebuffering. That strung the intake's lookup select
-# through seven buf_8 from the spine to the west of the mid channel (3.8 ns
-# at ss), so a tree that comes out more than three buffers deep is removed
-# and built again by squares: one buffer for each 100 um square of loads,
-# grouped again on squares three times as wide until the driver has 16
-# loads at most. The nets are named first, because a rebuffered net loses
-# the buffers that were on it, and their nets with them.
+# from the resizer's rebuffering. The nets are named first, because a
+# rebuffered net loses the buffers that were on it, and their nets with them.
+#
+# WIDE_NET_TREES=square removes a tree that comes out more than three
+# buffers deep and builds it again by squares: one buffer for each 100 um
+# square of loads, grouped again on squares three times as wide until the
+# driver has 16 loads at most. It shortened the intake's lookup select
+# (seven buf_8 in series, 3.8 ns at ss), but its 2,694 buffers crowded the
+# west half of the mid channel, and global routing overflowed there (84
+# routing cells after the first setup repair, against 10 with the
+# resizer's trees on the same placement), so it is off by default.
 proc load_tree_cell {loads} {
     return [expr {$loads > 8 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
 }
@@ -101,8 +105,7 @@ proc buffer_tree {driver} {
 }
 set chained 0
 set tree_buffers 0
-# WIDE_NET_TREES=rebuffer keeps the resizer's trees, for trials
-set square_trees [expr {!([info exists ::env(WIDE_NET_TREES)] && $::env(WIDE_NET_TREES) eq "rebuffer")}]
+set square_trees [expr {[info exists ::env(WIDE_NET_TREES)] && $::env(WIDE_NET_TREES) eq "square"}]
 foreach name $wide_drivers {
     set driver [get_pins -quiet $name]
     if {[llength $driver] != 1} {
