@@ -15,6 +15,10 @@ database gives SIGNOFF FAIL: 27 checks pass, and antenna, slack and electrical f
 * Setup at ss, 1.60 V, 100 C in the functional mode: -0.556 ns on 34 endpoints, against -3.236 ns on 158 in 1.0. The
   worst path loses 0.73 ns to the clock between the ungated branch and a twice-gated capture.
 * One antenna net, on the input of an SRAM pin cell, and 11 pins over the slew limit and 2 over capacitance at ss.
+* The register crossings of 1.1 clear their hold registers with the sending side's reset. A region opened during an
+  APB reset that falls within about two core cycles of a CONFIG request can use 0 spare rows and 0 spare columns, and a
+  read of STATUS, REGIONS, BEATS or LAST just after a core reset falls can return 0 or a mix of bits. The RTL after 1.1
+  mends both, with no layout of it yet.
 
 What changed since 1.0:
 

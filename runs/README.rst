@@ -69,6 +69,11 @@ e2                  e36e8b9 timing ECO      -2.270    -66.1      -0.047    .    
 e4                  cef547b timing ECO      -1.440    -39.3      -0.023    .          18     .
 e4_2                cef547b timing ECO      -1.345    -25.6      +0.017    .          6      .
 route_twentieth     e36e8b9 global route    -4.587    -432.1     -0.367    290        .      .
+v1                  785bdeb detailed route  -1.324    -28.2      -0.369    10         30     .
+v2                  785bdeb detailed route  -2.759    -12.8      -0.230    7          32     .
+v3                  785bdeb global route    -4.488    -362.3     -0.939    84         .      .
+route_twentyfirst   3b660b3 global route    -3.014    -247.2     -0.666    14         .      .
+w1                  3b660b3 global route    -9.221    -1,552     -0.385    3          .      .
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -151,4 +156,10 @@ Records:
   their rows give the first round's database on extracted parasitics and the router's count. Run route_twentieth built
   commit e36e8b9 with the corner-scaled wire estimates through the global-route gate; its row gives the gate's figures
   on those estimates and the overflow after the stage's last repair.
+* route_twentyfirst.rst: the register crossings under reset and their bench tests, trials v1 to v3 (wire estimates and
+  wide-net trees, on the RTL of 785bdeb), run route_twentyfirst and trial w1 (the mended RTL of 3b660b3, nominal and
+  scaled estimates). The v1 and v2 rows give the global-route gate's setup, TNS and hold on their own estimates, its
+  overflow and the router's count at the end of the first detailed route, before the antenna rounds. The v3 row gives the fresh global route after the first
+  repairs, where it was stopped, and the w1 row the first global route, after which it was stopped to free the machine.
+  The route_twentyfirst row gives the last figures of its global-route stage that it reached, the fresh route after its slew repair.
 * mutants.rst: the mutant runs and their survivors.

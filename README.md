@@ -7,11 +7,11 @@ be repaired. The block is implemented on sky130 (sky130_fd_sc_hd) at 80 MHz with
 macros, two for each of its four 1,024-word arrays.
 
 Version 1.1 is the current release, at commit f5ecce8, and doc/release_notes.rst gives its release run and what is
-open. The block is not signed off: the items in signoff/pending are open. This commit changes the flow after 1.1: every
-stage before the route estimates wires at each corner as sign-off extracts them, wide nets whose buffer trees come out
-deep get trees by area, and the timing ECO delays the capture clock of setup misses. Its own run, route_twentieth,
-ended global routing with 290 overflowed routing cells and setup at -4.587 ns on the gate, and was not routed in detail
-(runs/route_twentieth.rst), so the figures below are still release 1.1's.
+open. The block is not signed off: the items in signoff/pending are open. Since 1.1 the two register crossings keep
+their hold registers still through a reset of the sending side (the interface description, Clock-domain crossings),
+which changes `ra_apb_regs` and `ra_sync` and the reference model. No layout of this RTL has reached the detailed route
+or a sign-off run (runs/route_twentyfirst.rst), so the figures below are still release 1.1's, of the RTL before that
+change.
 
 ![Routed layout](doc/images/routed_route_nineteenth.png)
 
@@ -26,7 +26,8 @@ of commit 6abe646, and its clock tree and global route in a clean checkout of co
 same checkout, moved to commit c814308, built the detailed route, the timing ECO, the final database and the views,
 and ran `make -j2 signoff SIGNOFF_ARGS=--record GROUTE_GATE=warn`, because the global-route gate found setup met at ss
 (+0.070 ns) but under its 0.2 ns margin. The sign-off run gives SIGNOFF OPEN (26 checks pass). The block is not
-signed off. The run record is runs/route_nineteenth.rst.
+signed off. The run record is runs/route_nineteenth.rst. That run's RTL is the one before the crossing mend of this
+commit; the bench, coverage and mutant figures below hold for both.
 
 To rebuild release 1.1, run `make -j2 signoff GROUTE_GATE=warn` in a clean checkout of commit f5ecce8; without
 `GROUTE_GATE=warn` the flow stops at the global-route gate. The scripts of f5ecce8 differ from the run's in four places:
@@ -72,7 +73,9 @@ but its netlist placed with 10% more wire and overflowed the first global route 
 area. At 46% of instance area, the eight SRAMs included, that gives the 2,926.72 by 1,951.15 um die above, under the
 5.72 mm2 goal of the locked limits by 0.17%. The die is derived in the specification's floorplan section. Runs
 route_sixteenth to route_nineteenth carry this RTL through sign-off, so the freeze stands at commit b5133ef. No
-register was duplicated for release 1.1.
+register was duplicated for release 1.1. After 1.1, commits f88e401, 785bdeb and 3b660b3 mend the register crossings
+under reset: both hold registers lost their reset and both acknowledge synchronizers come out of reset high. Two bench
+tests sweep a reset across every point of each handshake; they failed on the RTL before the mend and pass on it.
 
 ## Using the repository
 
@@ -147,14 +150,23 @@ Open (each in signoff/pending):
   which the detailed route's wires add after the gate found none. The timing ECO repairs hold only: its slew and setup
   repair with the crossing nets routed again reached 42 router violations on route_eighteenth's database, not zero.
 
-Open in the flow of this commit (runs/route_twentieth.rst). No sign-off run of it exists, so these items are not in
-signoff/pending:
+Open in the flow of this commit (runs/route_twentieth.rst and runs/route_twentyfirst.rst). No sign-off run of it
+exists, so these items are not in signoff/pending:
 
-* Global routing overflows. With wires estimated as sign-off extracts them at ss, the global-route stage's repairs
-  added the cells that crowded the west half of the mid channel, and run route_twentieth ended that stage with 290
-  overflowed routing cells and setup at -4.587 ns on those estimates, so it was not routed in detail. Its first global
-  route already took nets of the worst path millimetres round that area (0.555 pF on one gate's output). With the nominal estimates of release 1.1,
-  trial n1 ended the same stage with 26 and reached -2.270 ns after the detailed route.
+* No layout of the mended RTL got past the global route. Run route_twentyfirst (commit 3b660b3, nominal estimates)
+  placed at +0.381 ns and met setup within 0.018 ns after the tree, and was stopped in its global-route stage at
+  -3.014 ns with 14 overflowed routing cells, when this commit landed.
+* Wide-net trees by square crowded the west half of the mid channel and overflowed global routing (route_twentieth, and
+  trial v3 with 84 overflowed routing cells against 10 for the resizer's trees on the same placement), so they are
+  off by default since commit 115c382.
+* The global-route stage ends short of its gate with either wire estimate: trial v1 (nominal) at -1.324 ns and trial
+  v2 (scaled to sign-off's corners) at -2.759 ns on their own estimates, with 10 and 7 overflowed routing cells.
+  Both reached about 30 router violations after their first detailed route and were stopped in the routes after the
+  antenna diodes, before any extraction, so which estimate serves sign-off better is still open.
 * The timing ECO's capture clock delays were run on trial n1's routed database only, not through a sign-off run. Over
   the flow's two ECO rounds they took setup at ss from -2.270 to -1.345 ns and TNS from -82.9 to -25.6 ns on extracted
   parasitics, with hold met.
+* The load enable of each crossing's hold register comes from flops that a reset sets or clears at once, so at the
+  instant a reset is asserted the spread of their reset-to-output delays can open a load for a moment. No simulation
+  shows it, and it was not analysed further. The crossing check of sign-off has not run on the mended RTL, because it
+  reads the final database.
