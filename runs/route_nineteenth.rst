@@ -169,4 +169,4 @@ Not run or not checked
   the run's checkout had no lock folder beside it.
 * The placer of this run kept its trial buffers, whose supply pins the CI supply check found open on the placed
   database. Connecting them at the end of global placement (commit b067766) made the next stage's buffer trees run
-  for over an hour in the CI run, so commit 28008c6 has the placer keep none of them. @@T32
+  for over an hour in the CI run, so commit 28008c6 has the placer keep none of them.

@@ -12,7 +12,7 @@ CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 SLACK_FLOW_DIR ?= build/flow
 SLACK_COUNT ?= 20
 
-.PHONY: scan-shift idle-power clock-report slack-stages scan-shift-cut idle-power-limit idle-power-open-gates
+.PHONY: scan-shift idle-power clock-report reset-window slack-stages scan-shift-cut idle-power-limit idle-power-open-gates
 
 # Shift a pattern through every scan chain of the netlist
 scan-shift:
@@ -33,6 +33,19 @@ clock-report:
 			CLOCK_REPORT_DIR=$(SCRIPTS_BUILD)/clock_report \
 			openroad -no_init -exit -threads 4 -log $$log scripts/clock_report.tcl > /dev/null || status=1; \
 		grep "^clock:\|^CLOCK_REPORT\|^Error" $$log; \
+	done; \
+	exit $$status
+
+# Measure the reset assertion windows of the register crossings at the slow and fast corners
+reset-window:
+	mkdir -p $(SCRIPTS_BUILD)/reset_window
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(SCRIPTS_BUILD)/reset_window/$$corner.log; \
+		REGISTERS_ODB=$(CLOCK_ODB) REGISTERS_CORNER=$$corner \
+			REGISTERS_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/inlet_ra_$$corner.spef) \
+			openroad -no_init -exit -threads 4 -log $$log scripts/reset_window.tcl > /dev/null || status=1; \
+		grep "^reset_window:\|^RESET_WINDOW\|^Error" $$log; \
 	done; \
 	exit $$status
 
