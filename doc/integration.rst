@@ -305,7 +305,9 @@ Resets
 Each reset is asserted asynchronously, at any time, and released through a two-flop synchronizer on its clock. You can
 release it with no relation to its clock, because the synchronizer takes it in. The constraints bound the path from the
 pin to the synchronizer to one core period. No port accepts a transfer while the logic behind it is in reset. The table
-states what a reset of one domain alone does, as the interface description specifies it.
+states what a reset of one domain alone does, as the interface description specifies it. A reset asserted within a
+fraction of a nanosecond of its own clock's edge, during a crossing's handshake, can pass a mixed CONFIG word or
+snapshot to the other domain (the interface description, Clock-domain crossings, gives the window).
 
 ============== ================================== ==================================== ==================================
 Reset          While asserted                     After release                        Other domain

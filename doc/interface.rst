@@ -170,7 +170,7 @@ is high, and the acknowledge falls when the synchronized request is low. Each di
 receiving clock. The core's configuration resets to 0x44. The hold register has no reset and loads only in the cycle
 that raises the request, so it stays still while the core can still see the request, through an APB reset too. The APB
 side's acknowledge synchronizer also comes out of reset high, so no send starts while the APB reset is held. A region
-therefore never uses a value other than 0x44 or one written to CONFIG.
+therefore never uses a value other than 0x44 or one written to CONFIG, except in the reset window below.
 
 The snapshot crosses the other way by the same handshake. The core loads its counters into a hold register and raises its
 request when its request and the synchronized acknowledge are both low. The APB side loads the hold register into the
@@ -178,7 +178,19 @@ registers that software reads and raises its acknowledge when it sees the synchr
 low. This hold register is built the same way and stays still through a core reset. The core's acknowledge synchronizer
 comes out of a core reset high, so the first snapshot after a core reset waits two more core cycles, until the APB side
 can no longer see the request that the reset cleared. A read therefore never returns a snapshot that did not cross the
-handshake.
+handshake, except in the reset window below.
+
+A reset asserts at once and reaches the crossing's flops through paths of different delay: it clears the request and
+sets the acknowledge synchronizer (and, for CONFIG, the dirty mark). While the other side has not yet acknowledged, the
+request's fall can reach the hold register's load term before the acknowledge synchronizer's rise, so that the term
+pulses high. A clock edge of the sending side inside that pulse loads the hold register from sources that the same
+reset is clearing, while the other side can still see the request and take the word: CONFIG can then reach the core
+as a mix of the value held and 0x44 until the resend after the reset, and one snapshot can mix counts from before the
+reset with zeros. At the edge that starts a send, a reset that clears the request just after it leaves a short request
+in the same way. ``make reset-window`` measures the windows on a database. On the final database of run
+route_twentysecond, on extracted parasitics, the CONFIG load term can pulse for up to 0.513 ns at ss and 0.097 ns at ff,
+and the snapshot's for up to 0.491 and 0.103 ns. With the hold registers' setup and hold, a clock edge that falls
+within 0.754 ns (CONFIG) or 0.654 ns (snapshot) of the reset's arrival at ss can load a mixed word. The block has no remedy for these windows.
 
 A region uses the core's configuration as it stands when its first beat is accepted. A write during a region applies
 from the next region. A single CONFIG write reaches the core 4 to 5 core cycles after its access ends. A second write

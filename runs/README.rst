@@ -74,6 +74,8 @@ v2                  785bdeb detailed route  -2.759    -12.8      -0.230    7    
 v3                  785bdeb global route    -4.488    -362.3     -0.939    84         .      .
 route_twentyfirst   3b660b3 global route    -3.014    -247.2     -0.666    14         .      .
 w1                  3b660b3 global route    -9.221    -1,552     -0.385    3          .      .
+route_twentysecond  5e59c37 sign-off        -1.306    -25.3      +0.017    11         0      0.476
+n2                  5e59c37 detailed route  -3.956    -295.3     -0.548    13         38     .
 =================== ======= =============== ========= ========== ========= ========== ====== ============
 
 Records:
@@ -162,4 +164,11 @@ Records:
   overflow and the router's count at the end of the first detailed route, before the antenna rounds. The v3 row gives the fresh global route after the first
   repairs, where it was stopped, and the w1 row the first global route, after which it was stopped to free the machine.
   The route_twentyfirst row gives the last figures of its global-route stage that it reached, the fresh route after its slew repair.
+* route_twentysecond.rst: the first layout of the mended register crossings through sign-off, and the reset assertion
+  windows of the crossings. Run route_twentysecond took trial w1's tree database (RTL of 3b660b3, scaled estimates) and
+  trial n2 route_twentyfirst's (nominal estimates) through the global-route stage and the detailed route in clean
+  checkouts of commit 5e59c37. The route_twentysecond row gives the sign-off run's setup, TNS and hold, the overflow at
+  the global-route gate, the DRC count of the kit's deck and sign-off's cell area. The n2 row gives its routed database
+  on extracted parasitics (setup at ss, hold at ff), the gate's overflow and the router's count after its antenna
+  rounds, after which it was stopped.
 * mutants.rst: the mutant runs and their survivors.
