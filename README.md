@@ -9,58 +9,55 @@ macros, two for each of its four 1,024-word arrays.
 Version 1.1 is the current release, at commit f5ecce8, and doc/release_notes.rst gives its release run and what is
 open. The block is not signed off: the items in signoff/pending are open. Since 1.1 the two register crossings keep
 their hold registers still through a reset of the sending side (the interface description, Clock-domain crossings),
-which changes `ra_apb_regs` and `ra_sync` and the reference model. No layout of this RTL has reached the detailed route
-or a sign-off run (runs/route_twentyfirst.rst), so the figures below are still release 1.1's, of the RTL before that
-change.
+which changes `ra_apb_regs` and `ra_sync` and the reference model. Run route_twentysecond is the first layout of that
+RTL through sign-off, and the figures below are its (runs/route_twentysecond.rst).
 
-![Routed layout](doc/images/routed_route_nineteenth.png)
+![Routed layout](doc/images/routed_route_twentysecond.png)
 
-The picture shows the routed block of run route_nineteenth: the eight SRAMs turned 90 degrees in four columns of two,
+The picture shows the routed block of run route_twentysecond: the eight SRAMs turned 90 degrees in four columns of two,
 the logic in the cross of the mid channel and the 200 um spine and partly in the open channel beside the west columns,
 and the narrow strips of pin cells beside the macro edges. It is drawn by `flow/place_image.py` from the final database.
 
 ## Targets and results
 
-The figures below come from run route_nineteenth, the release run of 1.1. Its placement was built in a clean checkout
-of commit 6abe646, and its clock tree and global route in a clean checkout of commit df29234 from that placement. The
-same checkout, moved to commit c814308, built the detailed route, the timing ECO, the final database and the views,
-and ran `make -j2 signoff SIGNOFF_ARGS=--record GROUTE_GATE=warn`, because the global-route gate found setup met at ss
-(+0.070 ns) but under its 0.2 ns margin. The sign-off run gives SIGNOFF OPEN (26 checks pass). The block is not
-signed off. The run record is runs/route_nineteenth.rst. That run's RTL is the one before the crossing mend of this
-commit; the bench, coverage and mutant figures below hold for both.
+The figures below come from run route_twentysecond. Its synthesis, floorplan, grid, placement and clock tree were built
+in a clean checkout of commit 3b660b3 with `FLOW_THREADS=4` and the resizer's wide-net trees, the default since commit
+115c382 (trial w1 of runs/route_twentyfirst.rst). A clean checkout of commit 5e59c37, whose flow scripts are those of
+this commit, took that tree database and ran `make -j2 signoff GROUTE_GATE=warn` with `FLOW_THREADS=6` from the global
+route on, through the detailed route, both timing ECO rounds, the pin stage, the final database, the views, the
+sign-off run and the project's own scripts. The global-route gate missed (11 overflowed routing cells, setup -1.597 ns
+at ss, 5 slew misses), and the run went on with `GROUTE_GATE=warn`. The make target's sign-off run, on the pending list of
+5e59c37, gave SIGNOFF FAIL; a second sign-off run of the same databases with this commit's pending list and `--record`
+gives SIGNOFF OPEN (27 checks pass; slack, clocks and electrical open). The block is not signed off.
 
-To rebuild release 1.1, run `make -j2 signoff GROUTE_GATE=warn` in a clean checkout of commit f5ecce8; without
-`GROUTE_GATE=warn` the flow stops at the global-route gate. The scripts of f5ecce8 differ from the run's in four places:
-the timing-driven placer keeps none of its trial buffers (commit 28008c6), the strip clearing also moves clock gates
-(commit 88c68ac) and counts the cells left in the strips without moving them (commit d929ac0), and the ECO logs its
-count of changed nets (commit 5662662). Trial n1 rebuilt f5ecce8 from an empty build folder up to the detailed route,
-though its last global-route repair already read the corner-scaled estimates of commit 8c38e39
-(runs/route_twentieth.rst). Without the trial buffers its placement ended at -0.269 ns where the run's had +0.163 ns,
-and its routed database read -2.270 ns at ss on extracted parasitics, against -0.553 ns for the run's. `make test`
-passes on this commit (a clean clone with an empty home through `.ci/run`).
+To rebuild it, run `FLOW_THREADS=4 make -j2 cts` and then `FLOW_THREADS=6 make -j2 signoff GROUTE_GATE=warn` in a clean
+checkout of this commit; without `GROUTE_GATE=warn` the flow stops at the global-route gate. The stages read the same
+scripts and RTL as in the run, but this commit itself has not been rebuilt from an empty build folder. `make test` passes on this
+commit (a clean clone with an empty home through `.ci/run`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | -0.556 ns at ss in the functional mode, 34 of 10,984 endpoints, TNS -5.8 ns (missed). The worst path runs from the intake's `ir_valid` into the table update and loses 0.73 ns to the clock. +2.921 ns at tt, +3.834 ns at ff; the shift mode passes | route_nineteenth, sign-off |
-| Hold | every corner in both modes, 50 ps uncertainty | +0.050 ns at ff, worst of both modes (met) | route_nineteenth, sign-off |
-| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | route_nineteenth, sign-off |
-| Cycle match with the reference model | every port, every cycle | all 16 bench items pass on the RTL, and all 24 gate-level items pass on the synthesized and the final netlist | route_nineteenth, sign-off |
-| Equivalence | final netlist against synthesis | 68 outputs, 5,203 registers and 472 macro inputs proved equal | route_nineteenth, sign-off |
-| Coverage | 90% of lines and branches | 99.83% of lines, 98.0% of branches | route_nineteenth, sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | route_nineteenth, sign-off |
-| Starting utilization | 46% of instance area over the core | 45.85% (2,593,003 um2 over 5,655,950 um2) | route_nineteenth, floorplan |
-| Outline | 3:2, die at most 5,720,000 um2 | 2,926.72 by 1,951.15 um, 5,710,470 um2 | route_nineteenth, floorplan |
-| Cells | about 36,000 placed | 33,331 entering placement (0.317 mm2); 48,769 on the final database (0.432 mm2), taps and fill excluded | route_nineteenth, sign-off |
-| Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | no overflowed cell in any pass (met); setup +0.070 ns at ss on global-route parasitics, under the gate's 0.2 ns margin; no slew, capacitance or fanout miss; port paths 1.323 ns and more | route_nineteenth, global-route gate |
-| Detailed route and LVS | clean | no router violation, short or open (43,455 signal nets), and LVS clean (met) | route_nineteenth, sign-off |
-| DRC | clean on the kit's deck | clean (met); density was not checked | route_nineteenth, sign-off |
-| Antennas | no net over the rule | 1 net, on a pin cell's input (missed); no net into an SRAM input | route_nineteenth, sign-off |
-| Slew and capacitance | the library and SDC limits | 11 pins over the slew limit and 2 over capacitance at ss (missed) | route_nineteenth, sign-off |
-| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 0.297 ns, `clk_apb` 0.081 ns at ss (met) | route_nineteenth, sign-off |
-| Clock pin slew | 150 ps at tt | 134.37 ps, worst of 5,201 clock pins (met) | route_nineteenth, sign-off |
-| SRAM clock lead | at most 0.30 ns (plan, DR11) | 0.489 ns at ss (`clk1` of a column table bank) and 0.214 ns at ff on extracted parasitics (missed at ss; 0.105 ns at most on the tree's own estimate) | route_nineteenth, clock report |
-| Idle power | at most 15% of full load | 12.6% (1.912 mW idle against 15.206 mW busy standard-cell power at tt) (met) | route_nineteenth, idle power script |
-| IR drop | 3% of the supply per rail | 0.865% on VDD, 0.861% on VSS, static, fed at 144 and 148 strap ends (met) | route_nineteenth, sign-off |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | -1.306 ns at ss in the functional mode, 50 of 10,984 endpoints, TNS -25.3 ns (missed). The worst path runs from the table update's `s3_col_candidate_index` to the deferral buffer's `head_col` across the die. +2.599 ns at tt, +3.561 ns at ff; the shift mode passes | route_twentysecond, sign-off |
+| Hold | every corner in both modes, 50 ps uncertainty | -0.032 ns at tt on 2 scan shift endpoints, in both modes (missed); +0.017 ns at ff and +0.232 ns at ss | route_twentysecond, sign-off |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | route_twentysecond, sign-off |
+| Cycle match with the reference model | every port, every cycle | all 16 bench items pass on the RTL, and all 24 gate-level items pass on the synthesized and the final netlist | route_twentysecond, sign-off |
+| Equivalence | final netlist against synthesis | all 6 items pass | route_twentysecond, sign-off |
+| Register crossings | every crossing qualified | all 6 items pass on the final database | route_twentysecond, sign-off |
+| Coverage | 90% of lines and branches | 99.83% of lines, 98.0% of branches | route_twentysecond, sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | route_twentysecond, sign-off |
+| Starting utilization | 46% of instance area over the core | 45.84% (2,592,447 um2 over 5,655,950 um2) | route_twentysecond, floorplan |
+| Outline | 3:2, die at most 5,720,000 um2 | 2,926.71 by 1,951.14 um, 5,710,421 um2 | route_twentysecond, floorplan |
+| Cells | about 36,000 placed | 33,331 entering placement (0.316 mm2); 48,076 on the final database (0.476 mm2), taps and fill excluded | route_twentysecond, floorplan and sign-off |
+| Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | 11 overflowed routing cells at the gate (missed); setup -1.597 ns at ss on global-route parasitics (missed); 5 slew misses (missed); port paths 1.340 ns and more | route_twentysecond, global-route gate |
+| Detailed route and LVS | clean | no router violation, short or open, and LVS clean (met) | route_twentysecond, sign-off |
+| DRC | clean on the kit's deck | clean (met); density was not checked | route_twentysecond, sign-off |
+| Antennas | no net over the rule | none (met) | route_twentysecond, sign-off |
+| Slew and capacitance | the library and SDC limits | 58 pins over the slew limit at ss, worst 2.21 ns against 1.5 (missed); no capacitance miss | route_twentysecond, sign-off |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 1.217 ns at ss from one register (missed) | route_twentysecond, sign-off |
+| Clock pin slew | 150 ps at tt | 133.06 ps, worst of the clock pins (met) | route_twentysecond, sign-off |
+| SRAM clock lead | at most 0.30 ns (plan, DR11) | 0.669 ns at ss (`clk1` of a column table bank; 8 of the 16 SRAM clock pins over 0.30 ns) and 0.289 ns at ff on extracted parasitics (missed at ss) | route_twentysecond, clock report |
+| Idle power | at most 15% of full load | no figure: Verilator 5.046 stops with an internal error while it builds the netlist bench (missed; 12.6% for release 1.1) | route_twentysecond, idle power script |
+| IR drop | 3% of the supply per rail | 0.866% at worst, static, fed at 144 and 148 strap ends (met) | route_twentysecond, sign-off |
 
 ## RTL freeze and outline
 
@@ -69,13 +66,14 @@ became the insertion queue (DR16, DR17, DR21). Commits 0772a9d and b5133ef restr
 in-flight compare and the search engine's node path for timing. The bench, the mutant draw and a Yosys equivalence
 check of each changed unit show no change of function. Commit 7c5a3a2 shortened two more path families the same way,
 but its netlist placed with 10% more wire and overflowed the first global route by 4,755 routing cells, so commit
-1a8f2ac returned to the RTL of b5133ef. That netlist enters placement with 33,331 cells and 0.317 mm2 of standard-cell
-area. At 46% of instance area, the eight SRAMs included, that gives the 2,926.72 by 1,951.15 um die above, under the
-5.72 mm2 goal of the locked limits by 0.17%. The die is derived in the specification's floorplan section. Runs
-route_sixteenth to route_nineteenth carry this RTL through sign-off, so the freeze stands at commit b5133ef. No
-register was duplicated for release 1.1. After 1.1, commits f88e401, 785bdeb and 3b660b3 mend the register crossings
+1a8f2ac returned to the RTL of b5133ef. Runs route_sixteenth to route_nineteenth carry that RTL through sign-off, and
+no register was duplicated for release 1.1. After 1.1, commits f88e401, 785bdeb and 3b660b3 mend the register crossings
 under reset: both hold registers lost their reset and both acknowledge synchronizers come out of reset high. Two bench
-tests sweep a reset across every point of each handshake; they failed on the RTL before the mend and pass on it.
+tests sweep a reset across every point of each handshake; they failed on the RTL before the mend and pass on it. The
+RTL of 3b660b3 enters placement with 33,331 cells and 0.316 mm2 of standard-cell area. At 46% of instance area, the
+eight SRAMs included, that gives the 2,926.71 by 1,951.14 um die above, under the 5.72 mm2 goal of the locked limits by
+0.17%. The die is derived in the specification's floorplan section. Run route_twentysecond carries this RTL through
+sign-off, so the freeze stands at commit 3b660b3.
 
 ## Using the repository
 
@@ -90,6 +88,7 @@ tests sweep a reset across every point of each handshake; they failed on the RTL
 | `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 ECO_CROSSING_REROUTE=1 ECO_REROUTE=all make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio, the reroute of every net whose guides cross a changed net's, and with `ECO_REROUTE=all` a fresh global and detailed route of every net. Without them the ECO delays the capture clocks of setup misses, inserts hold cells and routes the changed nets (runs/route_eighteenth.rst and runs/route_nineteenth.rst give the reasons); `ECO_USEFUL_SKEW=0` leaves the clock delays out. |
 | `GROUTE_GATE=warn make ...` | Keeps the global-route database when its gate misses (overflow, setup at ss under 0.2 ns, port paths under 1 ns, an electrical miss or a bare SRAM input), so that the run can go on to sign-off with the miss on record. Without it the stage fails and its database is renamed `5_1_groute_missed.odb` |
 | `make clock-report`, `make slack-stages` | The clock report at ss and ff (latency spread over all `clk_core` sinks, SRAM clock lead, skew lost on the 100 worst setup paths) and a table of the worst sign-off endpoints' slack at placement, after the tree, at global route and at sign-off |
+| `make reset-window CLOCK_SPEF_DIR=build/flow/views` | The reset assertion windows of the two register crossings at ss and ff: how long each hold register's load term can pulse while a reset of the sending side spreads, and over what time its data pins change, on the final database (the interface description, Clock-domain crossings) |
 | `SPINE_WIDTH=um PLACE_DENSITY=x FLOW_THREADS=n make ...` | Floorplan and placement trials in a build folder of their own (defaults 200 um, 0.35 and 8 threads) |
 | `make power-sources` | Copies the feed points that the grid stage wrote into signoff/inlet_ra.power.toml, after a change that moves the die |
 | `make ir-image` | The IR drop picture doc/images/ir_drop.png from the last sign-off run (route_nineteenth's is kept as ir_drop_route_nineteenth.png) |
@@ -115,58 +114,56 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-The figures above are from run route_nineteenth at the commits that it names. It gives SIGNOFF OPEN with the pending
-list of this commit: 26 checks pass, the failures of three (antenna, slack and electrical) are all in
-signoff/pending with their figures and causes, and the project's own scripts do not all pass: the floorplan check and the clock report fail (a fine clock gate in a pin strip, and the SRAM clock lead at ss), while the four-state reset, scan shift and idle power scripts pass. Against the release bars the same
-database gives SIGNOFF FAIL: 27 checks pass, and antenna, slack and electrical fail, as nothing may stay open against the release bars. The block is not signed off. Only SIGNOFF PASS is.
+The figures above are from run route_twentysecond at the commits that it names. It gives SIGNOFF OPEN with the pending
+list of this commit: 27 checks pass, and the failures of three (slack, clocks and electrical) are all in signoff/pending
+with their figures and causes. Of the project's own scripts, the four-state reset simulation, the floorplan and scan check and the scan shift pass;
+the clock report fails at ss (SRAM clock lead) and the idle power script stops in its Verilator build. The block is not signed off. Only SIGNOFF PASS is.
 
 Closed:
 
 * Function: the bench matches the reference model cycle for cycle in all its runs, at RTL and on the synthesized and
   final netlists, the final netlist is proven equal to the synthesized one, coverage passes and the mutant draw meets
-  both bars.
+  both bars. The register crossings keep their hold registers through a reset of the sending side, two bench tests
+  sweep a reset across every point of each handshake, and the crossing check of sign-off passes on the final database.
 * The outline at 46% of instance area, with a 200 um spine, pin strips of 30 um beside the macro long edges and of five
-  rows beyond the short edges on the core boundary, and the channels between columns open to logic (DR25, DR30). The
-  scan chains shift through the final netlist, and the floorplan check passes on the placed database.
-* Global routing with no overflowed cell in any pass, no electrical miss and 1 ns or more on the port paths at the
-  global-route gate.
-* Routing, LVS and DRC on the kit's deck (density was not checked), port skew and clock pin slew, hold at every corner in both modes, the shift mode, IR drop, idle power and the placement, grid, crossing,
+  rows beyond the short edges on the core boundary, and the channels between columns open to logic (DR25, DR30).
+* Routing, LVS, DRC on the kit's deck (density was not checked), antennas, hold at ss and ff, the shift mode, IR drop and the placement, grid, crossing,
   constraint and equivalence checks of sign-off.
-* The hand-off views, built by `make views`, and their read-back by `make views-check` (every step passes on route_nineteenth's views).
+* The hand-off views, built by `make views` from the final database, and their read-back by `make views-check`, run on
+  route_twentysecond's views after the sign-off run: every step passes, the timing models' setup and hold equal the
+  flat block's, and their clock-to-output figures are 0.02 to 0.08 ns later.
 
 Open (each in signoff/pending):
 
-* Setup at ss in the functional mode, -0.556 ns on 34 endpoints (-2.511 ns on 249 in release 1.0). The worst path, from
-  the intake's `ir_valid` register into the table update, loses 0.73 ns to the clock: its launch hangs on the ungated
-  branch and its capture behind two gates, which share only the trunk and the root, so the 5% derate acts on about
-  4.3 ns of each tree. The global-route gate found +0.070 ns, 0.13 ns short of its margin, and the run went on with
-  `GROUTE_GATE=warn`.
-* The SRAM clock lead at ss, 0.489 ns against 0.30 ns on extracted parasitics (the project's clock report fails), where
-  the tree's own estimate read 0.105 ns at most. The routes of the clock nets to the SRAM clock buffers add the
-  difference, which the tree's balancing does not see.
-* One fine clock gate in a pin strip on the final database, which the floorplan check counts as logic. The strip
-  clearing skipped clock gates in this run and moves them since commit 88c68ac.
-* One antenna net, on the input of an SRAM pin cell, and 11 pins over the slew limit and 2 over capacitance at ss,
-  which the detailed route's wires add after the gate found none. The timing ECO repairs hold only: its slew and setup
-  repair with the crossing nets routed again reached 42 router violations on route_eighteenth's database, not zero.
+* Setup at ss in the functional mode, -1.306 ns on 50 endpoints (release 1.1: -0.556 ns on 34). The worst path runs
+  from the table update's `s3_col_candidate_index` across the die to the deferral buffer's `head_col` through a chain
+  of wire buffers, and its launch clock arrives 0.34 ns after its capture clock (5.263 against 4.925 ns). The
+  global-route stage ended at
+  -1.597 ns with 11 overflowed routing cells; the timing ECO's capture clock delays took the routed database from
+  -2.049 to -1.299 ns on extracted parasitics.
+* Hold at tt, -0.032 ns on 2 scan shift endpoints: the timing ECO repairs hold on the ss and ff extractions only.
+* Port skew on `clk_core`, 1.217 ns at ss from one port register, `u_defer_buffer.entry_row[18]_reg`, whose leaf hangs
+  behind a balance buffer of the tree that takes 1.142 ns at ss (release 1.1: 0.297 ns).
+* 58 pins over the slew limit at ss, which the detailed route's wires and the diodes add after the gate counted 5. The
+  timing ECO repairs hold only.
+* The SRAM clock lead at ss, 0.669 ns against 0.30 ns on extracted parasitics (the project's clock report fails; 0.289
+  ns at ff passes). The routes of the clock nets to the SRAM clock buffers add it, which the tree's balancing does not
+  see.
+* The idle power script gives no figure: Verilator 5.046 stops with an internal error while it builds the netlist
+  bench, at the fork of the status crossing test (`V3Localize.cpp:210`), and with `-fno-localize` with an internal
+  fault. The sign-off bench builds and passes.
 
-Open in the flow of this commit (runs/route_twentieth.rst and runs/route_twentyfirst.rst). No sign-off run of it
-exists, so these items are not in signoff/pending:
+Also open, and not in signoff/pending:
 
-* No layout of the mended RTL got past the global route. Run route_twentyfirst (commit 3b660b3, nominal estimates)
-  placed at +0.381 ns and met setup within 0.018 ns after the tree, and was stopped in its global-route stage at
-  -3.014 ns with 14 overflowed routing cells, when this commit landed.
-* Wide-net trees by square crowded the west half of the mid channel and overflowed global routing (route_twentieth, and
-  trial v3 with 84 overflowed routing cells against 10 for the resizer's trees on the same placement), so they are
-  off by default since commit 115c382.
-* The global-route stage ends short of its gate with either wire estimate: trial v1 (nominal) at -1.324 ns and trial
-  v2 (scaled to sign-off's corners) at -2.759 ns on their own estimates, with 10 and 7 overflowed routing cells.
-  Both reached about 30 router violations after their first detailed route and were stopped in the routes after the
-  antenna diodes, before any extraction, so which estimate serves sign-off better is still open.
-* The timing ECO's capture clock delays were run on trial n1's routed database only, not through a sign-off run. Over
-  the flow's two ECO rounds they took setup at ss from -2.270 to -1.345 ns and TNS from -82.9 to -25.6 ns on extracted
-  parasitics, with hold met.
-* The load enable of each crossing's hold register comes from flops that a reset sets or clears at once, so at the
-  instant a reset is asserted the spread of their reset-to-output delays can open a load for a moment. No simulation
-  shows it, and it was not analysed further. The crossing check of sign-off has not run on the mended RTL, because it
-  reads the final database.
+* The global-route stage ends short of its gate with either wire estimate. Trial n2 built the same stages on nominal
+  estimates from run route_twentyfirst's placement and ended its stage at -2.661 ns, against -1.597 ns for the scaled
+  estimates of route_twentysecond (runs/route_twentysecond.rst); on extracted parasitics n2's routed database read -3.956 ns against -2.049 ns, so the scaled estimates stay the flow's default.
+* The first timing ECO round's reroute ended at 897 router violations in the mid channel, unchanged over its last seven
+  rounds; the second round's route cleaned them to 4, at two SRAM pins that the pin stage then mended. A flow whose
+  second round had nothing to change would have kept them.
+* A reset asserted close to its own clock's edge during a crossing's handshake can still pass a mixed CONFIG word or
+  snapshot to the other domain: the load term of each hold register can pulse while the reset spreads through the
+  crossing's flops. `make reset-window` measures it: on route_twentysecond's final database, up to 0.513 ns (CONFIG) and
+  0.491 ns (snapshot) at ss, and 0.097 and 0.103 ns at ff. No simulation shows it and the block has no remedy yet; one
+  would clear the crossing's request and acknowledge flops on clock edges, which changes the RTL and needs a new
+  layout.
