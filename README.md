@@ -27,13 +27,14 @@ this commit, took that tree database and ran `make -j2 signoff GROUTE_GATE=warn`
 route on, through the detailed route, both timing ECO rounds, the pin stage, the final database, the views, the
 sign-off run and the project's own scripts. The global-route gate missed (11 overflowed routing cells, setup -1.597 ns
 at ss, 5 slew misses), and the run went on with `GROUTE_GATE=warn`. The make target's sign-off run, on the pending list of
-5e59c37, gave SIGNOFF FAIL; a second sign-off run of the same databases with this commit's pending list and `--record`
-gives SIGNOFF OPEN (27 checks pass; slack, clocks and electrical open). The block is not signed off.
+5e59c37, gave SIGNOFF FAIL; a second sign-off run of the same databases with the pending list of commit 7915b6b, whose
+sign-off rows are this commit's, and `--record` gives SIGNOFF OPEN (27 checks pass; slack, clocks and electrical open). The block is not signed off.
 
 To rebuild it, run `FLOW_THREADS=4 make -j2 cts` and then `FLOW_THREADS=6 make -j2 signoff GROUTE_GATE=warn` in a clean
 checkout of this commit; without `GROUTE_GATE=warn` the flow stops at the global-route gate. The stages read the same
-scripts and RTL as in the run, but this commit itself has not been rebuilt from an empty build folder. `make test` passes on this
-commit (a clean clone with an empty home through `.ci/run`).
+scripts and RTL as in the run, but this commit itself has not been rebuilt from an empty build folder. `make test` passes on commit
+7915b6b (a clean clone with an empty home through `.ci/run`); the later commits change only documents, run records and
+the text of signoff/pending, and lock and design pass on this one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
