@@ -235,11 +235,12 @@ puts "eco: [dict size $skewed] capture clocks of setup misses delayed"
 report_stage_timing "eco, after the clock delays"
 
 # Repair slew and capacitance, then hold
-# Slew repair runs only with ECO_REPAIR_DESIGN=1, which the flow sets
-# together with ECO_REROUTE=all. In run route_seventeenth it resized 75
+# Slew repair runs only with ECO_REPAIR_DESIGN=1, which the flow sets in the
+# second round. In the first round of run route_seventeenth it resized 75
 # cells and inserted 10 buffers, and a reroute of their nets alone stuck at
 # 807 violations, 744 of them shorts between a rerouted net and an unchanged
-# one. Hold repair, which only inserts cells, always runs.
+# one. After the first round's clock delays only a few long nets miss (run
+# route_twentyfourth: 8 cells resized). Hold repair always runs.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
     repair_design
 } else {

@@ -66,10 +66,11 @@ ECO_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/
 $(FLOW_DIR)/eco/inlet_ra_%.spef: $(FLOW_DIR)/5_route.odb flow/7_2_spef.tcl
 	$(call VIEW_RUN,5_3_spef_$*,7_2_spef,VIEW_SOURCE=5_route VIEW_DIR=$(FLOW_DIR)/eco CORNER=$*)
 
-# Both rounds repair hold only, and route the changed nets again. With
-# ECO_REROUTE=all, ECO_REPAIR_DESIGN=1 and ECO_SETUP_REPAIR=1 they repair
-# slew and setup as well and route every net again, which closed the route
-# but cost setup at ss in trials r1 to r3 (runs/route_eighteenth.rst).
+# Each round delays capture clocks, repairs hold and routes the changed nets
+# again. With ECO_REROUTE=all, ECO_REPAIR_DESIGN=1 and ECO_SETUP_REPAIR=1 the
+# first round repairs slew and setup as well and routes every net again,
+# which closed the route but cost setup at ss in trials r1 to r3
+# (runs/route_eighteenth.rst).
 ECO_SETTINGS := ROUTE_THREADS=13
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
@@ -77,13 +78,18 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(
 		-log $(FLOW_LOGS)/5_3_eco.log flow/5_3_eco.tcl
 
 # A second ECO round on the first round's database and parasitics
+# It also repairs slew and capacitance. The first round's routes leave the
+# long nets that miss, and its reroute of the few cells that the repair
+# resizes stays at the close SRAM pins, which the pin stage mends (run
+# route_twentyfourth, trial t3). The thread counts are those of that trial.
+ECO2_SETTINGS := ROUTE_THREADS=6 FLOW_THREADS=4 ECO_REPAIR_DESIGN=1
 ECO2_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/eco2/inlet_ra_$(corner).spef)
 
 $(FLOW_DIR)/eco2/inlet_ra_%.spef: $(FLOW_DIR)/5_3_eco.odb flow/7_2_spef.tcl
 	$(call VIEW_RUN,5_4_spef_$*,7_2_spef,VIEW_SOURCE=5_3_eco VIEW_DIR=$(FLOW_DIR)/eco2 CORNER=$*)
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO2_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
-	mkdir -p $(FLOW_LOGS) && $(ECO_SETTINGS) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco QT_QPA_PLATFORM=offscreen \
+	mkdir -p $(FLOW_LOGS) && $(ECO2_SETTINGS) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit \
 		-log $(FLOW_LOGS)/5_4_eco.log flow/5_3_eco.tcl
 
