@@ -241,7 +241,28 @@ report_stage_timing "eco, after the clock delays"
 # 807 violations, 744 of them shorts between a rerouted net and an unchanged
 # one. After the first round's clock delays only a few long nets miss (run
 # route_twentyfourth: 8 cells resized). Hold repair always runs.
+set electrical_nets {}
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    # Note the nets of the misses on the extracted parasitics
+    # Repair times a net that it changed on estimates, which miss a route
+    # far round its pins. In trial t3 on run route_twentyfourth, _39009_
+    # drove 124 fF into a load 125 um away after repair had resized it, and
+    # four such nets stayed over their limits at sign-off.
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $report_dir/${eco_stage}_electrical.txt
+    set channel [open $report_dir/${eco_stage}_electrical.txt]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin] == 1} {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set electrical_nets [$net getName] $net
+                }
+            }
+        }
+    }
+    close $channel
+    puts "eco: [dict size $electrical_nets] nets over the slew or capacitance limit"
     repair_design
 } else {
     puts "eco: slew and capacitance repair left out"
@@ -348,6 +369,23 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: [dict size $changed_nets] changed nets routed again, $left of them with wires left by the incremental route"
+
+# Route the nets of the electrical misses again
+# Their wires go, so that the straight guides below apply to those that run
+# far round their pins.
+set electrical_rerouted 0
+dict for {name net} $electrical_nets {
+    if {[dict exists $changed_nets $name]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set changed_nets $name $net
+    incr electrical_rerouted
+}
+puts "eco: $electrical_rerouted more nets of electrical misses routed again"
 
 # Route every net again globally before a full reroute
 # In trial r1 the incremental route took a changed net of the worst path
@@ -573,8 +611,8 @@ while {$antenna_rounds < $antenna_limit && [check_antennas]} {
     route_with_access -output_drc $report_dir/${eco_stage}_drc.rpt {*}$droute_rounds -verbose 1
     incr antenna_rounds
 }
-check_antennas -report_file $report_dir/${eco_stage}_antennas.txt
-puts "eco: $antenna_rounds rounds of antenna repair"
+set antenna_nets [check_antennas -report_file $report_dir/${eco_stage}_antennas.txt]
+puts "eco: $antenna_rounds rounds of antenna repair, $antenna_nets nets over the antenna ratio left"
 
 # The router's report lists at most 10,000 markers of each type, so a type
 # that reaches that many is counted as at least that; the router's own

@@ -81,8 +81,10 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_SPEF) flow/5_3_eco.tcl $(
 # It also repairs slew and capacitance. The first round's routes leave the
 # long nets that miss, and its reroute of the few cells that the repair
 # resizes stays at the close SRAM pins, which the pin stage mends (run
-# route_twentyfourth, trial t3). The thread counts are those of that trial.
-ECO2_SETTINGS := ROUTE_THREADS=6 FLOW_THREADS=4 ECO_REPAIR_DESIGN=1
+# route_twentyfourth, trial t3). In that trial one net into an output buffer
+# was still over the antenna ratio after two rounds of diodes, one diode
+# short, so this round has four.
+ECO2_SETTINGS := ROUTE_THREADS=6 FLOW_THREADS=4 ECO_REPAIR_DESIGN=1 ANTENNA_ROUNDS=4
 ECO2_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/eco2/inlet_ra_$(corner).spef)
 
 $(FLOW_DIR)/eco2/inlet_ra_%.spef: $(FLOW_DIR)/5_3_eco.odb flow/7_2_spef.tcl
