@@ -9,9 +9,7 @@ source flow/setup.tcl
 # stage 5_4_eco, starts from the first round's database with parasitics
 # extracted from it, because the first round's own routes left new slew and
 # capacitance misses (run route_fifteenth: a fanout-of-one net at 358 fF
-# with 3.8 ns of slew on the worst path). A third round, stage 5_4_eco3,
-# repairs setup by sizing on the second round's database, where only a few
-# endpoints miss (run route_twentyfourth: 3 cells resized, 1 pin swap).
+# with 3.8 ns of slew on the worst path).
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 read_stage $eco_source
@@ -21,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Read the parasitics extracted from the routed database
 # They come from a session of their own for each corner, because extraction
 # drops the router's patches from the database that it reads.
-set eco_dir $flow_dir/[dict get {5_3_eco eco 5_4_eco eco2 5_4_eco3 eco3} $eco_stage]
+set eco_dir $flow_dir/[dict get {5_3_eco eco 5_4_eco eco2} $eco_stage]
 read_spef -corner slow $eco_dir/inlet_ra_ss_100C_1v60.spef
 read_spef -corner typical $eco_dir/inlet_ra_tt_025C_1v80.spef
 read_spef -corner fast $eco_dir/inlet_ra_ff_n40C_1v95.spef
@@ -310,8 +308,8 @@ set_dont_use $hold_cells
 # reroute of those nets alone stuck at 4,705 shorts in the west half of the
 # mid channel in run route_seventeenth, and cost more slack than the repair
 # gained in route_fifteenth (-2.454 ns before, -3.730 ns at sign-off), so
-# the repair runs only with ECO_SETUP_REPAIR=1, which the flow sets in the
-# third round, once only a few endpoints miss.
+# the repair runs only with ECO_SETUP_REPAIR=1, which the flow sets together
+# with ECO_REROUTE=all.
 if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 } else {
