@@ -105,7 +105,8 @@ R and C are the spare rows and spare columns, four each in the examples. The las
        of run route_first_g8 the worst lead was 0.027 ns at ss and 0.079 ns at ff. On the final database of run
        route_third with extracted parasitics it was 0.370 ns at ss (``u_row_table.u_bank0`` ``clk1``), over the
        limit, and 0.103 ns at ff. On the final database of run route_seventeenth it is -0.061 ns at ss and 0.008 ns
-       at ff, within the limit
+       at ff, within the limit. On that of run route_twentyfourth it is 0.427 ns at ss, over the limit and listed as
+       open, and 0.186 ns at ff
    * - DR12
      - Turned as first planned, the entry and link stores face their read ports onto a 40 um channel of halos or the 20
        um strip at the core edge. Neither has a cell site, so most of their 128 read pins are beyond reach of a buffer.

@@ -18,8 +18,8 @@ database gives SIGNOFF FAIL: 27 checks pass, and antenna, slack and electrical f
 * The register crossings of 1.1 clear their hold registers with the sending side's reset. A region opened during an
   APB reset that falls within about two core cycles of a CONFIG request can use 0 spare rows and 0 spare columns, and a
   read of STATUS, REGIONS, BEATS or LAST just after a core reset falls can return 0 or a mix of bits. The RTL after 1.1
-  mends both, and run route_twentysecond lays it out through sign-off (runs/route_twentysecond.rst); no release
-  holds it yet.
+  mends both, and since commit 2deac5a each crossing sends its word in three cycles. Run route_twentyfourth lays that
+  RTL out through sign-off (runs/route_twentyfourth.rst); no release holds it yet.
 
 What changed since 1.0:
 

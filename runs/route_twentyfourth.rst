@@ -96,11 +96,6 @@ router violations (route_twentythird: 26). The antenna check then found 349 nets
 two full routes after the stage's diodes had moved the long nets. The first round of diodes (1,056) left 44 nets and
 60 violations, the second (171 diodes) 11 nets and 90 violations. The detailed route took 88 minutes on 13 threads.
 
-.. image:: ../doc/images/routed_route_twentyfourth.png
-
-The picture shows the routed database before the timing ECO, drawn by ``flow/place_image.py`` from a DEF written from
-5_route.odb.
-
 Timing ECO
 ----------
 
@@ -111,22 +106,116 @@ in three rounds, which took setup to -0.266 ns (TNS -1.3 ns) on the same parasit
 reroute of the 87 changed nets (route_twentysecond: 427) met a reset pin without an access point (DRT-1231), routed
 that net again, and ended with 251 router violations after two rounds of antenna repair.
 
-Extracted again, the first round's database read setup -0.226 ns at ss (TNS -0.98 ns) and hold +0.019 ns at ff. The
-second round delayed 3 more capture clocks (-0.229 ns, TNS -0.87 ns, on those parasitics) and put in 4 cells in all,
-and its route of the changed nets was running when this record was written. These are the ECO's own figures on its
-extractions, not sign-off's.
+Extracted again, the first round's database read setup -0.226 ns at ss (TNS -0.98 ns) and hold +0.019 ns at ff. These
+are the ECO's own figures on its extractions.
+
+Second ECO round
+----------------
+
+The second round ran three ways on that database and its parasitics, and each went on through the pin stage, the final
+database, the views and a sign-off run.
+
+* Hold only (commit 2e7ab12). The round delayed 3 more capture clocks (-0.229 ns, TNS -0.87 ns, on its parasitics)
+  and inserted 1 hold buffer. The route of its 8 changed nets ended at 12 router violations after two rounds of
+  diodes, all shorts at ``u_col_table.u_bank0`` ``din0[11]`` and ``din0[24]`` beside ``dout0[3]`` and ``dout0[9]``,
+  which the pin stage mended (4 markers before, none after).
+* Trial t3: the same round with slew and capacitance repair (``ECO_REPAIR_DESIGN=1``, 4 flow and 6 route threads).
+  Repair found 12 slew and 6 capacitance misses and resized 8 cells. The route ended at the same 12 shorts, which the
+  pin stage mended, but one net into an output buffer (``net21640`` at ``output17476/A``) was still over the antenna
+  ratio after two rounds of diodes: 5,278 against 5,208 on met3 side area, with 15 diodes on the net. The sign-off
+  run failed antenna on it and was stopped after the clock checks.
+* Commit d4c51c4, now the flow's round: slew and capacitance repair as in t3, the wires of the 13 nets that missed on
+  the extracted parasitics routed again (5 of them not already changed by the repair, one, ``net21578``, guided
+  straight: 1,394 um of guides for 431 um of pins), and up to four rounds of diodes. The route ended at the same 12
+  shorts after two rounds of diodes, with no antenna net left, and the pin stage mended the shorts. This is
+  route_twentyfourth's final database.
+
+Trial t4 added a third round with setup repair by sizing (``ECO_SETUP_REPAIR=1``) on d4c51c4's database and its own
+extraction. Repair resized 3 cells and swapped the pins of one, and read +0.005 ns on its own parasitics, but the
+sign-off run of that layout read -0.197 ns (TNS -0.295 ns) against -0.181 ns (TNS -0.278 ns) without it. The round
+is not part of the flow, and that sign-off run was stopped after the routing check.
+
+Sign-off
+--------
+
+=========================================== ================== ================== ================== ==================
+Sign-off figure, at ss unless named          release 1.1        hold only          trial t3           route_twentyfourth
+                                             (route_nineteenth) (2e7ab12)                             (d4c51c4)
+=========================================== ================== ================== ================== ==================
+Setup, func (ns)                             -0.556, 34 endp.   -0.222, 7 endp.    -0.181, 3 endp.    -0.181, 3 endp.
+Setup TNS (ns)                               .                  -0.794             -0.279             -0.278
+Hold at ff / tt (ns)                         met / met          +0.035 / +0.082    met                +0.035 / +0.082
+Slew misses (pins)                           11                 66                 8                  8
+Capacitance misses (pins)                    2                  11, and 1 at tt    4                  4
+Antenna nets                                 1                  0                  1                  0
+clk_core port skew (ns)                      0.297              0.294              met                0.294
+Routing, DRC, LVS                            clean              clean              not run            clean
+=========================================== ================== ================== ================== ==================
+
+A dot means that the record of that run does not give the figure. Route_twentyfourth's sign-off run, ``make -j2
+signoff GROUTE_GATE=warn SIGNOFF_ARGS=--record`` in a clean checkout of commit 45ac8f5 with the stage files of the
+runs above, gave::
+
+    SIGNOFF OPEN inlet_ra (not signed off): 28 passed; open: slack, electrical
+
+    fail setup/func/ss_100C_1v60: -0.18136 ns (at least 0), u_search_engine.staged_row_select[1]_reg/Q to
+         u_search_engine.col_open[18]_reg/D; 3 of 10992 endpoints miss, by 0.2781 ns in all
+    fail slew/func/ss_100C_1v60: 8 pins over; worst _39009_/Y 2.597 ns (at most 1.496)
+    fail capacitance/func/ss_100C_1v60: 4 pins over; worst _39009_/Y 123.8 fF (at most 65.01), _40663_/Y 98.73 fF
+    pass port_skew/func/ss_100C_1v60/clk_core 0.29354 ns (at most 0.5)
+    pass slew/func/tt_025C_1v80 135.87 ps (at most 150)
+    pass drop/VDD 0.86506 % (at most 3)
+    pass top/inlet_ra compared 417750 instances, 43562 nets and 173 ports
+
+Setup at tt is +2.753 ns and at ff +3.805 ns, and the shift mode passes at every corner. Hold is +0.035 ns at ff,
++0.082 ns at tt and +0.201 ns at ss. The three misses end at the search engine's ``col_open`` register, on paths from
+``staged_row_select``, ``staged_groups`` and ``col_open`` itself through the column pick. Their capture registers
+launch paths that are as tight, so the ECO found no room for a capture clock delay there. The four capacitance misses
+are two-pin nets from a strong gate into a wire buffer (``_39009_``, a nor4_4, into ``wire20524`` 125 um away), whose
+routes carry about 120 fF. Resizing cannot mend them, because the drivers are the largest of their kind, and the
+reroute of their nets in the second round left them as they were.
+
+.. image:: ../doc/images/routed_route_twentyfourth.png
+
+The picture shows route_twentyfourth's final database, drawn by ``flow/place_image.py``.
+
+The project's own scripts
+-------------------------
+
+The make target ran the project's own scripts on the final database after the sign-off run:
+
+========================================= ======================================================================
+Script                                    Result on route_twentyfourth's final database
+========================================= ======================================================================
+Four-state reset simulation               XCHECK PASS, 2,270 samples, no unknown control output
+Reset skew bench (RTL)                    RESET_SKEW PASS, 36 cases
+Floorplan and scan check                  PASS, starting utilization 45.84%, die 2,926.74 by 1,951.16 um
+Scan shift                                SCAN_SHIFT PASS, 8 chains (7 of 720 or 719 flops, 1 of 166), 976 bits
+Clock report                              FAIL at ss: SRAM clock lead 0.427 ns (limit 0.30); PASS at ff, 0.186 ns
+Reset window                              PASS at ss and ff: no order of the reset's arrival raises either load term
+Idle power                                IDLE_POWER PASS, 12.1% (1.946 of 16.085 mW, limit 15%)
+========================================= ======================================================================
+
+At ss the SRAM clock lead is over its limit at the four read clocks ``clk1`` of the row and column tables (0.370 to
+0.427 ns), against 0.669 ns for route_twentysecond and 0.489 ns for release 1.1. The reset window check reads the
+hold registers' data pins changing from 4.673 to 6.027 ns (CONFIG) and 3.931 to 5.306 ns (snapshot) after the
+sending reset's fall at ss, and the load terms come from ``config_load`` and ``status_load``, which that reset clears.
+``make views-check`` on the views of the final database passes: the timing models' setup and hold equal the flat
+block's at ss and ff, and their clock-to-output figures are 0.024 to 0.085 ns later.
+
+The hold-only round's final database (the rt24_hold_only row of the run table) gave the same figures for the clock
+report (0.427 ns at ss) and the reset window, and 12.1% of idle power (1.946 of 16.084 mW). The make target exits
+with an error on both databases, because the clock report fails.
 
 Open
 ----
 
-* The second ECO round's route, the pin stage, the final database, the views, the sign-off run and the project's own
-  scripts (clock report, reset window, idle power, scan shift) have not run on this RTL's layout. Port skew, slew at
-  sign-off, the SRAM clock lead and hold at tt are therefore unmeasured.
-
-* The run has not reached sign-off, so the README's layout figures other than the global-route gate are still
-  route_twentysecond's.
-* The gate misses on setup (-0.819 ns), 4 overflowed cells and 26 slew and 4 capacitance misses, which the second full
-  route leaves after the last repair.
+* Setup at ss, -0.181 ns on 3 endpoints (TNS -0.278 ns), at the search engine's ``col_open`` register.
+* 8 pins over the slew limit and 4 over capacitance at ss, on the four nets above.
+* The SRAM clock lead at ss, 0.427 ns against 0.30 ns, at the read clocks of the row and column tables.
+* The global-route gate misses on setup (-0.819 ns), 4 overflowed cells and 26 slew and 4 capacitance misses, which
+  the second full route leaves after the last repair, and the run went on with ``GROUTE_GATE=warn``.
 * The stage's incremental routes after each repair still send changed nets far round, and its own parasitics do not
-  show what the stored routes give in a session of their own (-3.212 ns and hold +0.011 ns in the stage, -2.198 ns
-  and hold -0.278 ns read back).
+  show what the stored routes give in a session of their own.
+* The flow from the tree to sign-off took about 5 hours 30 minutes on this machine (global route 2 hours 15 minutes,
+  detailed route 90 minutes, the ECO rounds 1 hour 15 minutes, final, views and sign-off 45 minutes).

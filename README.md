@@ -10,63 +10,57 @@ Version 1.1 is the current release, at commit f5ecce8, and doc/release_notes.rst
 open. The block is not signed off: the items in signoff/pending are open. Since 1.1 the two register crossings keep
 their hold registers still through a reset of the sending side, and since commit 2deac5a each crossing sends its word in
 three cycles, so that a reset that reaches the crossing's flops at different times can stop a send but never load a
-word that the other side takes (the interface description, Clock-domain crossings). Run route_twentysecond carried the
-RTL before 2deac5a (commit 3b660b3) through sign-off, and the layout figures below are its (runs/route_twentysecond.rst).
-The layout of this commit's RTL and flow, run route_twentyfourth, has not reached sign-off
-(runs/route_twentyfourth.rst).
+word that the other side takes (the interface description, Clock-domain crossings). Run route_twentyfourth lays this
+RTL out through sign-off, and the layout figures below are its (runs/route_twentyfourth.rst).
 
-![Routed layout](doc/images/routed_route_twentysecond.png)
+![Routed layout](doc/images/routed_route_twentyfourth.png)
 
-The picture shows the routed block of run route_twentysecond: the eight SRAMs turned 90 degrees in four columns of two,
-the logic in the cross of the mid channel and the 200 um spine and partly in the open channel beside the west columns,
-and the narrow strips of pin cells beside the macro edges. It is drawn by `flow/place_image.py` from the final database.
+The picture shows the final database of run route_twentyfourth: the eight SRAMs turned 90 degrees in four columns of
+two, the logic in the cross of the mid channel and the 200 um spine and partly in the open channels beside the west
+columns, and the narrow strips of pin cells beside the macro edges. It is drawn by `flow/place_image.py`.
 
 ## Targets and results
 
 The function figures below come from a sign-off run of lock, design, bench, coverage and mutants on this commit's RTL,
-testbench and model, and the reset checks from the project's own scripts on it. The layout figures come from run
-route_twentysecond, except the global-route row (run route_twentyfourth, on this commit's RTL and flow).
-Route_twentysecond's synthesis, floorplan, grid, placement and clock tree were built in a clean checkout of commit 3b660b3 with `FLOW_THREADS=4` and the resizer's wide-net trees, the default since commit
-115c382 (trial w1 of runs/route_twentyfirst.rst). A clean checkout of commit 5e59c37, whose global-route stage and timing ECO
-differ from this commit's, took that tree database and ran `make -j2 signoff GROUTE_GATE=warn` with `FLOW_THREADS=6` from the global
-route on, through the detailed route, both timing ECO rounds, the pin stage, the final database, the views, the
-sign-off run and the project's own scripts. The global-route gate missed (11 overflowed routing cells, setup -1.597 ns
-at ss, 5 slew misses), and the run went on with `GROUTE_GATE=warn`. The make target's sign-off run, on the pending list of
-5e59c37, gave SIGNOFF FAIL; a second sign-off run of the same databases with the pending list of commit 7915b6b, whose
-sign-off rows are this commit's, and `--record` gives SIGNOFF OPEN (27 checks pass; slack, clocks and electrical open). The block is not signed off.
+testbench and model, and from route_twentyfourth's sign-off run, and the reset checks from the project's own scripts.
+The layout figures come from run route_twentyfourth. Its synthesis, floorplan, grid, placement and clock tree were built
+in a clean checkout of commit 54025f5 with the flow's 8 threads, its global route with the scripts of commit ee960e4,
+and its timing ECO, pin stage, final database, views, sign-off run and the project's own scripts with those of commit
+45ac8f5, each stage from the files of the one before (runs/route_twentyfourth.rst). The scripts of those stages are
+this commit's. The global-route gate missed (4 overflowed routing cells, setup -0.819 ns at ss, 26 slew and 4
+capacitance misses), and the run went on with `GROUTE_GATE=warn`. The sign-off run gave SIGNOFF OPEN: 28 checks pass,
+and slack and electrical are open. The block is not signed off.
 
-To rebuild route_twentysecond, run `FLOW_THREADS=4 make -j2 cts` in a clean checkout of commit 3b660b3 and then
-`FLOW_THREADS=6 make -j2 signoff GROUTE_GATE=warn` in one of commit 7915b6b with those stage files; without
-`GROUTE_GATE=warn` the flow stops at the global-route gate. This commit's RTL and global-route stage differ from those,
-so `make -j2 signoff GROUTE_GATE=warn` in a clean checkout of this commit builds run route_twentyfourth's layout, not
-route_twentysecond's. `make test` passes on commit ecdaf40 (a clean clone with an empty home through `.ci/run`, 45
-minutes beside the layout runs). The later commits change only documents, run records and the text of signoff/pending,
-and lock and design pass on this one.
+To rebuild route_twentyfourth, run `make -j2 signoff GROUTE_GATE=warn` in a clean checkout of this commit; without
+`GROUTE_GATE=warn` the flow stops at the global-route gate. It takes about seven hours on this machine. `make
+test` passes on commit 45ac8f5 (a clean clone with an empty home through `.ci/run`, 53 minutes beside the layout runs).
+The later commits change the timing ECO's third round, which they add and take out again, documents, run records and
+the text of signoff/pending, and lock and design pass on this one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | -1.306 ns at ss in the functional mode, 50 of 10,984 endpoints, TNS -25.3 ns (missed). The worst path runs from the table update's `s3_col_candidate_index` to the deferral buffer's `head_col` across the die. +2.599 ns at tt, +3.561 ns at ff; the shift mode passes | route_twentysecond, sign-off |
-| Hold | every corner in both modes, 50 ps uncertainty | -0.032 ns at tt on 2 scan shift endpoints, in both modes (missed); +0.017 ns at ff and +0.232 ns at ss | route_twentysecond, sign-off |
-| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | route_twentysecond, sign-off |
-| Cycle match with the reference model | every port, every cycle | all 16 bench items pass on this commit's RTL; all 24 gate-level items passed on route_twentysecond's synthesized and final netlists, of the RTL before the three-cycle send | this commit, sign-off of lock to mutants; route_twentysecond, sign-off |
-| Crossings under a skewed reset | a region uses only 0x44, the value held or a value written, and a read returns only a snapshot that crossed whole | the reset skew bench passes all 36 cases (it fails 6 on the RTL of 3b660b3); the reset window check finds no load term that a reset can raise on route_twentythird's placed database (route_twentysecond's final database: 0.513 ns at ss, fails) | this commit, `make reset-skew`; route_twentythird, `make reset-window` |
-| Equivalence | final netlist against synthesis | all 6 items pass | route_twentysecond, sign-off |
-| Register crossings | every crossing qualified | all 6 items pass on the final database | route_twentysecond, sign-off |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, OCV, 0.35 ns uncertainty | -0.181 ns at ss in the functional mode, 3 of 10,992 endpoints, TNS -0.278 ns (missed; release 1.1: -0.556 ns on 34). The three misses end at the search engine's `col_open` register. +2.753 ns at tt, +3.805 ns at ff; the shift mode passes | route_twentyfourth, sign-off |
+| Hold | every corner in both modes, 50 ps uncertainty | +0.035 ns at ff, +0.082 ns at tt and +0.201 ns at ss (met) | route_twentyfourth, sign-off |
+| Fault rate | one fault every 2 cycles within a region | 2.0 cycles (`bench_fault_interval_cycles`) | route_twentyfourth, sign-off |
+| Cycle match with the reference model | every port, every cycle | all 16 bench items pass, and all 24 gate-level items on the synthesized and final netlists | this commit, sign-off of lock to mutants; route_twentyfourth, sign-off |
+| Crossings under a skewed reset | a region uses only 0x44, the value held or a value written, and a read returns only a snapshot that crossed whole | the reset skew bench passes all 36 cases (it fails 6 on the RTL of 3b660b3); the reset window check finds no load term that a reset can raise on the final database at ss and ff (route_twentysecond's final database: 0.513 ns at ss, fails) | this commit, `make reset-skew`; route_twentyfourth, `make reset-window` |
+| Equivalence | final netlist against synthesis | all 6 items pass | route_twentyfourth, sign-off |
+| Register crossings | every crossing qualified | all 6 items pass on the final database | route_twentyfourth, sign-off |
 | Coverage | 90% of lines and branches | 99.83% of lines, 98.02% of branches | this commit, sign-off of lock to mutants |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | this commit, sign-off of lock to mutants |
-| Starting utilization | 46% of instance area over the core | 45.84% (2,592,447 um2 over 5,655,950 um2) | route_twentysecond, floorplan |
-| Outline | 3:2, die at most 5,720,000 um2 | 2,926.71 by 1,951.14 um, 5,710,421 um2 | route_twentysecond, floorplan |
-| Cells | about 36,000 placed | 33,331 entering placement (0.316 mm2); 48,076 on the final database (0.476 mm2), taps and fill excluded | route_twentysecond, floorplan and sign-off |
-| Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | 4 overflowed routing cells at the gate (missed); setup -0.819 ns at ss on global-route parasitics, TNS -3.7 ns (missed); 26 slew and 4 capacitance misses (missed); hold +0.046 ns at ff; port paths 1.555 ns and more | route_twentyfourth, global-route gate (route_twentysecond: 11 cells, -1.597 ns, 5 slew misses) |
-| Detailed route and LVS | clean | no router violation, short or open, and LVS clean (met) | route_twentysecond, sign-off |
-| DRC | clean on the kit's deck | clean (met); density was not checked | route_twentysecond, sign-off |
-| Antennas | no net over the rule | none (met) | route_twentysecond, sign-off |
-| Slew and capacitance | the library and SDC limits | 58 pins over the slew limit at ss, worst 2.21 ns against 1.5 (missed); no capacitance miss | route_twentysecond, sign-off |
-| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 1.217 ns at ss from one register (missed) | route_twentysecond, sign-off |
-| Clock pin slew | 150 ps at tt | 133.06 ps, worst of the clock pins (met) | route_twentysecond, sign-off |
-| SRAM clock lead | at most 0.30 ns (plan, DR11) | 0.669 ns at ss (`clk1` of a column table bank; 8 of the 16 SRAM clock pins over 0.30 ns) and 0.289 ns at ff on extracted parasitics (missed at ss) | route_twentysecond, clock report |
-| Idle power | at most 15% of full load | 13.1% on route_twentythird's clock-tree database with placement estimates (an estimate; no final database of this RTL yet, release 1.1: 12.6%) | route_twentythird, idle power script |
-| IR drop | 3% of the supply per rail | 0.866% at worst, static, fed at 144 and 148 strap ends (met) | route_twentysecond, sign-off |
+| Starting utilization | 46% of instance area over the core | 45.84% (2,592,597 um2 over 5,655,950 um2) | route_twentyfourth, floorplan check |
+| Outline | 3:2, die at most 5,720,000 um2 | 2,926.74 by 1,951.16 um, 5,710,538 um2 | route_twentyfourth, floorplan |
+| Cells | about 36,000 placed | 33,332 entering placement (0.316 mm2); 47,395 on the final database (0.466 mm2), taps and fill excluded | route_twentyfourth, floorplan and sign-off |
+| Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | 4 overflowed routing cells at the gate (missed); setup -0.819 ns at ss on global-route parasitics, TNS -3.7 ns (missed); 26 slew and 4 capacitance misses (missed); hold +0.046 ns at ff; port paths 1.555 ns and more | route_twentyfourth, global-route gate |
+| Detailed route and LVS | clean | no router violation, short or open, and LVS clean (met) | route_twentyfourth, sign-off |
+| DRC | clean on the kit's deck | clean (met); density was not checked | route_twentyfourth, sign-off |
+| Antennas | no net over the rule | none (met) | route_twentyfourth, sign-off |
+| Slew and capacitance | the library and SDC limits | 8 pins over the slew limit at ss, worst 2.60 ns against 1.5, and 4 over capacitance, worst 123.8 fF against 65 fF, on four nets (missed; release 1.1: 11 and 2) | route_twentyfourth, sign-off |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 0.294 ns and `clk_apb` 0.193 ns at ss (met) | route_twentyfourth, sign-off |
+| Clock pin slew | 150 ps at tt | 135.87 ps, worst of the clock pins (met) | route_twentyfourth, sign-off |
+| SRAM clock lead | at most 0.30 ns (plan, DR11) | 0.427 ns at ss (`clk1` of a column table bank; 4 of the 16 SRAM clock pins over 0.30 ns, the read clocks of the row and column tables) and 0.186 ns at ff on extracted parasitics (missed at ss; release 1.1: 0.489 ns) | route_twentyfourth, clock report |
+| Idle power | at most 15% of full load | 12.1% of busy standard-cell power (1.946 of 16.085 mW) on the final database with extracted tt parasitics (met; release 1.1: 12.6%) | route_twentyfourth, idle power script |
+| IR drop | 3% of the supply per rail | 0.865% at worst, static, fed at 144 and 148 strap ends (met) | route_twentyfourth, sign-off |
 
 ## RTL freeze and outline
 
@@ -85,7 +79,7 @@ eight SRAMs included, that gives the 2,926.71 by 1,951.14 um die above, under th
 each crossing, so that a reset can stop a send but never load a word that the other side takes. A unit bench of the
 APB registers that delays the reset of some crossing flops by 0.3 ns fails on the RTL before it and passes on it. That
 RTL enters placement with 33,332 cells and 0.316 mm2, and its die is 2,926.74 by 1,951.16 um. The freeze moves to
-commit 2deac5a, which run route_twentythird lays out.
+commit 2deac5a, which runs route_twentythird and route_twentyfourth lay out.
 
 ## Using the repository
 
@@ -97,7 +91,7 @@ commit 2deac5a, which run route_twentythird lays out.
 | `make views` | The hand-off views from the final database: GDS, abstract LEF, netlists, SPEF and Liberty at the slow and fast corners, and each mode's SDC, in build/flow/views/ |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
 | `DROUTE_ITERATIONS=N REPAIR_DROUTE_ITERATIONS=N ANTENNA_ROUNDS=N make ...` | Route settings: the detailed route's last round index and that of each route after a repair (24 and 12 unless set; each route stops earlier once clean), and the rounds of antenna repair after detailed routing (2 unless set). `FINAL_SOURCE=5_4_eco` or `5_3_eco` builds the final database after the second or the first timing ECO round without the pin stage, and `FINAL_SOURCE=5_route` without the timing ECO |
-| `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 ECO_CROSSING_REROUTE=1 ECO_REROUTE=all make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio, the reroute of every net whose guides cross a changed net's, and with `ECO_REROUTE=all` a fresh global and detailed route of every net. Without them the ECO delays the capture clocks of setup misses, inserts hold cells and routes the changed nets (runs/route_eighteenth.rst and runs/route_nineteenth.rst give the reasons); `ECO_USEFUL_SKEW=0` leaves the clock delays out. |
+| `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 ECO_CROSSING_REROUTE=1 ECO_REROUTE=all make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio, the reroute of every net whose guides cross a changed net's, and with `ECO_REROUTE=all` a fresh global and detailed route of every net. Without them the first round delays the capture clocks of setup misses, inserts hold cells and routes the changed nets (runs/route_eighteenth.rst and runs/route_nineteenth.rst give the reasons), and the second round also repairs slew and capacitance, routes the nets that miss again and has up to four rounds of diodes (runs/route_twentyfourth.rst); `ECO_USEFUL_SKEW=0` leaves the clock delays out. |
 | `GROUTE_GATE=warn make ...` | Keeps the global-route database when its gate misses (overflow, setup at ss under 0.2 ns, port paths under 1 ns, an electrical miss or a bare SRAM input), so that the run can go on to sign-off with the miss on record. Without it the stage fails and its database is renamed `5_1_groute_missed.odb` |
 | `make clock-report`, `make slack-stages` | The clock report at ss and ff (latency spread over all `clk_core` sinks, SRAM clock lead, skew lost on the 100 worst setup paths) and a table of the worst sign-off endpoints' slack at placement, after the tree, at global route and at sign-off |
 | `make reset-window CLOCK_SPEF_DIR=build/flow/views` | Checks at ss and ff on the final database that the load term of neither register crossing's hold register can pulse while a reset of the sending side spreads (limit 0 ns), and reports over what time the hold registers' data pins change. With `CLOCK_ODB=build/flow/3_place.odb` and no `CLOCK_SPEF_DIR` it runs on the placed database with placement estimates |
@@ -127,70 +121,54 @@ SRAM views from the installed release by script and writes its run-time copies u
 
 ## Status
 
-The layout figures above, but for the global-route gate, are from run route_twentysecond at the commits that it names,
-on the RTL of 3b660b3. Its second
-sign-off run gave SIGNOFF OPEN: 27 checks passed, and the failures of three (slack, clocks and electrical) are in
-signoff/pending with their figures and causes. Of the project's own scripts on its final database, the four-state reset
-simulation, the floorplan and scan check and the scan shift passed, the clock report fails at ss (SRAM clock lead), and
-the reset window check fails (the crossings of that RTL). On this commit's RTL the reset skew bench passes, the reset
-window check passes on route_twentythird's placed database, and the idle power script, whose netlist bench builds again,
-reads 13.1% on that run's clock-tree database, which run route_twentyfourth built again to the same figures. The block
-is not signed off. Only SIGNOFF PASS is.
+The layout figures above are from run route_twentyfourth, on this commit's RTL. Its sign-off run gave SIGNOFF OPEN: 28
+checks passed, and the failures of two (slack and electrical) are in signoff/pending with their figures and causes. Of
+the project's own scripts on its final database, the four-state reset simulation, the reset skew bench, the floorplan
+and scan check, the scan shift, the reset window check and the idle power script pass, and the clock report fails at
+ss (SRAM clock lead). The block is not signed off. Only SIGNOFF PASS is.
+
+Against release 1.1 (run route_nineteenth), route_twentyfourth misses setup by -0.181 ns on 3 endpoints instead of
+-0.556 ns on 34, meets hold at every corner, has 8 slew misses instead of 11 and no antenna net instead of one, and
+its `clk_core` port skew is 0.294 ns against 0.297 ns. It has 4 capacitance misses instead of 2, which is worse, and
+its SRAM clock lead at ss is 0.427 ns against 0.489 ns, over the limit in both.
 
 Closed:
 
 * Function: the bench matches the reference model cycle for cycle in all its runs, at RTL and on the synthesized and
   final netlists, the final netlist is proven equal to the synthesized one, coverage passes and the mutant draw meets
   both bars. The register crossings keep their hold registers through a reset of the sending side and send each word
-  in three cycles, two bench tests sweep a reset across every point of each handshake, and the reset skew bench delays
-  the reset of some crossing flops by 0.3 ns at every edge of a send.
+  in three cycles, two bench tests sweep a reset across every point of each handshake, the reset skew bench delays
+  the reset of some crossing flops by 0.3 ns at every edge of a send, and the reset window check finds no load term
+  that a reset can raise on the final database.
 * The outline at 46% of instance area, with a 200 um spine, pin strips of 30 um beside the macro long edges and of five
   rows beyond the short edges on the core boundary, and the channels between columns open to logic (DR25, DR30).
-* Routing, LVS, DRC on the kit's deck (density was not checked), antennas, hold at ss and ff, the shift mode, IR drop and the placement, grid, crossing,
-  constraint and equivalence checks of sign-off.
-* The hand-off views, built by `make views` from the final database, and their read-back by `make views-check`, run on
-  route_twentysecond's views after the sign-off run: every step passes, the timing models' setup and hold equal the
-  flat block's, and their clock-to-output figures are 0.02 to 0.08 ns later.
+* Routing, LVS, DRC on the kit's deck (density was not checked), antennas, hold at every corner, port skew and clock
+  pin slew, the shift mode, IR drop, idle power and the placement, grid, crossing, constraint and equivalence checks
+  of sign-off.
+* The hand-off views, built by `make views` from the final database of route_twentyfourth, and their read-back by
+  `make views-check` on them: every step passes, the timing models' setup and hold equal the flat block's, and their
+  clock-to-output figures are 0.024 to 0.085 ns later.
 
 Open (each in signoff/pending):
 
-* Setup at ss in the functional mode, -1.306 ns on 50 endpoints (release 1.1: -0.556 ns on 34). The worst path runs
-  from the table update's `s3_col_candidate_index` across the die to the deferral buffer's `head_col` through a chain
-  of wire buffers, and its launch clock arrives 0.34 ns after its capture clock (5.263 against 4.925 ns). The
-  global-route stage ended at
-  -1.597 ns with 11 overflowed routing cells; the timing ECO's capture clock delays took the routed database from
-  -2.049 to -1.299 ns on extracted parasitics.
-* Hold at tt, -0.032 ns on 2 scan shift endpoints: the timing ECO repaired hold on the ss and ff extractions only.
-  Since commit a4e4ed7 it also reads a tt extraction and mends hold there, which no routed database has run yet.
-* Port skew on `clk_core`, 1.217 ns at ss from one port register, `u_defer_buffer.entry_row[18]_reg`, whose leaf hangs
-  behind a balance buffer of the tree that takes 1.142 ns at ss (release 1.1: 0.297 ns).
-* 58 pins over the slew limit at ss, which the detailed route's wires and the diodes add after the gate counted 5. The
-  timing ECO repairs hold only.
-* The SRAM clock lead at ss, 0.669 ns against 0.30 ns on extracted parasitics (the project's clock report fails; 0.289
-  ns at ff passes). The routes of the clock nets to the SRAM clock buffers add it, which the tree's balancing does not
-  see.
-* Idle power has no figure on a final database. On route_twentysecond's the script stopped in Verilator 5.046's build of
-  the netlist bench (`V3Localize.cpp:210`, at the fork of the status crossing test); the bench now reads its snapshots
-  from a process of its own, and the script reads 13.1% on route_twentythird's clock-tree database with placement
-  estimates.
-* The reset window check fails on route_twentysecond's final database (its RTL's crossings): 0.513 ns (CONFIG) and
-  0.491 ns (snapshot) at ss.
+* Setup at ss in the functional mode, -0.181 ns on 3 endpoints (TNS -0.278 ns). The misses end at the search engine's
+  `col_open` register, on paths from `staged_row_select`, `staged_groups` and `col_open` through the column pick.
+  Their capture registers launch paths that are as tight, so the timing ECO finds no room for a capture clock delay
+  there. A third ECO round with setup repair by sizing (trial t4) read -0.197 ns at sign-off and is not in the flow.
+* 8 pins over the slew limit and 4 over capacitance at ss, on four two-pin nets from a gate that is the largest of its
+  kind (`_39009_`, a nor4_4) into a wire buffer about 125 um away, whose routes carry about 100 to 120 fF. The second
+  ECO round's slew repair and the reroute of these nets left them as they were.
+* The SRAM clock lead at ss, 0.427 ns against 0.30 ns on extracted parasitics, at the read clocks of the row and column
+  tables (the project's clock report fails; 0.186 ns at ff passes). The routes of the clock nets to the SRAM clock
+  buffers add it, which the tree's balancing does not see.
 
 Also open, and not in signoff/pending:
 
-* The global-route stage ends short of its gate with either wire estimate. Trial n2 built the same stages on nominal
-  estimates from run route_twentyfirst's placement and ended its stage at -2.661 ns, against -1.597 ns for the scaled
-  estimates of route_twentysecond (runs/route_twentysecond.rst); on extracted parasitics n2's routed database read -3.956 ns against -2.049 ns, so the scaled estimates stay the flow's default.
-* The first timing ECO round's reroute ended at 897 router violations in the mid channel, unchanged over its last seven
-  rounds; the second round's route cleaned them to 4, at two SRAM pins that the pin stage then mended. A flow whose
-  second round had nothing to change would have kept them.
-* Run route_twentyfourth, the layout of this commit's RTL and flow, was in its timing ECO when these figures were
-  written (runs/route_twentyfourth.rst). Its global-route gate missed on setup, -0.819 ns at ss (TNS -3.7 ns), 4
-  overflowed routing cells and 26 slew and 4 capacitance misses, with hold +0.046 ns (route_twentythird: -3.187 ns, 6
-  cells). Its detailed route ended with 90 router violations and 11 nets over the antenna ratio after two rounds of
-  diodes. Extracted, the routed database read -1.292 ns at ss (TNS -11.7 ns) and hold +0.039 ns at ff, and the first
-  ECO round's capture clock delays took setup to -0.266 ns on the same parasitics. Extracted after that round, setup
-  read -0.226 ns at ss (TNS -0.98 ns) and hold +0.019 ns at ff. None of these is a sign-off figure.
-  Until a run of this RTL reaches sign-off, no layout figure above but the gate's is of this commit's RTL, and the
-  figures of release 1.1 are not won back. Run route_twentythird ended in its detailed route without a routed
-  database.
+* The global-route gate misses: 4 overflowed routing cells, setup -0.819 ns at ss on global-route parasitics and 26
+  slew and 4 capacitance misses, which the second full route of the stage leaves after its last repair. The run went
+  on with `GROUTE_GATE=warn`.
+* The stage's incremental routes after each repair still send changed nets far round their pins, and its own
+  parasitics do not show what the stored routes give in a session of their own (runs/route_twentyfourth.rst).
+* The timing ECO's route of the changed nets ends at 12 router violations at two pairs of close SRAM pins, which the
+  pin stage mends. A flow whose ECO rounds had nothing to change would have kept them.
+* The full flow takes about seven hours from a clean checkout.
