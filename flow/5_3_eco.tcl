@@ -9,7 +9,9 @@ source flow/setup.tcl
 # stage 5_4_eco, starts from the first round's database with parasitics
 # extracted from it, because the first round's own routes left new slew and
 # capacitance misses (run route_fifteenth: a fanout-of-one net at 358 fF
-# with 3.8 ns of slew on the worst path).
+# with 3.8 ns of slew on the worst path). A third round, stage 5_4_eco3,
+# splits the nets that the second round leaves over their capacitance
+# limit (run route_twentyfourth: four nets of about 100 to 120 fF).
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 read_stage $eco_source
@@ -19,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Read the parasitics extracted from the routed database
 # They come from a session of their own for each corner, because extraction
 # drops the router's patches from the database that it reads.
-set eco_dir $flow_dir/[dict get {5_3_eco eco 5_4_eco eco2} $eco_stage]
+set eco_dir $flow_dir/[dict get {5_3_eco eco 5_4_eco eco2 5_4_eco3 eco3} $eco_stage]
 read_spef -corner slow $eco_dir/inlet_ra_ss_100C_1v60.spef
 read_spef -corner typical $eco_dir/inlet_ra_tt_025C_1v80.spef
 read_spef -corner fast $eco_dir/inlet_ra_ff_n40C_1v95.spef
@@ -267,6 +269,45 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
 } else {
     puts "eco: slew and capacitance repair left out"
 }
+# Split the nets that stay over their capacitance limit
+# A driver that is the largest of its kind cannot be sized out of a miss,
+# and repair does not buffer a net whose route, not its estimate, carries
+# the load. Each such net gets a buffer beside its driver.
+set split 0
+if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS)} {
+    report_check_types -max_capacitance -violators -corner slow > $report_dir/${eco_stage}_capacitance.txt
+    set channel [open $report_dir/${eco_stage}_capacitance.txt]
+    set drivers {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+                dict set drivers $pin_name 1
+            }
+        }
+    }
+    close $channel
+    foreach pin_name [dict keys $drivers] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        set net [$iterm getNet]
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+            }
+        }
+        if {![llength $loads] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name cap_split -net_name cap_split_net
+        puts "eco: $pin_name drives its [llength $loads] loads through a new buffer"
+        incr split
+    }
+}
+puts "eco: $split nets over capacitance split at their drivers"
 set hold_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd1_1 */sky130_fd_sc_hd__dlygate4sd3_1}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.02 -max_passes 5
@@ -308,8 +349,9 @@ set_dont_use $hold_cells
 # reroute of those nets alone stuck at 4,705 shorts in the west half of the
 # mid channel in run route_seventeenth, and cost more slack than the repair
 # gained in route_fifteenth (-2.454 ns before, -3.730 ns at sign-off), so
-# the repair runs only with ECO_SETUP_REPAIR=1, which the flow sets together
-# with ECO_REROUTE=all.
+# the repair runs only with ECO_SETUP_REPAIR=1. A third round with it on
+# run route_twentyfourth read -0.197 ns at sign-off against -0.181 ns
+# without it (trial t4).
 if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 } else {

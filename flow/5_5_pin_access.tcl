@@ -4,11 +4,11 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 
 # Source
-# The stage starts from the second timing ECO round, or from the stage
-# that PIN_SOURCE names.
-set pin_source [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : "5_4_eco"}]
-if {$pin_source ni {5_4_eco 5_3_eco 5_route}} {
-    error "pins: PIN_SOURCE must be 5_4_eco, 5_3_eco or 5_route, not $pin_source"
+# The stage starts from the third timing ECO round, or from the stage that
+# PIN_SOURCE names.
+set pin_source [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : "5_4_eco3"}]
+if {$pin_source ni {5_4_eco3 5_4_eco 5_3_eco 5_route}} {
+    error "pins: PIN_SOURCE must be 5_4_eco3, 5_4_eco, 5_3_eco or 5_route, not $pin_source"
 }
 read_stage $pin_source
 set block [ord::get_db_block]

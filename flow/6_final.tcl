@@ -6,8 +6,8 @@ source flow/setup.tcl
 # The final database starts from the pin stage, or from the stage that
 # FINAL_SOURCE names (make FINAL_SOURCE=5_route)
 set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_5_pin_access"}]
-if {$final_source ni {5_5_pin_access 5_4_eco 5_3_eco 5_route}} {
-    error "finish: FINAL_SOURCE must be 5_5_pin_access, 5_4_eco, 5_3_eco or 5_route, not $final_source"
+if {$final_source ni {5_5_pin_access 5_4_eco3 5_4_eco 5_3_eco 5_route}} {
+    error "finish: FINAL_SOURCE must be 5_5_pin_access, 5_4_eco3, 5_4_eco, 5_3_eco or 5_route, not $final_source"
 }
 puts "finish: from $final_source"
 read_stage $final_source

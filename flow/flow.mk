@@ -95,14 +95,31 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO2_SPEF) flow/5_3_eco.tcl $
 		openroad -no_init -exit \
 		-log $(FLOW_LOGS)/5_4_eco.log flow/5_3_eco.tcl
 
+# A third ECO round on the second round's database and parasitics
+# It splits the nets that stay over their capacitance limit with a buffer
+# beside the driver, where the driver is the largest of its kind and the
+# route carries the load (run route_twentyfourth, trial t5). Setup repair
+# by sizing here cost slack at sign-off (trial t4). The thread counts are
+# those of trial t5.
+ECO3_SETTINGS := ROUTE_THREADS=8 FLOW_THREADS=4 ECO_SPLIT_NETS=1 ANTENNA_ROUNDS=4
+ECO3_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/eco3/inlet_ra_$(corner).spef)
+
+$(FLOW_DIR)/eco3/inlet_ra_%.spef: $(FLOW_DIR)/5_4_eco.odb flow/7_2_spef.tcl
+	$(call VIEW_RUN,5_4_eco3_spef_$*,7_2_spef,VIEW_SOURCE=5_4_eco VIEW_DIR=$(FLOW_DIR)/eco3 CORNER=$*)
+
+$(FLOW_DIR)/5_4_eco3.odb: $(FLOW_DIR)/5_4_eco.odb $(ECO3_SPEF) flow/5_3_eco.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_LOGS) && $(ECO3_SETTINGS) ECO_SOURCE=5_4_eco ECO_STAGE=5_4_eco3 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit \
+		-log $(FLOW_LOGS)/5_4_eco3.log flow/5_3_eco.tcl
+
 # Access to the close SRAM pins, checked in a session of its own
-$(FLOW_DIR)/5_5_pin_access.odb: $(FLOW_DIR)/5_4_eco.odb flow/5_5_pin_access.tcl flow/5_5_pin_check.tcl \
+$(FLOW_DIR)/5_5_pin_access.odb: $(FLOW_DIR)/5_4_eco3.odb flow/5_5_pin_access.tcl flow/5_5_pin_check.tcl \
 		flow/pin_pairs.tcl $(FLOW_COMMON)
 	$(call OPENROAD_RUN,5_5_pin_access)
 	$(call OPENROAD_RUN,5_5_pin_check) || { rm -f $@; exit 1; }
 
-# The final database starts from the pin stage. FINAL_SOURCE=5_4_eco or
-# 5_3_eco starts it from an ECO round, and FINAL_SOURCE=5_route from the
+# The final database starts from the pin stage. FINAL_SOURCE=5_4_eco3,
+# 5_4_eco or 5_3_eco starts it from an ECO round, and FINAL_SOURCE=5_route from the
 # detailed route, without the ECO and the pin stage.
 FINAL_SOURCE ?= 5_5_pin_access
 export FINAL_SOURCE
