@@ -82,7 +82,8 @@ c60                 051b0be global route    -2.039    -44.3      +0.040    17   
 f1                  051b0be global route    -1.358    -3.2       +0.038    4          .      .
 nc                  ee960e4 global route    -1.055    -2.3       +0.044    4          .      .
 s3                  ee960e4 global route    -0.805    -3.7       +0.036    4          .      .
-route_twentyfourth  d4c51c4 sign-off        -0.181    -0.278     +0.035    4          0      0.466
+route_twentyfourth  4306777 sign-off        -0.181    -0.278     +0.035    4          0      0.466
+rt24_two_rounds     d4c51c4 sign-off        -0.181    -0.278     +0.035    4          0      0.466
 rt24_hold_only      2e7ab12 sign-off        -0.222    -0.794     +0.035    4          0      0.466
 t3                  f3a59d5 sign-off        -0.181    -0.279     .         4          .      .
 t4                  472263b sign-off        -0.197    -0.295     .         4          .      .
@@ -192,8 +193,8 @@ Records:
   and s3 are repair sessions on route_twentyfourth's stage database: f1 a full route alone, nc the flow's session after
   the removal of five detoured wire buffer chains, and s3 the flow's session with a third full route after a slew
   repair. The route_twentyfourth row gives its sign-off run's setup, TNS and hold, the gate's overflow, the DRC count
-  of the kit's deck and sign-off's cell area. Rows rt24_hold_only, t3 and t4 are the same layout with other second
-  and third timing ECO rounds (hold only, as at commit 2e7ab12; slew repair with two rounds of diodes; a third round
-  with setup repair), each through its own sign-off run; the t3 and t4 runs were stopped after the clock and routing
-  checks. The c60 row gives the global-route gate, the f1, nc and s3 rows the end of their sessions.
+  of the kit's deck and sign-off's cell area. Rows rt24_two_rounds, rt24_hold_only, t3 and t4 are the same layout
+  with other timing ECO rounds (without the third round; a second round of hold only, as at commit 2e7ab12; slew
+  repair with two rounds of diodes; a third round with setup repair), each through its own sign-off run; the t3 and t4
+  runs were stopped after the clock and routing checks. Trial t5 is route_twentyfourth's third round. The c60 row gives the global-route gate, the f1, nc and s3 rows the end of their sessions.
 * mutants.rst: the mutant runs and their survivors.

@@ -124,56 +124,67 @@ database, the views and a sign-off run.
   pin stage mended, but one net into an output buffer (``net21640`` at ``output17476/A``) was still over the antenna
   ratio after two rounds of diodes: 5,278 against 5,208 on met3 side area, with 15 diodes on the net. The sign-off
   run failed antenna on it and was stopped after the clock checks.
-* Commit d4c51c4, now the flow's round: slew and capacitance repair as in t3, the wires of the 13 nets that missed on
-  the extracted parasitics routed again (5 of them not already changed by the repair, one, ``net21578``, guided
-  straight: 1,394 um of guides for 431 um of pins), and up to four rounds of diodes. The route ended at the same 12
-  shorts after two rounds of diodes, with no antenna net left, and the pin stage mended the shorts. This is
-  route_twentyfourth's final database.
+* Commit d4c51c4, now the flow's second round: slew and capacitance repair as in t3, the wires of the 13 nets that
+  missed on the extracted parasitics routed again (5 of them not already changed by the repair, one, ``net21578``,
+  guided straight: 1,394 um of guides for 431 um of pins), and up to four rounds of diodes. The route ended at the same
+  12 shorts after two rounds of diodes, with no antenna net left, and the pin stage mended the shorts. Its sign-off
+  run (the rt24_two_rounds row of the run table) left 8 slew and 4 capacitance misses on four two-pin nets from a
+  strong gate into a wire buffer (``_39009_``, a nor4_4, into ``wire20524`` 125 um away), whose routes carry about 100
+  to 120 fF. Resizing cannot mend them, because the drivers are the largest of their kind, and the reroute of their
+  nets left them as they were.
 
-Trial t4 added a third round with setup repair by sizing (``ECO_SETUP_REPAIR=1``) on d4c51c4's database and its own
-extraction. Repair resized 3 cells and swapped the pins of one, and read +0.005 ns on its own parasitics, but the
-sign-off run of that layout read -0.197 ns (TNS -0.295 ns) against -0.181 ns (TNS -0.278 ns) without it. The round
-is not part of the flow, and that sign-off run was stopped after the routing check.
+Third ECO round
+---------------
+
+Two third rounds were tried on d4c51c4's database, with parasitics extracted from it.
+
+* Trial t4, setup repair by sizing (``ECO_SETUP_REPAIR=1``). Repair resized 3 cells and swapped the pins of one, and
+  read +0.005 ns on its own parasitics, but the sign-off run of that layout read -0.197 ns (TNS -0.295 ns) against
+  -0.181 ns (TNS -0.278 ns) without it. That run was stopped after the routing check, and the round is not in the
+  flow.
+* Trial t5, now the flow's third round (commit 4306777, stage 5_4_eco3, 4 flow and 8 route threads). Each net over
+  its capacitance limit on the extracted parasitics gets a buffer (buf_8) beside its driver, which then drives only
+  that buffer: ``_39009_``, ``_40663_``, ``_32425_`` and ``_39523_``, 4 cells in all. The reroute of their 8 nets ended at
+  4 router violations, the shorts at the close SRAM pins, which the pin stage mended, with no antenna net. This is
+  route_twentyfourth's final database.
 
 Sign-off
 --------
 
-=========================================== ================== ================== ================== ==================
-Sign-off figure, at ss unless named          release 1.1        hold only          trial t3           route_twentyfourth
-                                             (route_nineteenth) (2e7ab12)                             (d4c51c4)
-=========================================== ================== ================== ================== ==================
-Setup, func (ns)                             -0.556, 34 endp.   -0.222, 7 endp.    -0.181, 3 endp.    -0.181, 3 endp.
-Setup TNS (ns)                               .                  -0.794             -0.279             -0.278
-Hold at ff / tt (ns)                         met / met          +0.035 / +0.082    met                +0.035 / +0.082
-Slew misses (pins)                           11                 66                 8                  8
-Capacitance misses (pins)                    2                  11, and 1 at tt    4                  4
-Antenna nets                                 1                  0                  1                  0
-clk_core port skew (ns)                      0.297              0.294              met                0.294
-Routing, DRC, LVS                            clean              clean              not run            clean
-=========================================== ================== ================== ================== ==================
+=============================== ================ =============== =============== =============== ================
+Sign-off figure, at ss unless   release 1.1      hold only       trial t3        two rounds      route_twentyfourth
+named                           (route_nine-     (2e7ab12)                       (d4c51c4)       (4306777)
+                                teenth)
+=============================== ================ =============== =============== =============== ================
+Setup, func (ns)                -0.556, 34 endp. -0.222, 7 endp. -0.181, 3 endp. -0.181, 3 endp. -0.181, 3 endp.
+Setup TNS (ns)                  .                -0.794          -0.279          -0.278          -0.278
+Hold at ff / tt (ns)            met / met        +0.035 / +0.082 met             +0.035 / +0.082 +0.035 / +0.082
+Slew misses (pins)              11               66              8               8               0
+Capacitance misses (pins)       2                11, and 1 at tt 4               4               1
+Antenna nets                    1                0               1               0               0
+clk_core port skew (ns)         0.297            0.294           met             0.294           0.293
+Routing, DRC, LVS               clean            clean           not run         clean           clean
+=============================== ================ =============== =============== =============== ================
 
 A dot means that the record of that run does not give the figure. Route_twentyfourth's sign-off run, ``make -j2
-signoff GROUTE_GATE=warn SIGNOFF_ARGS=--record`` in a clean checkout of commit 45ac8f5 with the stage files of the
+signoff GROUTE_GATE=warn SIGNOFF_ARGS=--record`` in a clean checkout of commit 4306777 with the stage files of the
 runs above, gave::
 
     SIGNOFF OPEN inlet_ra (not signed off): 28 passed; open: slack, electrical
 
     fail setup/func/ss_100C_1v60: -0.18136 ns (at least 0), u_search_engine.staged_row_select[1]_reg/Q to
          u_search_engine.col_open[18]_reg/D; 3 of 10992 endpoints miss, by 0.2781 ns in all
-    fail slew/func/ss_100C_1v60: 8 pins over; worst _39009_/Y 2.597 ns (at most 1.496)
-    fail capacitance/func/ss_100C_1v60: 4 pins over; worst _39009_/Y 123.8 fF (at most 65.01), _40663_/Y 98.73 fF
-    pass port_skew/func/ss_100C_1v60/clk_core 0.29354 ns (at most 0.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst _35363_/Y 83.19 fF (at most 82.41)
+    pass port_skew/func/ss_100C_1v60/clk_core 0.29301 ns (at most 0.5)
     pass slew/func/tt_025C_1v80 135.87 ps (at most 150)
     pass drop/VDD 0.86506 % (at most 3)
-    pass top/inlet_ra compared 417750 instances, 43562 nets and 173 ports
+    pass top/inlet_ra compared 417747 instances, 43566 nets and 173 ports
 
 Setup at tt is +2.753 ns and at ff +3.805 ns, and the shift mode passes at every corner. Hold is +0.035 ns at ff,
-+0.082 ns at tt and +0.201 ns at ss. The three misses end at the search engine's ``col_open`` register, on paths from
-``staged_row_select``, ``staged_groups`` and ``col_open`` itself through the column pick. Their capture registers
-launch paths that are as tight, so the ECO found no room for a capture clock delay there. The four capacitance misses
-are two-pin nets from a strong gate into a wire buffer (``_39009_``, a nor4_4, into ``wire20524`` 125 um away), whose
-routes carry about 120 fF. Resizing cannot mend them, because the drivers are the largest of their kind, and the
-reroute of their nets in the second round left them as they were.
++0.082 ns at tt and +0.201 ns at ss. The three setup misses end at the search engine's ``col_open`` register, on paths from ``staged_row_select``,
+``staged_groups`` and ``col_open`` itself through the column pick. Their capture registers launch paths that are as
+tight, so the ECO found no room for a capture clock delay there. The one capacitance miss, ``_35363_/Y`` at 83.19 fF
+against 82.41 fF, was not among the misses of the two-round layout, so the third round's reroute added it.
 
 .. image:: ../doc/images/routed_route_twentyfourth.png
 
@@ -203,19 +214,19 @@ sending reset's fall at ss, and the load terms come from ``config_load`` and ``s
 ``make views-check`` on the views of the final database passes: the timing models' setup and hold equal the flat
 block's at ss and ff, and their clock-to-output figures are 0.024 to 0.085 ns later.
 
-The hold-only round's final database (the rt24_hold_only row of the run table) gave the same figures for the clock
-report (0.427 ns at ss) and the reset window, and 12.1% of idle power (1.946 of 16.084 mW). The make target exits
-with an error on both databases, because the clock report fails.
+The final databases of the two-round and hold-only layouts (rows rt24_two_rounds and rt24_hold_only of the run table)
+gave the same clock report (0.427 ns at ss) and reset window figures and 12.1% of idle power. The make target exits
+with an error on each database, because the clock report fails.
 
 Open
 ----
 
 * Setup at ss, -0.181 ns on 3 endpoints (TNS -0.278 ns), at the search engine's ``col_open`` register.
-* 8 pins over the slew limit and 4 over capacitance at ss, on the four nets above.
+* One pin over capacitance at ss, ``_35363_/Y`` at 83.19 fF against 82.41 fF.
 * The SRAM clock lead at ss, 0.427 ns against 0.30 ns, at the read clocks of the row and column tables.
 * The global-route gate misses on setup (-0.819 ns), 4 overflowed cells and 26 slew and 4 capacitance misses, which
   the second full route leaves after the last repair, and the run went on with ``GROUTE_GATE=warn``.
 * The stage's incremental routes after each repair still send changed nets far round, and its own parasitics do not
   show what the stored routes give in a session of their own.
-* The flow from the tree to sign-off took about 5 hours 30 minutes on this machine (global route 2 hours 15 minutes,
-  detailed route 90 minutes, the ECO rounds 1 hour 15 minutes, final, views and sign-off 45 minutes).
+* The flow from the tree to sign-off took about 6 hours on this machine (global route 2 hours 15 minutes,
+  detailed route 90 minutes, the three ECO rounds about 1 hour 40 minutes, final, views and sign-off 45 minutes).

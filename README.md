@@ -25,8 +25,9 @@ The function figures below come from a sign-off run of lock, design, bench, cove
 testbench and model, and from route_twentyfourth's sign-off run, and the reset checks from the project's own scripts.
 The layout figures come from run route_twentyfourth. Its synthesis, floorplan, grid, placement and clock tree were built
 in a clean checkout of commit 54025f5 with the flow's 8 threads, its global route with the scripts of commit ee960e4,
-and its timing ECO, pin stage, final database, views, sign-off run and the project's own scripts with those of commit
-45ac8f5, each stage from the files of the one before (runs/route_twentyfourth.rst). The scripts of those stages are
+its first two timing ECO rounds with those of commit d4c51c4, and its third ECO round, pin stage, final database,
+views, sign-off run and the project's own scripts with those of commit 4306777, each stage from the files of the one
+before (runs/route_twentyfourth.rst). The scripts of those stages are
 this commit's. The global-route gate missed (4 overflowed routing cells, setup -0.819 ns at ss, 26 slew and 4
 capacitance misses), and the run went on with `GROUTE_GATE=warn`. The sign-off run gave SIGNOFF OPEN: 28 checks pass,
 and slack and electrical are open. The block is not signed off.
@@ -34,7 +35,7 @@ and slack and electrical are open. The block is not signed off.
 To rebuild route_twentyfourth, run `make -j2 signoff GROUTE_GATE=warn` in a clean checkout of this commit; without
 `GROUTE_GATE=warn` the flow stops at the global-route gate. It takes about seven hours on this machine. `make
 test` passes on commit 45ac8f5 (a clean clone with an empty home through `.ci/run`, 53 minutes beside the layout runs).
-The later commits change the timing ECO's third round, which they add and take out again, documents, run records and
+The later commits change only the timing ECO's later rounds, which `make test` does not run, documents, run records and
 the text of signoff/pending, and lock and design pass on this one.
 
 | Target | Specification | Measured | Run |
@@ -50,13 +51,13 @@ the text of signoff/pending, and lock and design pass on this one.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | this commit, sign-off of lock to mutants |
 | Starting utilization | 46% of instance area over the core | 45.84% (2,592,597 um2 over 5,655,950 um2) | route_twentyfourth, floorplan check |
 | Outline | 3:2, die at most 5,720,000 um2 | 2,926.74 by 1,951.16 um, 5,710,538 um2 | route_twentyfourth, floorplan |
-| Cells | about 36,000 placed | 33,332 entering placement (0.316 mm2); 47,395 on the final database (0.466 mm2), taps and fill excluded | route_twentyfourth, floorplan and sign-off |
+| Cells | about 36,000 placed | 33,332 entering placement (0.316 mm2); 47,399 on the final database (0.466 mm2), taps and fill excluded | route_twentyfourth, floorplan and sign-off |
 | Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | 4 overflowed routing cells at the gate (missed); setup -0.819 ns at ss on global-route parasitics, TNS -3.7 ns (missed); 26 slew and 4 capacitance misses (missed); hold +0.046 ns at ff; port paths 1.555 ns and more | route_twentyfourth, global-route gate |
 | Detailed route and LVS | clean | no router violation, short or open, and LVS clean (met) | route_twentyfourth, sign-off |
 | DRC | clean on the kit's deck | clean (met); density was not checked | route_twentyfourth, sign-off |
 | Antennas | no net over the rule | none (met) | route_twentyfourth, sign-off |
-| Slew and capacitance | the library and SDC limits | 8 pins over the slew limit at ss, worst 2.60 ns against 1.5, and 4 over capacitance, worst 123.8 fF against 65 fF, on four nets (missed; release 1.1: 11 and 2) | route_twentyfourth, sign-off |
-| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 0.294 ns and `clk_apb` 0.193 ns at ss (met) | route_twentyfourth, sign-off |
+| Slew and capacitance | the library and SDC limits | no pin over the slew limit, and 1 over capacitance at ss, `_35363_/Y` at 83.19 fF against 82.41 fF (missed; release 1.1: 11 and 2) | route_twentyfourth, sign-off |
+| Port skew | 0.5 ns on `clk_core`, 0.75 ns on `clk_apb` | `clk_core` 0.293 ns and `clk_apb` 0.193 ns at ss (met) | route_twentyfourth, sign-off |
 | Clock pin slew | 150 ps at tt | 135.87 ps, worst of the clock pins (met) | route_twentyfourth, sign-off |
 | SRAM clock lead | at most 0.30 ns (plan, DR11) | 0.427 ns at ss (`clk1` of a column table bank; 4 of the 16 SRAM clock pins over 0.30 ns, the read clocks of the row and column tables) and 0.186 ns at ff on extracted parasitics (missed at ss; release 1.1: 0.489 ns) | route_twentyfourth, clock report |
 | Idle power | at most 15% of full load | 12.1% of busy standard-cell power (1.946 of 16.085 mW) on the final database with extracted tt parasitics (met; release 1.1: 12.6%) | route_twentyfourth, idle power script |
@@ -91,7 +92,7 @@ commit 2deac5a, which runs route_twentythird and route_twentyfourth lay out.
 | `make views` | The hand-off views from the final database: GDS, abstract LEF, netlists, SPEF and Liberty at the slow and fast corners, and each mode's SDC, in build/flow/views/ |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
 | `DROUTE_ITERATIONS=N REPAIR_DROUTE_ITERATIONS=N ANTENNA_ROUNDS=N make ...` | Route settings: the detailed route's last round index and that of each route after a repair (24 and 12 unless set; each route stops earlier once clean), and the rounds of antenna repair after detailed routing (2 unless set). `FINAL_SOURCE=5_4_eco` or `5_3_eco` builds the final database after the second or the first timing ECO round without the pin stage, and `FINAL_SOURCE=5_route` without the timing ECO |
-| `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 ECO_CROSSING_REROUTE=1 ECO_REROUTE=all make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio, the reroute of every net whose guides cross a changed net's, and with `ECO_REROUTE=all` a fresh global and detailed route of every net. Without them the first round delays the capture clocks of setup misses, inserts hold cells and routes the changed nets (runs/route_eighteenth.rst and runs/route_nineteenth.rst give the reasons), and the second round also repairs slew and capacitance, routes the nets that miss again and has up to four rounds of diodes (runs/route_twentyfourth.rst); `ECO_USEFUL_SKEW=0` leaves the clock delays out. |
+| `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 ECO_CROSSING_REROUTE=1 ECO_REROUTE=all make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio, the reroute of every net whose guides cross a changed net's, and with `ECO_REROUTE=all` a fresh global and detailed route of every net. Without them the first round delays the capture clocks of setup misses, inserts hold cells and routes the changed nets (runs/route_eighteenth.rst and runs/route_nineteenth.rst give the reasons), the second round also repairs slew and capacitance, routes the nets that miss again and has up to four rounds of diodes, and the third splits the nets still over capacitance with a buffer beside the driver (runs/route_twentyfourth.rst); `ECO_USEFUL_SKEW=0` leaves the clock delays out. |
 | `GROUTE_GATE=warn make ...` | Keeps the global-route database when its gate misses (overflow, setup at ss under 0.2 ns, port paths under 1 ns, an electrical miss or a bare SRAM input), so that the run can go on to sign-off with the miss on record. Without it the stage fails and its database is renamed `5_1_groute_missed.odb` |
 | `make clock-report`, `make slack-stages` | The clock report at ss and ff (latency spread over all `clk_core` sinks, SRAM clock lead, skew lost on the 100 worst setup paths) and a table of the worst sign-off endpoints' slack at placement, after the tree, at global route and at sign-off |
 | `make reset-window CLOCK_SPEF_DIR=build/flow/views` | Checks at ss and ff on the final database that the load term of neither register crossing's hold register can pulse while a reset of the sending side spreads (limit 0 ns), and reports over what time the hold registers' data pins change. With `CLOCK_ODB=build/flow/3_place.odb` and no `CLOCK_SPEF_DIR` it runs on the placed database with placement estimates |
@@ -128,9 +129,9 @@ and scan check, the scan shift, the reset window check and the idle power script
 ss (SRAM clock lead). The block is not signed off. Only SIGNOFF PASS is.
 
 Against release 1.1 (run route_nineteenth), route_twentyfourth misses setup by -0.181 ns on 3 endpoints instead of
--0.556 ns on 34, meets hold at every corner, has 8 slew misses instead of 11 and no antenna net instead of one, and
-its `clk_core` port skew is 0.294 ns against 0.297 ns. It has 4 capacitance misses instead of 2, which is worse, and
-its SRAM clock lead at ss is 0.427 ns against 0.489 ns, over the limit in both.
+-0.556 ns on 34, meets hold at every corner, has no slew miss instead of 11, one capacitance miss instead of 2 and
+no antenna net instead of one, and its `clk_core` port skew is 0.293 ns against 0.297 ns. Its SRAM clock lead at ss is
+0.427 ns against 0.489 ns, over the limit in both.
 
 Closed:
 
@@ -155,9 +156,10 @@ Open (each in signoff/pending):
   `col_open` register, on paths from `staged_row_select`, `staged_groups` and `col_open` through the column pick.
   Their capture registers launch paths that are as tight, so the timing ECO finds no room for a capture clock delay
   there. A third ECO round with setup repair by sizing (trial t4) read -0.197 ns at sign-off and is not in the flow.
-* 8 pins over the slew limit and 4 over capacitance at ss, on four two-pin nets from a gate that is the largest of its
-  kind (`_39009_`, a nor4_4) into a wire buffer about 125 um away, whose routes carry about 100 to 120 fF. The second
-  ECO round's slew repair and the reroute of these nets left them as they were.
+* One pin over capacitance at ss, `_35363_/Y` at 83.19 fF against 82.41 fF. The timing ECO's third round split the
+  four nets that the second left over their limits (about 100 to 120 fF from drivers that are the largest of their
+  kind) with a buffer beside each driver, which took the slew misses from 8 to none and the capacitance misses from 4
+  to this one.
 * The SRAM clock lead at ss, 0.427 ns against 0.30 ns on extracted parasitics, at the read clocks of the row and column
   tables (the project's clock report fails; 0.186 ns at ff passes). The routes of the clock nets to the SRAM clock
   buffers add it, which the tree's balancing does not see.
@@ -169,6 +171,6 @@ Also open, and not in signoff/pending:
   on with `GROUTE_GATE=warn`.
 * The stage's incremental routes after each repair still send changed nets far round their pins, and its own
   parasitics do not show what the stored routes give in a session of their own (runs/route_twentyfourth.rst).
-* The timing ECO's route of the changed nets ends at 12 router violations at two pairs of close SRAM pins, which the
+* The timing ECO's routes of the changed nets end at 4 to 12 router violations at two pairs of close SRAM pins, which the
   pin stage mends. A flow whose ECO rounds had nothing to change would have kept them.
 * The full flow takes about seven hours from a clean checkout.
