@@ -39,7 +39,7 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # The project's own checks beside the sign-off command
-own-checks: xcheck reset-skew check-floorplan scan-shift idle-power clock-report reset-window
+own-checks: xcheck reset-skew check-floorplan scan-shift idle-power clock-report reset-window groute-gate
 
 # Rebuild every stage from a clean checkout and run the full sign-off
 # A failing sign-off still runs the own checks, and the target then fails.

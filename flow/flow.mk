@@ -8,7 +8,7 @@ FLOW_COMMON := flow/setup.tcl flow/macros.tcl $(SDC_FILES)
 OPENROAD_RUN = mkdir -p $(FLOW_LOGS) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
 
-.PHONY: synth floorplan pdn place cts route finish ci-flow check-floorplan
+.PHONY: synth floorplan pdn place cts route finish ci-flow check-floorplan groute-gate
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -43,18 +43,41 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb flow/4_2_cts_repair.tcl flow/pin_
 	$(call OPENROAD_RUN,4_2_cts_repair)
 
 # The congestion picture is drawn whether or not global routing overflows.
-# The gate then holds the detailed route back from a database that misses:
-# the stage's database is renamed 5_1_groute_missed.odb and the target
-# fails. GROUTE_GATE=warn keeps it, for a run whose record lists the miss.
-GROUTE_GATE ?= enforce
+# The gate then reads the stage's database against the route's limits and
+# writes its verdict as the last line of reports/5_1_groute_gate.txt. With
+# GROUTE_GATE=record, the default, a miss stays on record there and the run
+# goes on, so that a full run reaches the sign-off run; the groute-gate
+# target, one of the own checks, then fails with the gate's figures. A gate
+# that stops without a verdict fails the stage either way. With
+# GROUTE_GATE=enforce a miss holds the detailed route back: the stage's
+# database is renamed 5_1_groute_missed.odb and the target fails.
+GROUTE_GATE ?= record
+GATE_REPORT := $(FLOW_DIR)/reports/5_1_groute_gate.txt
+ifeq ($(filter record enforce,$(GROUTE_GATE)),)
+$(error GROUTE_GATE is '$(GROUTE_GATE)'; it takes record or enforce)
+endif
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb flow/5_1_groute.tcl flow/5_1_groute_repair.tcl \
 		flow/5_1_groute_gate.tcl flow/pin_cells.tcl flow/congestion_image.py $(FLOW_COMMON)
-	rm -f $(FLOW_DIR)/reports/5_1_groute_congestion.rpt
+	rm -f $(FLOW_DIR)/reports/5_1_groute_congestion.rpt $(GATE_REPORT)
 	$(call OPENROAD_RUN,5_1_groute) || { $(PYTHON_EXE) flow/congestion_image.py; exit 1; }
 	$(PYTHON_EXE) flow/congestion_image.py
 	$(call OPENROAD_RUN,5_1_groute_repair)
-	$(call OPENROAD_RUN,5_1_groute_gate) || { [ "$(GROUTE_GATE)" = warn ] && echo "gate missed, GROUTE_GATE=warn"; } || \
+	$(call OPENROAD_RUN,5_1_groute_gate) || \
+		{ [ "$(GROUTE_GATE)" = record ] && [ -f $(GATE_REPORT) ] && tail -n 1 $(GATE_REPORT) | grep -q '^GATE FAIL: ' && \
+			echo "gate: the miss is on record in $(GATE_REPORT), and the run goes on (GROUTE_GATE=record)"; } || \
 		{ mv $@ $(FLOW_DIR)/5_1_groute_missed.odb; exit 1; }
+
+# The global-route gate's verdict, among the own checks of a full run
+# It fails on a miss and on a report without a verdict.
+groute-gate:
+	@[ -f $(GATE_REPORT) ] || { echo "groute-gate: no gate report $(GATE_REPORT)"; exit 1; }
+	@cat $(GATE_REPORT)
+	@verdict=$$(tail -n 1 $(GATE_REPORT)); \
+	case "$$verdict" in \
+		"GATE PASS") echo "groute-gate: PASS";; \
+		"GATE FAIL: "*) echo "groute-gate: FAIL"; exit 1;; \
+		*) echo "groute-gate: no verdict in the last line of $(GATE_REPORT)"; exit 1;; \
+	esac
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_groute.odb flow/5_2_droute.tcl $(FLOW_COMMON)
 	$(call OPENROAD_RUN,5_2_droute)

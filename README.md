@@ -29,11 +29,14 @@ its first two timing ECO rounds with those of commit d4c51c4, and its third ECO 
 views, sign-off run and the project's own scripts with those of commit 4306777, each stage from the files of the one
 before (runs/route_twentyfourth.rst). The scripts of those stages are
 this commit's. The global-route gate missed (4 overflowed routing cells, setup -0.819 ns at ss, 26 slew and 4
-capacitance misses), and the run went on with `GROUTE_GATE=warn`. The sign-off run gave SIGNOFF OPEN: 28 checks pass,
-and slack and electrical are open. The block is not signed off.
+capacitance misses), and the run went on past it. The sign-off run gave SIGNOFF OPEN: 28 checks pass, and slack and
+electrical are open. The block is not signed off.
 
-To rebuild route_twentyfourth, run `make -j2 signoff GROUTE_GATE=warn` in a clean checkout of this commit; without
-`GROUTE_GATE=warn` the flow stops at the global-route gate. It takes about seven hours on this machine. `make
+To rebuild route_twentyfourth, run `make -j2 signoff` in a clean checkout of this commit. The flow records the
+global-route gate's miss in build/flow/reports/5_1_groute_gate.txt and goes on through the detailed route, the timing
+ECO, the final database and the views to the sign-off run, and then runs the project's own scripts. The command exits
+non-zero while any of them fails, which today the global-route gate (`make groute-gate`) and the clock report do, each
+listed in signoff/pending. It takes about seven hours on this machine. `make
 test` passes on commit 45ac8f5 (a clean clone with an empty home through `.ci/run`, 53 minutes beside the layout runs).
 The later commits change only the timing ECO's later rounds, which `make test` does not run, documents, run records and
 the text of signoff/pending, and lock and design pass on this one.
@@ -52,7 +55,7 @@ the text of signoff/pending, and lock and design pass on this one.
 | Starting utilization | 46% of instance area over the core | 45.84% (2,592,597 um2 over 5,655,950 um2) | route_twentyfourth, floorplan check |
 | Outline | 3:2, die at most 5,720,000 um2 | 2,926.74 by 1,951.16 um, 5,710,538 um2 | route_twentyfourth, floorplan |
 | Cells | about 36,000 placed | 33,332 entering placement (0.316 mm2); 47,399 on the final database (0.466 mm2), taps and fill excluded | route_twentyfourth, floorplan and sign-off |
-| Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | 4 overflowed routing cells at the gate (missed); setup -0.819 ns at ss on global-route parasitics, TNS -3.7 ns (missed); 26 slew and 4 capacitance misses (missed); hold +0.046 ns at ff; port paths 1.555 ns and more | route_twentyfourth, global-route gate |
+| Global route | no overflow at the router's reserves, setup met with margin, no electrical miss | 4 overflowed routing cells at the gate (missed); setup -0.819 ns at ss on global-route parasitics, TNS -3.7 ns (missed); 26 slew and 4 capacitance misses (missed); hold +0.046 ns at ff; port paths 1.555 ns and more | route_twentyfourth, global-route gate (`make groute-gate`) |
 | Detailed route and LVS | clean | no router violation, short or open, and LVS clean (met) | route_twentyfourth, sign-off |
 | DRC | clean on the kit's deck | clean (met); density was not checked | route_twentyfourth, sign-off |
 | Antennas | no net over the rule | none (met) | route_twentyfourth, sign-off |
@@ -93,7 +96,8 @@ commit 2deac5a, which runs route_twentythird and route_twentyfourth lay out.
 | `make signoff` | Every stage from a clean checkout to GDS, the views, the full sign-off run and the project's own scripts |
 | `DROUTE_ITERATIONS=N REPAIR_DROUTE_ITERATIONS=N ANTENNA_ROUNDS=N make ...` | Route settings: the detailed route's last round index and that of each route after a repair (24 and 12 unless set; each route stops earlier once clean), and the rounds of antenna repair after detailed routing (2 unless set). `FINAL_SOURCE=5_4_eco` or `5_3_eco` builds the final database after the second or the first timing ECO round without the pin stage, and `FINAL_SOURCE=5_route` without the timing ECO |
 | `ECO_SETUP_REPAIR=1 ECO_REPAIR_DESIGN=1 ECO_ANTENNA_BUFFERS=1 ECO_CROSSING_REROUTE=1 ECO_REROUTE=all make ...` | Repairs that the timing ECO leaves out unless set: setup repair, slew and capacitance repair, and buffers in front of SRAM inputs that break the antenna ratio, the reroute of every net whose guides cross a changed net's, and with `ECO_REROUTE=all` a fresh global and detailed route of every net. Without them the first round delays the capture clocks of setup misses, inserts hold cells and routes the changed nets (runs/route_eighteenth.rst and runs/route_nineteenth.rst give the reasons), the second round also repairs slew and capacitance, routes the nets that miss again and has up to four rounds of diodes, and the third splits the nets still over capacitance with a buffer beside the driver (runs/route_twentyfourth.rst); `ECO_USEFUL_SKEW=0` leaves the clock delays out. |
-| `GROUTE_GATE=warn make ...` | Keeps the global-route database when its gate misses (overflow, setup at ss under 0.2 ns, port paths under 1 ns, an electrical miss or a bare SRAM input), so that the run can go on to sign-off with the miss on record. Without it the stage fails and its database is renamed `5_1_groute_missed.odb` |
+| `GROUTE_GATE=enforce make ...` | Holds the detailed route back when the global-route gate misses (overflow, setup at ss under 0.2 ns, port paths under 1 ns, an electrical miss or a bare SRAM input): the stage fails and its database is renamed `5_1_groute_missed.odb`. The default, `GROUTE_GATE=record`, keeps the database with the miss in build/flow/reports/5_1_groute_gate.txt, and the run goes on. A gate that ends without a verdict fails the stage either way |
+| `make groute-gate` | Prints the global-route gate's report and fails unless its verdict is GATE PASS; one of the own checks that `make signoff` runs |
 | `make clock-report`, `make slack-stages` | The clock report at ss and ff (latency spread over all `clk_core` sinks, SRAM clock lead, skew lost on the 100 worst setup paths) and a table of the worst sign-off endpoints' slack at placement, after the tree, at global route and at sign-off |
 | `make reset-window CLOCK_SPEF_DIR=build/flow/views` | Checks at ss and ff on the final database that the load term of neither register crossing's hold register can pulse while a reset of the sending side spreads (limit 0 ns), and reports over what time the hold registers' data pins change. With `CLOCK_ODB=build/flow/3_place.odb` and no `CLOCK_SPEF_DIR` it runs on the placed database with placement estimates |
 | `SPINE_WIDTH=um PLACE_DENSITY=x FLOW_THREADS=n make ...` | Floorplan and placement trials in a build folder of their own (defaults 200 um, 0.35 and 8 threads) |
@@ -126,7 +130,7 @@ The layout figures above are from run route_twentyfourth, on this commit's RTL. 
 checks passed, and the failures of two (slack and electrical) are in signoff/pending with their figures and causes. Of
 the project's own scripts on its final database, the four-state reset simulation, the reset skew bench, the floorplan
 and scan check, the scan shift, the reset window check and the idle power script pass, and the clock report fails at
-ss (SRAM clock lead). The block is not signed off. Only SIGNOFF PASS is.
+ss (SRAM clock lead). The global-route gate, one of the own checks, missed on that run. The block is not signed off. Only SIGNOFF PASS is.
 
 Against release 1.1 (run route_nineteenth), route_twentyfourth misses setup by -0.181 ns on 3 endpoints instead of
 -0.556 ns on 34, meets hold at every corner, has no slew miss instead of 11, one capacitance miss instead of 2 and
@@ -163,12 +167,12 @@ Open (each in signoff/pending):
 * The SRAM clock lead at ss, 0.427 ns against 0.30 ns on extracted parasitics, at the read clocks of the row and column
   tables (the project's clock report fails; 0.186 ns at ff passes). The routes of the clock nets to the SRAM clock
   buffers add it, which the tree's balancing does not see.
+* The global-route gate misses: 4 overflowed routing cells, setup -0.819 ns at ss on global-route parasitics and 26
+  slew and 4 capacitance misses, which the second full route of the stage leaves after its last repair. The flow
+  records the miss and goes on, and `make groute-gate` fails on it.
 
 Also open, and not in signoff/pending:
 
-* The global-route gate misses: 4 overflowed routing cells, setup -0.819 ns at ss on global-route parasitics and 26
-  slew and 4 capacitance misses, which the second full route of the stage leaves after its last repair. The run went
-  on with `GROUTE_GATE=warn`.
 * The stage's incremental routes after each repair still send changed nets far round their pins, and its own
   parasitics do not show what the stored routes give in a session of their own (runs/route_twentyfourth.rst).
 * The timing ECO's routes of the changed nets end at 4 to 12 router violations at two pairs of close SRAM pins, which the
