@@ -248,9 +248,13 @@ R and C are the spare rows and spare columns, four each in the examples. The las
      - serious
      - A gate in a session of its own after the stage: no overflow at the router's reserves, setup at ss at least 0.2 ns
        on global-route parasitics, 1 ns on the port paths, no slew, capacitance or fanout miss against the sign-off
-       limits and a pin cell in front of every SRAM input, or the stage fails and its database is set aside.
-     - The gate failed on trials p1 (-0.519 ns, 241 slew pins), p2 (-0.122 ns, 51) and p3 (4 slew pins) and on
-       route_nineteenth's database (+0.070 ns under the 0.2 ns margin), which went on with ``GROUTE_GATE=warn``
+       limits and a pin cell in front of every SRAM input. A miss is written to the gate's report and the own check
+       ``make groute-gate`` of a full run fails on it; with ``GROUTE_GATE=enforce`` the stage fails instead and its
+       database is set aside. A gate that ends without a verdict fails the stage.
+     - The gate failed on trials p1 (-0.519 ns, 241 slew pins), p2 (-0.122 ns, 51) and p3 (4 slew pins), on
+       route_nineteenth's database (+0.070 ns under the 0.2 ns margin), which went on past it, and on
+       route_twentyfourth's (4 overflowed cells, -0.819 ns, 26 slew and 4 capacitance misses; listed in
+       signoff/pending)
    * - DR27
      - Slew, capacitance, setup and antenna repair were switched off in the timing ECO, because the reroute of changed nets
        stuck at hundreds of router violations, and the cause was not found.
