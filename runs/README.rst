@@ -83,6 +83,7 @@ f1                  051b0be global route    -1.358    -3.2       +0.038    4    
 nc                  ee960e4 global route    -1.055    -2.3       +0.044    4          .      .
 s3                  ee960e4 global route    -0.805    -3.7       +0.036    4          .      .
 route_twentyfourth  4306777 sign-off        -0.181    -0.278     +0.035    4          0      0.466
+rt24_rebuild        75c1d52 sign-off        -0.181    -0.278     +0.035    4          0      0.466
 rt24_two_rounds     d4c51c4 sign-off        -0.181    -0.278     +0.035    4          0      0.466
 rt24_hold_only      2e7ab12 sign-off        -0.222    -0.794     +0.035    4          0      0.466
 t3                  f3a59d5 sign-off        -0.181    -0.279     .         4          .      .
@@ -196,5 +197,7 @@ Records:
   of the kit's deck and sign-off's cell area. Rows rt24_two_rounds, rt24_hold_only, t3 and t4 are the same layout
   with other timing ECO rounds (without the third round; a second round of hold only, as at commit 2e7ab12; slew
   repair with two rounds of diodes; a third round with setup repair), each through its own sign-off run; the t3 and t4
-  runs were stopped after the clock and routing checks. Trial t5 is route_twentyfourth's third round. The c60 row gives the global-route gate, the f1, nc and s3 rows the end of their sessions.
+  runs were stopped after the clock and routing checks. Trial t5 is route_twentyfourth's third round. Row
+  rt24_rebuild is every stage of route_twentyfourth built again in one clean checkout, with the gate's miss recorded
+  and the run going on by default; every figure equals route_twentyfourth's. The c60 row gives the global-route gate, the f1, nc and s3 rows the end of their sessions.
 * mutants.rst: the mutant runs and their survivors.

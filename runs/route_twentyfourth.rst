@@ -218,6 +218,40 @@ The final databases of the two-round and hold-only layouts (rows rt24_two_rounds
 gave the same clock report (0.427 ns at ss) and reset window figures and 12.1% of idle power. The make target exits
 with an error on each database, because the clock report fails.
 
+Rebuild from a clean checkout
+-----------------------------
+
+Run rt24_rebuild built every stage again in one clean checkout, on a machine with an empty build cache and 15 cores.
+A clone of commit 80cc125 ran ``make build/flow/4_cts.odb``, and the same checkout, moved to commit 75c1d52 before the
+tree was done, then ran ``make -j3 signoff SIGNOFF_ARGS=--record`` without ``GROUTE_GATE``. Commit 75c1d52 changes only
+the gate's handling in the make files, the pending list and the README, none of them an input of a stage before the
+gate, and its flow, scripts and pending list are those of the commit that carries this record.
+
+Every stage repeated route_twentyfourth's figures, as read from each stage's log: tree after repair -0.090 ns at ss and
+hold +0.051 ns; global route first -2.702 ns (TNS -515.1 ns), fresh -2.308 ns with 30 overflowed cells, last -1.869 ns
+with 20; the stored routes -2.198 ns with hold -0.278 ns; the gate::
+
+    Overflow from the last full route on: 4 cells
+    Setup at ss, func, global-route parasitics: WNS -0.819 ns, TNS -3.678 ns (margin 0.20 ns)
+    Hold at ff, func: WNS 0.046 ns
+    Electrical: 26 slew, 4 capacitance, 0 fanout misses
+    GATE FAIL: 4 overflowed global routing cells, setup WNS -0.819 ns at ss, under the 0.20 ns margin, 26 slew misses, 4 capacitance misses
+    gate: the miss is on record in build/flow/reports/5_1_groute_gate.txt, and the run goes on (GROUTE_GATE=record)
+
+Then the detailed route ended with 90 violations after two rounds of diodes; the first ECO round read -1.292 ns (TNS
+-11.7 ns) before it, delayed 57 capture clocks and routed 87 changed nets to 251 violations; the second read -0.226 ns
+before it; the third -0.179 ns on its own parasitics, split 4 nets and ended at 4 violations; and the pin stage found 4
+markers at the close pins and its check none. The sign-off run gave the same verdict as route_twentyfourth's, item for
+item as quoted above::
+
+    SIGNOFF OPEN inlet_ra (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+It wrote runs/signoff.csv, and the file did not change. The own scripts gave the results of the table above, and the
+global-route gate, one of them since commit 75c1d52, failed with the gate's report. The command exited with status 2.
+The run took 5 hours 14 minutes: synthesis to the tree 32 minutes, the global-route stage 2 hours 8 minutes, the
+detailed route 59 minutes, the three ECO rounds 57 minutes, and the pin stage, final database, views, sign-off run and
+own scripts 38 minutes.
+
 Open
 ----
 
@@ -225,8 +259,9 @@ Open
 * One pin over capacitance at ss, ``_35363_/Y`` at 83.19 fF against 82.41 fF.
 * The SRAM clock lead at ss, 0.427 ns against 0.30 ns, at the read clocks of the row and column tables.
 * The global-route gate misses on setup (-0.819 ns), 4 overflowed cells and 26 slew and 4 capacitance misses, which
-  the second full route leaves after the last repair, and the run went on with ``GROUTE_GATE=warn``.
+  the second full route leaves after the last repair. The flow records the miss and goes on, and the own check
+  ``make groute-gate`` fails on it.
 * The stage's incremental routes after each repair still send changed nets far round, and its own parasitics do not
   show what the stored routes give in a session of their own.
-* The flow from the tree to sign-off took about 6 hours on this machine (global route 2 hours 15 minutes,
-  detailed route 90 minutes, the three ECO rounds about 1 hour 40 minutes, final, views and sign-off 45 minutes).
+* The whole flow takes over five hours from a clean checkout (rt24_rebuild: 5 hours 14 minutes, 2 hours 8 minutes
+  of them in the global-route stage).

@@ -27,19 +27,24 @@ The layout figures come from run route_twentyfourth. Its synthesis, floorplan, g
 in a clean checkout of commit 54025f5 with the flow's 8 threads, its global route with the scripts of commit ee960e4,
 its first two timing ECO rounds with those of commit d4c51c4, and its third ECO round, pin stage, final database,
 views, sign-off run and the project's own scripts with those of commit 4306777, each stage from the files of the one
-before (runs/route_twentyfourth.rst). The scripts of those stages are
-this commit's. The global-route gate missed (4 overflowed routing cells, setup -0.819 ns at ss, 26 slew and 4
+before (runs/route_twentyfourth.rst). The scripts of those stages are this commit's, and run rt24_rebuild, every
+stage in one clean checkout of commit 75c1d52, repeated route_twentyfourth's figures at every stage and at sign-off.
+The global-route gate missed (4 overflowed routing cells, setup -0.819 ns at ss, 26 slew and 4
 capacitance misses), and the run went on past it. The sign-off run gave SIGNOFF OPEN: 28 checks pass, and slack and
 electrical are open. The block is not signed off.
 
 To rebuild route_twentyfourth, run `make -j2 signoff` in a clean checkout of this commit. The flow records the
 global-route gate's miss in build/flow/reports/5_1_groute_gate.txt and goes on through the detailed route, the timing
 ECO, the final database and the views to the sign-off run, and then runs the project's own scripts. The command exits
-non-zero while any of them fails, which today the global-route gate (`make groute-gate`) and the clock report do, each
-listed in signoff/pending. It takes about seven hours on this machine. `make
-test` passes on commit 45ac8f5 (a clean clone with an empty home through `.ci/run`, 53 minutes beside the layout runs).
-The later commits change only the timing ECO's later rounds, which `make test` does not run, documents, run records and
-the text of signoff/pending, and lock and design pass on this one.
+non-zero when the sign-off run fails or any own script fails, which today the global-route gate (`make groute-gate`) and the clock report do, each
+listed in signoff/pending. Run rt24_rebuild did this in a clean checkout of commit 75c1d52, whose flow, scripts and
+pending list are this commit's, with `make -j3 signoff SIGNOFF_ARGS=--record` (its stages up to the clock tree with
+`make build/flow/4_cts.odb` at commit 80cc125, whose stage scripts are the same), in 5 hours 14 minutes on this machine's 15 cores. It recorded the gate's miss and went on, its sign-off run
+gave SIGNOFF OPEN with 28 checks passing, slack and electrical open, and rewrote runs/signoff.csv without a change, and
+the command exited with status 2 after the own scripts, of which the global-route gate and the clock report failed and
+the others passed (runs/route_twentyfourth.rst, Rebuild from a clean checkout). `make test` passes on commit 75c1d52 (a
+clean clone with an empty home through `.ci/run`, 38 minutes beside the layout run). The later commits change only
+documents and run records, and lock and design pass on this one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -177,4 +182,4 @@ Also open, and not in signoff/pending:
   parasitics do not show what the stored routes give in a session of their own (runs/route_twentyfourth.rst).
 * The timing ECO's routes of the changed nets end at 4 to 12 router violations at two pairs of close SRAM pins, which the
   pin stage mends. A flow whose ECO rounds had nothing to change would have kept them.
-* The full flow takes about seven hours from a clean checkout.
+* The full flow takes over five hours from a clean checkout (run rt24_rebuild: 5 hours 14 minutes).
